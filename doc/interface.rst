@@ -1,0 +1,384 @@
+Chepstow-FEC interface
+======================
+
+This is what you see at the pins of ``chepstow`` and in its registers. Every
+rule that a testbench needs is here, together with the outcome, or the
+statement that the order is free, wherever two requests can meet on one
+address or resource.
+
+Pins
+----
+
+Signal pins use the kit's 1.2 V core, 3.3 V I/O pad cells. All outputs are
+specified into a 10 pF board load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 8 60
+
+   * - Pin
+     - Dir
+     - Side
+     - Function
+   * - ``core_clk``
+     - in
+     - west
+     - 115 MHz core clock
+   * - ``rst_n``
+     - in
+     - west
+     - Chip reset, active low, asynchronous assertion
+   * - ``sym_clk``
+     - in
+     - west
+     - Symbol clock from the demodulator, 30.24 MHz
+   * - ``sym_valid``
+     - in
+     - west
+     - A symbol is on ``sym_i``, ``sym_q`` and ``sym_csi`` at this rising edge of
+       ``sym_clk``. Scan enable when ``test_mode`` is high
+   * - ``sym_frame``
+     - in
+     - west
+     - With ``sym_valid``: this is the first data symbol of a frame
+   * - ``sym_i[5:0]``, ``sym_q[5:0]``
+     - in
+     - west
+     - Equalized I and Q, two's complement. ``sym_i[5:0]`` and ``sym_q[1:0]``
+       are scan inputs 0 to 7 when ``test_mode`` is high
+   * - ``sym_csi[1:0]``
+     - in
+     - west
+     - Channel state, 0 (erased) to 3 (reliable)
+   * - ``sram_addr[19:0]``
+     - out
+     - north
+     - External SRAM address
+   * - ``sram_clk``
+     - out
+     - east
+     - Forwarded SRAM clock, ``core_clk`` / 2
+   * - ``sram_ce_n``, ``sram_we_n``, ``sram_oe_n``
+     - out
+     - east
+     - Chip enable, write enable, output enable, active low
+   * - ``sram_dq[15:0]``
+     - inout
+     - east
+     - SRAM data
+   * - ``ts_clk``
+     - out
+     - south
+     - Forwarded stream clock, ``core_clk`` / 8
+   * - ``ts_data[7:0]``
+     - out
+     - south
+     - Stream byte. Scan outputs 0 to 7 when ``test_mode`` is high
+   * - ``ts_valid``
+     - out
+     - south
+     - ``ts_data`` holds a byte
+   * - ``ts_sync``
+     - out
+     - south
+     - With ``ts_valid``: first byte of a transport packet
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - south
+     - SPI target, mode 0
+   * - ``spi_miso``
+     - out
+     - south
+     - SPI data out
+   * - ``test_mode``
+     - in
+     - south
+     - Scan test; tie low in the application
+
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Reference
+     - Delay outside the chip
+   * - ``sym_*`` inputs
+     - rising ``sym_clk``
+     - 0 to 14.9 ns
+   * - ``sram_addr``, ``sram_*_n``, ``sram_dq`` written
+     - rising ``sram_clk`` at its pin
+     - 0 to 7.8 ns (setup 7.8 ns, hold 0 ns at the SRAM)
+   * - ``sram_dq`` read
+     - rising ``sram_clk`` at its pin
+     - 0 to 8.7 ns (clock to data at the SRAM)
+   * - ``ts_*`` outputs
+     - rising ``ts_clk`` at its pin
+     - 0 to 30 ns (setup 30 ns, hold 0 ns at the receiver)
+   * - ``spi_mosi``, ``spi_cs_n``, ``spi_miso``
+     - rising ``spi_sclk``
+     - 0 to 50 ns
+   * - Every pin in scan capture and shift
+     - the test clock
+     - 0 to 10 ns
+
+Outputs on a forwarded clock change just after the rising edge of that clock
+at its pin, and the receiver samples them at the next rising edge.
+
+Symbol input
+------------
+
+A symbol is taken at each rising ``sym_clk`` edge with ``sym_valid`` high. The
+chip sustains 7.56 Msymbols/s (one symbol every 4 ``sym_clk`` cycles) through
+a whole frame body. A burst of up to 16 symbols at the full ``sym_clk`` rate
+is absorbed by the FIFO. A symbol that finds the FIFO full is dropped, and
+``STATUS.sym_overflow`` is set.
+
+``sym_valid`` is ignored while the symbol input is in reset, and until the
+8th rising edge of ``sym_clk`` after the reset ends (after ``rst_n`` rises, or
+after the rising ``spi_sclk`` edge that samples the last bit of the write
+that clears ``CTRL.sym_reset``). A symbol at that 8th edge is accepted.
+
+External SRAM
+-------------
+
+The chip expects a 1M x 16 flow-through synchronous SRAM on ``sram_clk``,
+which runs whenever ``rst_n`` is high. At each rising edge of ``sram_clk``
+with ``sram_ce_n`` low, the SRAM samples ``sram_addr`` and ``sram_we_n``:
+
+* with ``sram_we_n`` low it writes ``sram_dq``, which the chip drives in that
+  cycle;
+* with ``sram_we_n`` high it reads, and drives the data while ``sram_oe_n`` is
+  low, from up to 8.7 ns after that edge until the next edge. The chip
+  captures it at that next edge.
+
+The chip drives ``sram_dq`` only in write cycles, and leaves at least one
+cycle with ``sram_ce_n`` high between a read cycle and a following write
+cycle. ``sram_oe_n`` is low in read cycles only.
+
+Each deinterleaver visit of branch b reads cell v, then writes the incoming
+symbol into the same cell. The read is always sampled by the SRAM before the
+write to that cell. Otherwise the order of reads and writes is free.
+
+While the datapath is in reset, ``sram_ce_n``, ``sram_we_n`` and ``sram_oe_n``
+are high and ``sram_dq`` is released. ``sram_addr`` is 0.
+
+Transport stream
+----------------
+
+``ts_clk`` runs whenever ``rst_n`` is high. Each rising edge of ``ts_clk``
+with ``ts_valid`` high delivers the byte on ``ts_data``. ``ts_sync`` is high
+with the first byte of each 188-byte packet. A block's packets are sent as
+soon as its BCH decoding ends, one byte a ``ts_clk`` cycle, with gaps
+allowed between bytes. While the datapath is in reset, ``ts_valid``,
+``ts_sync`` and ``ts_data`` are 0.
+
+SPI target
+----------
+
+SPI mode 0: ``spi_sclk`` idles low, and the chip samples ``spi_mosi`` on the
+rising edge. ``spi_miso`` is launched on the rising edge, one bit ahead, so
+the bit that the host samples at a rising edge was driven at the rising edge
+before it. A transfer starts when ``spi_cs_n`` falls while ``spi_sclk`` is low,
+and ends when ``spi_cs_n`` rises. Keep ``spi_cs_n`` high for at least 100 ns
+between transfers. Bytes are sent most significant bit first.
+
+The first byte is the command: bit 7 is 1 for a read and 0 for a write, bits
+6:0 the address.
+
+* Write: each further byte is written to the address, which then increments
+  (from 0x7F to 0x00). A write takes effect within 8 ``core_clk`` cycles after
+  the rising ``spi_sclk`` edge that samples its last bit.
+* Read: the second byte is a dummy byte (``spi_miso`` is 0 during it). Each
+  further byte returns the register at the address, which then increments.
+  The register is sampled in ``core_clk`` during the byte before it.
+
+A transfer that ends in the middle of a byte drops that byte. ``spi_miso`` is
+0 while ``spi_cs_n`` is high. A transfer may start as soon as ``rst_n`` rises,
+and its first bit counts.
+
+Registers
+---------
+
+Registers are 8 bits. Unlisted addresses read 0 and ignore writes. Writes to
+read-only registers are ignored. Counters are 16 bits, saturate at 0xFFFF and
+are read low byte first: reading the low byte latches the high byte, and the
+next read of the high byte returns the latched value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 8 10 54
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ``ID``
+     - r
+     - 0xC5
+     - Chip identifier
+   * - 0x01
+     - ``VERSION``
+     - r
+     - 0x01
+     - Design version
+   * - 0x02
+     - ``CTRL``
+     - rw
+     - 0x00
+     - [0] ``dp_reset``: hold the datapath in reset. [1] ``sym_reset``: hold the
+       symbol input in reset. [2] ``clear``: write 1 to clear the sticky
+       status bits and every counter; reads 0
+   * - 0x03
+     - ``MODE``
+     - rw
+     - 0x1A
+     - [1:0] constellation (0: 4QAM, 1: 16QAM, 2: 64QAM, 3: as 2). [3:2] code
+       rate (0: 0.4, 1: 0.6, 2: 0.8, 3: as 2). [4] depth (0: M = 240, 1: M =
+       720)
+   * - 0x04
+     - ``ITER``
+     - rw
+     - 0x07
+     - [3:0] iterations a block, 1 to 15 (0 acts as 1)
+   * - 0x08
+     - ``STATUS``
+     - r
+     - 0x00
+     - [0] ``sym_overflow`` (sticky). [1] ``llr_overflow`` (sticky). [2]
+       ``frame_lock``: a frame mark has left the deinterleaver since the
+       datapath reset. [3] ``dp_in_reset``. [4] ``mbist_busy``
+   * - 0x10, 0x11
+     - ``FRAMES``
+     - r
+     - 0
+     - Frame marks that left the deinterleaver
+   * - 0x12, 0x13
+     - ``BLOCKS``
+     - r
+     - 0
+     - Blocks decoded
+   * - 0x14, 0x15
+     - ``BCH_CORRECTED``
+     - r
+     - 0
+     - Sub-blocks with one corrected error
+   * - 0x16, 0x17
+     - ``BCH_FAILED``
+     - r
+     - 0
+     - Sub-blocks with an uncorrectable syndrome
+   * - 0x18, 0x19
+     - ``PACKETS``
+     - r
+     - 0
+     - Transport packets sent
+   * - 0x1A, 0x1B
+     - ``SYNC_ERRORS``
+     - r
+     - 0
+     - Packets whose first byte was not 0x47
+   * - 0x1C, 0x1D
+     - ``BLOCK_CYCLES``
+     - r
+     - 0
+     - Decoder cycles of the last block (below)
+   * - 0x1E, 0x1F
+     - ``BLOCK_CYCLES_MAX``
+     - r
+     - 0
+     - Largest ``BLOCK_CYCLES`` since the last clear
+   * - 0x20
+     - ``MBIST_CTRL``
+     - w
+     - 0x00
+     - [0] ``start``: write 1 to start MBIST; ignored while it runs
+   * - 0x21
+     - ``MBIST_STATUS``
+     - r
+     - 0x00
+     - [0] busy. [1] done (a run has finished since reset). [2] fail: some
+       macro failed in the last run
+   * - 0x22, 0x23
+     - ``MBIST_FAIL``
+     - r
+     - 0
+     - Bit i: macro i failed in the last run (numbering in the
+       specification's Memories section). Not a counter: read either byte
+
+``BLOCK_CYCLES`` counts ``core_clk`` cycles from the first cycle of a block's
+copy into the posterior store to the first cycle in which the decoder could
+start the next block's copy. With the next block waiting, that is the
+distance between two copies. The throughput figure ``ldpc_block_cycles`` is
+``BLOCK_CYCLES_MAX`` at 7 iterations, over the three rates.
+
+Configuration changes
+~~~~~~~~~~~~~~~~~~~~~
+
+``MODE`` constellation and rate, and ``ITER``, are taken at each frame mark as
+it leaves the deinterleaver, and hold for that frame's blocks. ``MODE`` depth
+is taken when the datapath reset ends. A write between two frame marks
+therefore applies to the next frame.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - ``CTRL.clear`` and a counter increment in the same cycle
+     - The counter reads 0 afterwards; the increment is lost
+   * - A sticky status event and ``CTRL.clear`` in the same cycle
+     - The bit is set afterwards
+   * - ``MBIST_CTRL.start`` while MBIST runs
+     - Ignored
+   * - ``CTRL.dp_reset`` or ``sym_reset`` written while MBIST runs
+     - The register bit changes at once. The unit stays in reset until both
+       MBIST and the bit release it
+   * - MBIST started during decoding
+     - The datapath and symbol input are reset (as by the register bits), the
+       stream stops at once, possibly mid-packet, and decoding restarts at the
+       first frame mark after MBIST ends. The external SRAM is not tested
+   * - The LLR ring's writer and the decoder's copy on the single-port ring
+     - The writer has priority and the copy waits a cycle. The copy never
+       overtakes the writer, because a block is only copied once complete
+   * - The LLR ring full when the demapper has a word to write
+     - The word is dropped, ``STATUS.llr_overflow`` is set, and that block is
+       discarded whole
+   * - The symbol FIFO full when a symbol arrives
+     - The symbol is dropped and ``STATUS.sym_overflow`` is set
+   * - Posterior read and write of one word in one cycle
+     - Never happens: the schedule stalls the read (checked by an assertion)
+   * - The BCH reader and the decoder's writer on the single-port decoded-bit
+       store
+     - The decoder has priority; the BCH read waits a cycle
+
+Resets at the pins
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Ports and counters
+   * - ``rst_n`` low
+     - Every output 0, except ``sram_ce_n``, ``sram_we_n``, ``sram_oe_n`` high
+       and ``sram_dq`` released. ``sram_clk`` and ``ts_clk`` stop low. Every
+       register to its reset value
+   * - Datapath reset
+     - SRAM and stream pins as stated above; ``sram_clk`` and ``ts_clk`` keep
+       running. Deinterleaver pointers to 0, so the deinterleaver needs 170 or
+       510 frames to refill, and blocks decoded before then carry stale data.
+       The symbol FIFO keeps running, and its symbols are discarded.
+       Registers and counters keep their values. ``STATUS.frame_lock`` clears
+   * - Symbol-input reset
+     - Symbols in the FIFO are dropped; ``sym_valid`` is ignored as stated
+       under Symbol input. The deinterleaver sees a short frame and realigns
+       at the next frame mark
+   * - SPI shift logic (``spi_cs_n`` high)
+     - ``spi_miso`` 0, a partial byte dropped
