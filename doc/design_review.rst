@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+readers who had no part in it and who worked concrete cases through it. A
+second set of cases was raised later against the plan and the requirements.
+Each finding below was shown with a failing case. The table gives the fix
+that was made, or the reason for none, and the test or run that covers it.
+A run named "pending" has not been made yet and is listed in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - At 64QAM with the 420-symbol header, data symbols arrive only in the
+       frame body, so a frame's three blocks arrive 18,984 core cycles apart
+       rather than 21,296. With one block of LLR store, the third block of
+       every frame overwrote about 57 words of the second before its copy. A
+       throughput figure measured with blocks back to back would still pass
+     - High
+     - The LLR store is a ring of 25 packed LLRs a word, 1.7 blocks deep. The
+       throughput figure counts the decoder's own cycles a block
+     - Bench run ``sustained``: whole 64QAM frames at the real symbol timing
+       with header gaps, two frames at each rate, failing on any dropped
+       symbol or LLR, and printing ``ldpc_block_cycles``
+   * - 2
+     - A last circulant of shift 40: the word read last serves lane cycles 6
+       and 7, so the first written word was readable 11 cycles after the
+       layer's last read, one more than the pipeline allows
+     - High
+     - Each circulant is written back from the word that depends only on its
+       early lane cycles
+     - RTL assertion on the read-to-readable distance of every layer, on in
+       every bench run. Bit-exact comparison with the model at every rate
+   * - 3
+     - Rate 0.4 with a column in layers l - 1, l and l + 2 only: layer l + 2
+       read it before layer l had written it back. A degree falling from 8 to
+       7 made two write-backs overlap on the single write port. At rate 0.8
+       ten columns in every layer cost at least 12 stall cycles a layer
+     - High
+     - The schedule generator tracks every pending write, inserts 8 stall
+       cycles for each unit of degree fall, and reports the stalls of each
+       rate, which the throughput budget uses
+     - RTL assertions (read of a column with a write pending, two writes in
+       one cycle) in every bench run. The generator's committed report
+   * - 4
+     - A row record with a 3-bit index: a layer of degree 9 needs 4 bits, and
+       the check-message store then held rate 0.4 only up to E = 284
+     - Medium
+     - A row takes 10 + ceil(log2 d) bits. The rate-0.4 profile (d at most 8,
+       E = 275) needs 92,710 of 98,304 bits
+     - The table generator fails when a rate does not fit. Rate-0.4 bench
+       runs
+   * - 5
+     - ``spi_miso`` launched on the falling edge missed the 50 ns output budget
+       by about 4.8 ns at the slow corner through a pad at 10 pF
+     - High
+     - ``spi_miso`` is launched on the rising edge, one bit ahead, and a read
+       has one dummy byte
+     - Sign-off output budget of ``spi_miso`` in func and mbist. Bench run
+       ``spi`` at 10 MHz
+   * - 6
+     - ``spi_clk`` runs only during transfers, so a synchronized reset release
+       spent the first two edges of the first transfer after every reset,
+       and its first two command bits were lost
+     - High
+     - The SPI shift logic is cleared asynchronously while ``rst_n`` is low or
+       ``spi_cs_n`` is high, and the register file is on ``core_clk``
+     - Bench run ``spi``: an access as the first transfer after each reset
+   * - 7
+     - Symbol FIFO with three entries (write pointer 12, read pointer 9): a
+       reset of the write side alone moved two Gray bits at once, and the core
+       could see 3, 6, 26 or 23 entries. A reset of the read side alone
+       replayed 12 stale symbols
+     - High
+     - Any reset that touches the FIFO clears both pointers through a
+       synchronizer on each side, and the write side waits for the read
+       side's release
+     - Bench runs ``resets``, ``sym_reset`` and ``resets_together``: each reset
+       alone and together, in mid-traffic, at minimum length, in each cycle
+       of a FIFO transfer, with the symbol stream written to the SRAM
+       compared with the stream sent
+   * - 8
+     - MBIST enabled over SPI during decoding changed ``BIST_EN`` while ``MEN``
+       was 1, which the macro datasheet forbids, and the decoder kept running
+       on memories under test
+     - High
+     - The MBIST controller owns ``BIST_EN``. It resets the datapath and the
+       symbol input, idles ``MEN`` and ``BIST_MEN`` for a cycle on each side of
+       the change, then opens the BIST clock gate, and mirrors this on exit
+     - Bench run ``mbist`` in mid-traffic, with the wrapper assertion that no
+       access comes within a cycle of a ``BIST_EN`` change. MBIST simulation on
+       the final netlist (pending)
+   * - 9
+     - With a 0.6 ns early macro clock, macro input hold missed by 0.15 ns
+       (slow) and 0.04 ns (fast). BIST clock pins on an ordinary gate missed
+       by about 0.75 ns. Forwarded-clock outputs launched on the clock's own
+       edge missed pin hold by 0.6 to 0.7 ns. The hold-buffer budget counted
+       only the 40 input ports
+     - High
+     - Every macro clock pin, the BIST pins included, is at least 0.8 ns
+       (slow) and 0.35 ns (fast) early. Forwarded-clock outputs carry about
+       0.7 ns of data delay. The budget is recounted
+     - The flow's report of the macro clock offset at both corners, sign-off
+       hold in every mode, and the hold-buffer share script (pending until
+       the clock tree is built)
+   * - 10
+     - The decoder keeps about 5,700 flip-flops of row state, so cells need
+       about 1.0 mm2 rather than 0.78. The first floorplan put the decoder
+       between rows of two macros at about 85% local density, and its buses
+       had to go round the rows, because no signal can cross a macro
+     - High
+     - Core about 2.25 mm. Macros in two columns along the west and east
+       edges, every channel opening into a central band that holds the
+       decoder
+     - Cell and area count at the first synthesis. Global-route congestion
+       map and layout picture of the first placed design
+   * - 11
+     - At 64QAM the demodulator loses lock after 1,000 data symbols of a
+       frame and marks a new frame. If only the deinterleaver's commutator
+       were realigned, the demapper would fill its open block with the first
+       1,488 LLRs of the new frame, and every later block would start 1,488
+       LLRs late until a datapath reset
+     - High
+     - The frame mark travels with the symbols through the deinterleaver. At
+       each mark the demapper drops any partial block and starts a new one,
+       and the mode and iteration settings are taken there. After a reset,
+       symbols are discarded until the first mark
+     - Bench run ``short_frame``: a frame cut after 1,000 symbols between
+       whole frames, with 300 leading symbols without a mark, compared with
+       the model
+   * - 12
+     - All 39 SRAM address, data and control outputs launch on one core edge
+       through 30 mA pads onto two IOVSS pads. With 26 falling together and
+       2 nH a bond wire, the I/O ground moves by about 0.8 V, which the clock
+       input pads share. Static drop, timing and simulation do not see it
+     - High
+     - The SRAM, stream and SPI outputs use 16 mA pads where their budgets
+       hold into 10 pF, and one of the three IOVDD pads becomes an IOVSS pad
+     - ``scripts/ssn_estimate.py`` on the pad list, and the sign-off output
+       budgets with the weaker pads
