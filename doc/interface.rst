@@ -135,10 +135,12 @@ a whole frame body. A burst of up to 16 symbols at the full ``sym_clk`` rate
 is absorbed by the FIFO. A symbol that finds the FIFO full is dropped, and
 ``STATUS.sym_overflow`` is set.
 
-``sym_valid`` is ignored while the symbol input is in reset, and until the
-8th rising edge of ``sym_clk`` after the reset ends (after ``rst_n`` rises, or
-after the rising ``spi_sclk`` edge that samples the last bit of the write
-that clears ``CTRL.sym_reset``). A symbol at that 8th edge is accepted.
+``sym_valid`` is ignored while the symbol input is in reset. After ``rst_n``
+rises, a symbol is accepted from the 8th rising edge of ``sym_clk``. After
+the rising ``spi_sclk`` edge that samples the last bit of the write that
+clears ``CTRL.sym_reset``, a symbol is accepted from the 12th rising edge of
+``sym_clk``, because the register write and the reset release each cross a
+synchronizer first.
 
 External SRAM
 -------------
@@ -155,7 +157,8 @@ with ``sram_ce_n`` low, the SRAM samples ``sram_addr`` and ``sram_we_n``:
 
 The chip drives ``sram_dq`` only in write cycles, and leaves at least one
 cycle with ``sram_ce_n`` high between a read cycle and a following write
-cycle. ``sram_oe_n`` is low in read cycles only.
+cycle. ``sram_oe_n`` is low in each read cycle and in the cycle after it,
+while the SRAM drives the data, and high otherwise.
 
 Each deinterleaver visit of branch b reads cell v, then writes the incoming
 symbol into the same cell. The read is always sampled by the SRAM before the

@@ -29,4 +29,101 @@ module dec_buf
   output logic        bist_fail
 );
 
+  logic        write_buffer_q;
+  logic        read_buffer_q;
+  logic [1:0]  count_q;
+  block_info_t info_q [2];
+  logic        mem_en_q;
+  logic        mem_we_q;
+  logic [7:0]  mem_addr_q;
+  logic [63:0] mem_wdata_q;
+  logic [2:0]  read_delay_q;
+
+  // Two block buffers, filled and emptied in turn
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_buffer_q <= 1'b0;
+      read_buffer_q  <= 1'b0;
+      count_q        <= '0;
+    end else begin
+      if (wr_blk_done) begin
+        write_buffer_q <= !write_buffer_q;
+      end
+      if (blk_release) begin
+        read_buffer_q <= !read_buffer_q;
+      end
+      count_q <= count_q + 2'(wr_blk_done) - 2'(blk_release);
+    end
+  end
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_info
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        info_q[buffer] <= '0;
+      end else if (wr_blk_done && (write_buffer_q == 1'(buffer))) begin
+        info_q[buffer] <= wr_blk_info;
+      end
+    end
+  end
+
+  assign wr_free = (count_q != 2'd2);
+  assign blk_avail = (count_q != 2'd0);
+  assign blk_info = info_q[read_buffer_q];
+
+  // The decoder's write wins, the BCH read waits a cycle
+  assign rd_gnt = rd_req && !wr_en;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_en_q   <= 1'b0;
+      mem_we_q   <= 1'b0;
+      mem_addr_q <= '0;
+    end else begin
+      mem_en_q <= wr_en || rd_req;
+      mem_we_q <= wr_en;
+      if (wr_en) begin
+        mem_addr_q <= {write_buffer_q, wr_word};
+      end else if (rd_req) begin
+        mem_addr_q <= {read_buffer_q, rd_word};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_en) begin
+      mem_wdata_q <= wr_data;
+    end
+  end
+
+  sram_1p #(.WORDS(256), .BITS(64)) u_dec_mem (
+    .clk       (clk),
+    .mem_clk   (mem_clk),
+    .bist_clk  (bist_clk),
+    .rst_n     (rst_n),
+    .en        (mem_en_q),
+    .we        (mem_we_q),
+    .addr      (mem_addr_q),
+    .wdata     (mem_wdata_q),
+    .rdata     (rd_data),
+    .bist      (bist),
+    .bist_fail (bist_fail)
+  );
+
+  // Read data arrives three cycles after the grant
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_delay_q <= '0;
+    end else begin
+      read_delay_q <= {read_delay_q[1:0], rd_gnt};
+    end
+  end
+
+  assign rd_valid = read_delay_q[2];
+
+  a_write_into_free : assert property (@(posedge clk) disable iff (!rst_n)
+    wr_en |-> wr_free && (wr_word < 7'd96));
+
+  a_release_held : assert property (@(posedge clk) disable iff (!rst_n)
+    blk_release |-> blk_avail);
+
 endmodule

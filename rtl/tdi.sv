@@ -1,0 +1,293 @@
+// Time deinterleaver
+module tdi
+  import chepstow_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   depth_720,
+
+  input  logic                   in_valid,
+  input  logic [SYMBOL_BITS-1:0] in_data,
+  output logic                   in_ready,
+
+  output logic                   req_valid,
+  output logic [19:0]            req_addr,
+  output logic [15:0]            req_wdata,
+  input  logic                   req_ready,
+  input  logic                   rsp_valid,
+  input  logic [15:0]            rsp_data,
+
+  output logic                   out_valid,
+  output logic [SYMBOL_BITS-1:0] out_data,
+  input  logic                   out_ready,
+  output logic                   frame_mark
+);
+
+  localparam int BRANCHES = 52;
+  localparam int LAST_BRANCH = BRANCHES - 1;
+  localparam int POINTER_BITS = 16;
+  localparam int QUEUE_DEPTH = 2;
+  localparam int MARK = SYMBOL_BITS - 1;
+
+  typedef enum logic [1:0] {
+    FRONT_IDLE,
+    FRONT_ALIGN,
+    FRONT_ADDRESS,
+    FRONT_ISSUE
+  } front_state_t;
+
+  // Symbols in flight, oldest first
+  typedef struct packed {
+    logic        mark;
+    logic        through;
+    logic [13:0] data;
+  } flight_t;
+
+  logic                    started_q;
+  logic [9:0]              depth_q;
+  logic [15:0]             first_length_q;
+  logic                    locked_q;
+  front_state_t            front_q;
+  logic [5:0]              branch_q;
+  logic [19:0]             base_q;
+  logic [15:0]             length_q;
+  logic [POINTER_BITS-1:0] pointer_q [LAST_BRANCH];
+  logic [POINTER_BITS-1:0] pointer_next;
+  logic                    rotate;
+  logic                    aligned;
+  logic                    symbol_mark_q;
+  logic [13:0]             symbol_data_q;
+  logic                    req_valid_q;
+  logic [19:0]             req_addr_q;
+  logic                    accept;
+  logic                    in_mark;
+  logic                    keep;
+  logic                    pass_through;
+  logic                    restart;
+  logic                    issue_done;
+
+  flight_t                 flight_q [QUEUE_DEPTH];
+  logic                    flight_write_q;
+  logic                    flight_read_q;
+  logic [1:0]              flight_count_q;
+  logic                    flight_push;
+  logic                    flight_pop;
+  flight_t                 flight_in;
+  flight_t                 flight_head;
+
+  logic [13:0]             response_q [QUEUE_DEPTH];
+  logic                    response_write_q;
+  logic                    response_read_q;
+  logic [1:0]              response_count_q;
+  logic                    response_pop;
+
+  logic                    out_valid_q;
+  logic [SYMBOL_BITS-1:0]  out_data_q;
+  logic                    frame_mark_q;
+  logic                    out_load;
+
+  // Take the depth when the reset ends
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started_q      <= 1'b0;
+      depth_q        <= 10'd240;
+      first_length_q <= 16'(LAST_BRANCH * 240);
+    end else if (!started_q) begin
+      started_q      <= 1'b1;
+      depth_q        <= depth_720 ? 10'd720 : 10'd240;
+      first_length_q <= depth_720 ? 16'(LAST_BRANCH * 720) : 16'(LAST_BRANCH * 240);
+    end
+  end
+
+  // Accept a symbol when the front end is free
+  assign in_ready = started_q && (front_q == FRONT_IDLE) && (flight_count_q != 2'(QUEUE_DEPTH));
+  assign accept = in_valid && in_ready;
+  assign in_mark = in_data[MARK];
+
+  // Drop symbols before the first frame mark
+  assign keep = accept && (locked_q || in_mark);
+  assign pass_through = keep && !in_mark && (branch_q == 6'(LAST_BRANCH));
+  assign issue_done = (front_q == FRONT_ISSUE) && req_ready;
+
+  // The head of the pointer ring belongs to branch 0 when the commutator is at 0 or 51
+  assign aligned = (branch_q == 6'd0) || (branch_q == 6'(LAST_BRANCH));
+  assign restart = (keep && in_mark && aligned) || ((front_q == FRONT_ALIGN) && (branch_q == 6'(LAST_BRANCH - 1)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locked_q <= 1'b0;
+    end else if (keep) begin
+      locked_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_q <= FRONT_IDLE;
+    end else begin
+      case (front_q)
+        FRONT_IDLE: begin
+          if (keep && in_mark && !aligned) begin
+            front_q <= FRONT_ALIGN;
+          end else if (keep && !pass_through) begin
+            front_q <= FRONT_ADDRESS;
+          end
+        end
+        FRONT_ALIGN: begin
+          if (restart) begin
+            front_q <= FRONT_ADDRESS;
+          end
+        end
+        FRONT_ADDRESS: begin
+          front_q <= FRONT_ISSUE;
+        end
+        default: begin
+          if (req_ready) begin
+            front_q <= FRONT_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_mark_q <= 1'b0;
+      symbol_data_q <= '0;
+    end else if (keep) begin
+      symbol_mark_q <= in_mark;
+      symbol_data_q <= in_data[13:0];
+    end
+  end
+
+  // Move the commutator
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      branch_q <= '0;
+      base_q   <= '0;
+      length_q <= 16'(LAST_BRANCH * 240);
+    end else if (!started_q) begin
+      length_q <= depth_720 ? 16'(LAST_BRANCH * 720) : 16'(LAST_BRANCH * 240);
+    end else if (restart || pass_through) begin
+      branch_q <= '0;
+      base_q   <= '0;
+      length_q <= first_length_q;
+    end else if (front_q == FRONT_ALIGN) begin
+      branch_q <= branch_q + 6'd1;
+    end else if (front_q == FRONT_ADDRESS) begin
+      branch_q <= branch_q + 6'd1;
+      base_q   <= base_q + 20'(length_q);
+      length_q <= length_q - 16'(depth_q);
+    end
+  end
+
+  // Rotate the pointer ring at each visit, writing back the advanced head.
+  // A mark that finds the commutator elsewhere rotates it round to branch 0
+  // first, which costs at most 50 cycles after a short frame.
+  assign rotate = (front_q == FRONT_ADDRESS) || (front_q == FRONT_ALIGN);
+  assign pointer_next = (pointer_q[0] + POINTER_BITS'(1) == length_q) ? '0 : pointer_q[0] + POINTER_BITS'(1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int branch = 0; branch < LAST_BRANCH; branch++) begin
+        pointer_q[branch] <= '0;
+      end
+    end else if (rotate) begin
+      for (int branch = 0; branch < LAST_BRANCH - 1; branch++) begin
+        pointer_q[branch] <= pointer_q[branch + 1];
+      end
+      pointer_q[LAST_BRANCH - 1] <= (front_q == FRONT_ADDRESS) ? pointer_next : pointer_q[0];
+    end
+  end
+
+  // Read the cell, then write the symbol into it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_valid_q <= 1'b0;
+      req_addr_q  <= '0;
+    end else if (front_q == FRONT_ADDRESS) begin
+      req_valid_q <= 1'b1;
+      req_addr_q  <= base_q + 20'(pointer_q[0]);
+    end else if (issue_done) begin
+      req_valid_q <= 1'b0;
+    end
+  end
+
+  assign req_valid = req_valid_q;
+  assign req_addr = req_addr_q;
+  assign req_wdata = {2'b00, symbol_data_q};
+
+  // Keep symbols in order
+  assign flight_push = pass_through || issue_done;
+  assign flight_in.mark = pass_through ? 1'b0 : symbol_mark_q;
+  assign flight_in.through = pass_through;
+  assign flight_in.data = pass_through ? in_data[13:0] : symbol_data_q;
+  assign flight_head = flight_q[flight_read_q];
+
+  always_ff @(posedge clk) begin
+    if (flight_push) begin
+      flight_q[flight_write_q] <= flight_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rsp_valid) begin
+      response_q[response_write_q] <= rsp_data[13:0];
+    end
+  end
+
+  assign out_load = (flight_count_q != 2'd0) && (flight_head.through || (response_count_q != 2'd0)) && (!out_valid_q || out_ready);
+  assign flight_pop = out_load;
+  assign response_pop = out_load && !flight_head.through;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flight_write_q   <= 1'b0;
+      flight_read_q    <= 1'b0;
+      flight_count_q   <= '0;
+      response_write_q <= 1'b0;
+      response_read_q  <= 1'b0;
+      response_count_q <= '0;
+    end else begin
+      if (flight_push) begin
+        flight_write_q <= !flight_write_q;
+      end
+      if (flight_pop) begin
+        flight_read_q <= !flight_read_q;
+      end
+      flight_count_q <= flight_count_q + 2'(flight_push) - 2'(flight_pop);
+      if (rsp_valid) begin
+        response_write_q <= !response_write_q;
+      end
+      if (response_pop) begin
+        response_read_q <= !response_read_q;
+      end
+      response_count_q <= response_count_q + 2'(rsp_valid) - 2'(response_pop);
+    end
+  end
+
+  // Hand deinterleaved symbols to the demapper
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid_q  <= 1'b0;
+      out_data_q   <= '0;
+      frame_mark_q <= 1'b0;
+    end else begin
+      frame_mark_q <= out_load && flight_head.mark;
+      if (out_load) begin
+        out_valid_q <= 1'b1;
+        out_data_q  <= {flight_head.mark, flight_head.through ? flight_head.data : response_q[response_read_q]};
+      end else if (out_ready) begin
+        out_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  assign out_valid = out_valid_q;
+  assign out_data = out_data_q;
+  assign frame_mark = frame_mark_q;
+
+  a_response_expected : assert property (@(posedge clk) disable iff (!rst_n)
+    rsp_valid |-> (response_count_q != 2'(QUEUE_DEPTH)));
+
+endmodule

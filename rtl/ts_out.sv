@@ -1,0 +1,152 @@
+// Transport stream output
+module ts_out (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       ts_phase,
+
+  input  logic       in_valid,
+  input  logic       in_bit,
+  input  logic       in_block_start,
+  input  logic       in_frame_start,
+  output logic       in_ready,
+
+  output logic [7:0] ts_data,
+  output logic       ts_valid,
+  output logic       ts_sync,
+  output logic       packet_sent,
+  output logic       sync_error
+);
+
+  localparam int PACKET_BYTES = 188;
+  localparam int FIFO_DEPTH = 4;
+  localparam logic [7:0] SYNC_BYTE = 8'h47;
+
+  // r1 in bit 0 to r15 in bit 14
+  localparam logic [14:0] SCRAMBLER_SEED = 15'b000000010101001;
+
+  typedef struct packed {
+    logic       last;
+    logic       sync;
+    logic [7:0] data;
+  } entry_t;
+
+  logic [14:0] scrambler_q;
+  logic [14:0] scrambler;
+  logic        prbs;
+  logic        plain;
+  logic [2:0]  bit_count_q;
+  logic [6:0]  byte_q;
+  logic [7:0]  byte_index_q;
+  logic [7:0]  byte_index;
+  logic        accept;
+  logic        push;
+  logic        pop;
+  entry_t      entry_in;
+  entry_t      fifo_q [FIFO_DEPTH];
+  logic [1:0]  write_q;
+  logic [1:0]  read_q;
+  logic [2:0]  count_q;
+  logic        full;
+  logic        packet_sent_q;
+  logic        sync_error_q;
+
+  // Take a bit unless it would complete a byte with no room left
+  assign full = (count_q == 3'(FIFO_DEPTH));
+  assign in_ready = (bit_count_q != 3'd7) || !full;
+  assign accept = in_valid && in_ready;
+  assign push = accept && (bit_count_q == 3'd7);
+
+  // Descramble with 1 + x^14 + x^15, reseeded on the first bit of a frame
+  assign scrambler = in_frame_start ? SCRAMBLER_SEED : scrambler_q;
+  assign prbs = scrambler[13] ^ scrambler[14];
+  assign plain = in_bit ^ prbs;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scrambler_q <= SCRAMBLER_SEED;
+    end else if (accept) begin
+      scrambler_q <= {scrambler[13:0], prbs};
+    end
+  end
+
+  // Assemble bytes, first bit in the MSB
+  assign byte_index = in_block_start ? 8'd0 : byte_index_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bit_count_q  <= '0;
+      byte_q       <= '0;
+      byte_index_q <= '0;
+    end else if (accept) begin
+      if (in_block_start) begin
+        bit_count_q <= 3'd1;
+        byte_q      <= {6'd0, plain};
+      end else begin
+        bit_count_q <= bit_count_q + 3'd1;
+        byte_q      <= {byte_q[5:0], plain};
+      end
+      if (push) begin
+        byte_index_q <= (byte_index == 8'(PACKET_BYTES - 1)) ? 8'd0 : byte_index + 8'd1;
+      end else if (in_block_start) begin
+        byte_index_q <= 8'd0;
+      end
+    end
+  end
+
+  // Queue bytes for the pins
+  assign entry_in.last = (byte_index == 8'(PACKET_BYTES - 1));
+  assign entry_in.sync = (byte_index == 8'd0);
+  assign entry_in.data = {byte_q, plain};
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo_q[write_q] <= entry_in;
+    end
+  end
+
+  assign pop = ts_phase && (count_q != 3'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_q <= '0;
+      read_q  <= '0;
+      count_q <= '0;
+    end else begin
+      if (push) begin
+        write_q <= write_q + 2'd1;
+      end
+      if (pop) begin
+        read_q <= read_q + 2'd1;
+      end
+      count_q <= count_q + 3'(push) - 3'(pop);
+    end
+  end
+
+  // Update the pins at edges that raise ts_clk
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ts_data  <= '0;
+      ts_valid <= 1'b0;
+      ts_sync  <= 1'b0;
+    end else if (ts_phase) begin
+      ts_valid <= pop;
+      ts_sync  <= pop && fifo_q[read_q].sync;
+      ts_data  <= pop ? fifo_q[read_q].data : 8'd0;
+    end
+  end
+
+  // Count packets and check their sync bytes as they leave
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_sent_q <= 1'b0;
+      sync_error_q  <= 1'b0;
+    end else begin
+      packet_sent_q <= pop && fifo_q[read_q].last;
+      sync_error_q  <= pop && fifo_q[read_q].sync && (fifo_q[read_q].data != SYNC_BYTE);
+    end
+  end
+
+  assign packet_sent = packet_sent_q;
+  assign sync_error = sync_error_q;
+
+endmodule

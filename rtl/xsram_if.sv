@@ -1,0 +1,143 @@
+// External SRAM port
+module xsram_if (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        sram_phase,
+
+  input  logic        req_valid,
+  input  logic [19:0] req_addr,
+  input  logic [15:0] req_wdata,
+  output logic        req_ready,
+  output logic        rsp_valid,
+  output logic [15:0] rsp_data,
+
+  output logic [19:0] sram_addr,
+  output logic        sram_ce_n,
+  output logic        sram_we_n,
+  output logic        sram_oe_n,
+  output logic [15:0] sram_dq_out,
+  output logic        sram_dq_oe,
+  input  logic [15:0] sram_dq_in
+);
+
+  // Bus cycle shown on the pins, one sram_clk period each
+  typedef enum logic [1:0] {
+    BUS_IDLE,
+    BUS_READ,
+    BUS_TURN,
+    BUS_WRITE
+  } bus_state_t;
+
+  logic        pending_q;
+  logic [19:0] pending_addr_q;
+  logic [15:0] pending_wdata_q;
+  logic [15:0] active_wdata_q;
+  bus_state_t  bus_q;
+  logic        start_read;
+  logic        capture;
+  logic [15:0] capture_q;
+  logic        rsp_valid_q;
+  logic        phase_q;
+  logic        phase_qq;
+
+  // Hold one request
+  assign req_ready = !pending_q;
+  assign start_read = sram_phase && pending_q && ((bus_q == BUS_IDLE) || (bus_q == BUS_WRITE));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_q       <= 1'b0;
+      pending_addr_q  <= '0;
+      pending_wdata_q <= '0;
+    end else if (req_valid && !pending_q) begin
+      pending_q       <= 1'b1;
+      pending_addr_q  <= req_addr;
+      pending_wdata_q <= req_wdata;
+    end else if (start_read) begin
+      pending_q <= 1'b0;
+    end
+  end
+
+  // Step the bus at edges that raise sram_clk
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_q          <= BUS_IDLE;
+      active_wdata_q <= '0;
+      sram_addr      <= '0;
+      sram_ce_n      <= 1'b1;
+      sram_we_n      <= 1'b1;
+      sram_oe_n      <= 1'b1;
+      sram_dq_out    <= '0;
+      sram_dq_oe     <= 1'b0;
+    end else if (sram_phase) begin
+      case (bus_q)
+        BUS_READ: begin
+          // Keep oe_n low while the SRAM drives the data
+          bus_q      <= BUS_TURN;
+          sram_ce_n  <= 1'b1;
+          sram_we_n  <= 1'b1;
+          sram_oe_n  <= 1'b0;
+        end
+        BUS_TURN: begin
+          bus_q       <= BUS_WRITE;
+          sram_ce_n   <= 1'b0;
+          sram_we_n   <= 1'b0;
+          sram_oe_n   <= 1'b1;
+          sram_dq_out <= active_wdata_q;
+          sram_dq_oe  <= 1'b1;
+        end
+        default: begin
+          sram_we_n  <= 1'b1;
+          sram_dq_oe <= 1'b0;
+          if (pending_q) begin
+            bus_q          <= BUS_READ;
+            active_wdata_q <= pending_wdata_q;
+            sram_addr      <= pending_addr_q;
+            sram_ce_n      <= 1'b0;
+            sram_oe_n      <= 1'b0;
+          end else begin
+            bus_q     <= BUS_IDLE;
+            sram_ce_n <= 1'b1;
+            sram_oe_n <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Capture read data at the sram_clk edge after the SRAM sampled the read
+  assign capture = sram_phase && (bus_q == BUS_TURN);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_q   <= '0;
+      rsp_valid_q <= 1'b0;
+    end else begin
+      rsp_valid_q <= capture;
+      if (capture) begin
+        capture_q <= sram_dq_in;
+      end
+    end
+  end
+
+  assign rsp_valid = rsp_valid_q;
+  assign rsp_data = capture_q;
+
+  // The capture register is timed as a two-cycle path from the sram_clk edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_q  <= 1'b0;
+      phase_qq <= 1'b0;
+    end else begin
+      phase_q  <= sram_phase;
+      phase_qq <= phase_q;
+    end
+  end
+
+  a_capture_on_phase : assert property (@(posedge clk) disable iff (!rst_n)
+    capture |-> sram_phase && phase_qq && !phase_q);
+
+  a_drive_only_in_write : assert property (@(posedge clk) disable iff (!rst_n)
+    sram_dq_oe |-> !sram_ce_n && !sram_we_n && sram_oe_n);
+
+endmodule

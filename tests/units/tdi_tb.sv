@@ -1,0 +1,380 @@
+// Deinterleaver and SRAM port testbench
+`timescale 1ns / 1ps
+
+module tdi_tb;
+  import chepstow_pkg::*;
+
+  localparam int CELLS = 1 << 20;
+  localparam logic [15:0] POISON = 16'hDEAD;
+
+  logic                   clk = 1'b0;
+  logic                   rst_n = 1'b0;
+  logic                   sram_clk_q = 1'b0;
+  logic                   sram_phase;
+  logic                   depth_720;
+  logic                   in_valid = 1'b0;
+  logic [SYMBOL_BITS-1:0] in_data = '0;
+  logic                   in_ready;
+  logic                   req_valid;
+  logic [19:0]            req_addr;
+  logic [15:0]            req_wdata;
+  logic                   req_ready;
+  logic                   rsp_valid;
+  logic [15:0]            rsp_data;
+  logic                   out_valid;
+  logic [SYMBOL_BITS-1:0] out_data;
+  logic                   out_ready = 1'b1;
+  logic                   frame_mark;
+  logic [19:0]            sram_addr;
+  logic                   sram_ce_n;
+  logic                   sram_we_n;
+  logic                   sram_oe_n;
+  logic [15:0]            sram_dq_out;
+  logic                   sram_dq_oe;
+  logic [15:0]            sram_dq_in = POISON;
+
+  logic [15:0] memory [CELLS];
+  logic [13:0] shadow [CELLS];
+
+  int errors = 0;
+  int depth;
+  int reads = 0;
+  int writes = 0;
+  int outputs = 0;
+  int marks_out = 0;
+  int accepted = 0;
+  int first_accept_cycle = 0;
+  int last_accept_cycle = 0;
+  int cycle = 0;
+  logic random_ready = 1'b0;
+
+  always #4.348 clk = !clk;
+
+  // Forwarded sram_clk, raised by the edge that closes a phase cycle
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_clk_q <= 1'b0;
+    end else begin
+      sram_clk_q <= !sram_clk_q;
+    end
+  end
+
+  assign sram_phase = !sram_clk_q;
+
+  tdi u_tdi (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .depth_720  (depth_720),
+    .in_valid   (in_valid),
+    .in_data    (in_data),
+    .in_ready   (in_ready),
+    .req_valid  (req_valid),
+    .req_addr   (req_addr),
+    .req_wdata  (req_wdata),
+    .req_ready  (req_ready),
+    .rsp_valid  (rsp_valid),
+    .rsp_data   (rsp_data),
+    .out_valid  (out_valid),
+    .out_data   (out_data),
+    .out_ready  (out_ready),
+    .frame_mark (frame_mark)
+  );
+
+  xsram_if u_xsram_if (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .sram_phase  (sram_phase),
+    .req_valid   (req_valid),
+    .req_addr    (req_addr),
+    .req_wdata   (req_wdata),
+    .req_ready   (req_ready),
+    .rsp_valid   (rsp_valid),
+    .rsp_data    (rsp_data),
+    .sram_addr   (sram_addr),
+    .sram_ce_n   (sram_ce_n),
+    .sram_we_n   (sram_we_n),
+    .sram_oe_n   (sram_oe_n),
+    .sram_dq_out (sram_dq_out),
+    .sram_dq_oe  (sram_dq_oe),
+    .sram_dq_in  (sram_dq_in)
+  );
+
+  // Reference deinterleaver, written from the formulas
+  int          pointer [52];
+  int          branch = 0;
+  logic        locked = 1'b0;
+  int          expected_symbol [$];
+  int          expected_write_addr [$];
+  int          expected_write_data [$];
+
+  function automatic int branch_base(input int b);
+    return depth * (51 * b - b * (b - 1) / 2);
+  endfunction
+
+  task automatic reference_reset();
+    for (int b = 0; b < 52; b++) begin
+      pointer[b] = 0;
+    end
+    branch = 0;
+    locked = 1'b0;
+    expected_symbol.delete();
+    expected_write_addr.delete();
+    expected_write_data.delete();
+    for (int location = 0; location < CELLS; location++) begin
+      shadow[location] = memory[location][13:0];
+    end
+  endtask
+
+  task automatic reference_step(input logic [SYMBOL_BITS-1:0] symbol);
+    logic mark;
+    int   address;
+    mark = symbol[14];
+    if (!locked && !mark) begin
+      return;
+    end
+    locked = 1'b1;
+    if (mark) begin
+      branch = 0;
+    end
+    if (branch == 51) begin
+      expected_symbol.push_back(int'(symbol));
+    end else begin
+      address = branch_base(branch) + pointer[branch];
+      expected_symbol.push_back(int'({mark, shadow[address]}));
+      expected_write_addr.push_back(address);
+      expected_write_data.push_back(int'(symbol[13:0]));
+      shadow[address] = symbol[13:0];
+      pointer[branch] = (pointer[branch] + 1) % ((51 - branch) * depth);
+    end
+    branch = (branch + 1) % 52;
+  endtask
+
+  // Behavioural flow-through SRAM and bus checks
+  logic        last_was_read = 1'b0;
+  logic [19:0] last_read_addr = '0;
+  logic [15:0] read_word;
+  logic        reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    cycle++;
+    reset_seen <= !rst_n;
+    if (!rst_n && reset_seen) begin
+      if (!sram_ce_n || !sram_we_n || !sram_oe_n || sram_dq_oe || (sram_addr != 20'd0)) begin
+        $display("ERROR: SRAM pins not idle in reset");
+        errors++;
+      end
+    end else if (rst_n && sram_phase) begin
+      if (sram_dq_oe && !(!sram_ce_n && !sram_we_n)) begin
+        $display("ERROR: sram_dq driven outside a write cycle");
+        errors++;
+      end
+      if (!sram_oe_n && sram_ce_n && !last_was_read) begin
+        $display("ERROR: sram_oe_n low outside a read");
+        errors++;
+      end
+      if (!sram_ce_n && !sram_we_n) begin
+        writes++;
+        if (last_was_read) begin
+          $display("ERROR: write directly after a read at %05h", sram_addr);
+          errors++;
+        end
+        if (!sram_oe_n || !sram_dq_oe) begin
+          $display("ERROR: write with oe_n low or the bus released");
+          errors++;
+        end
+        if (sram_addr != last_read_addr) begin
+          $display("ERROR: write at %05h not preceded by its read", sram_addr);
+          errors++;
+        end
+        if (expected_write_addr.size() == 0) begin
+          $display("ERROR: unexpected write at %05h", sram_addr);
+          errors++;
+        end else begin
+          if ((int'(sram_addr) != expected_write_addr[0]) || (int'(sram_dq_out) != expected_write_data[0])) begin
+            $display("ERROR: write %05h <= %04h, expected %05h <= %04h", sram_addr, sram_dq_out,
+                     expected_write_addr[0], expected_write_data[0]);
+            errors++;
+          end
+          void'(expected_write_addr.pop_front());
+          void'(expected_write_data.pop_front());
+        end
+        memory[sram_addr] <= sram_dq_out;
+        last_was_read <= 1'b0;
+      end else if (!sram_ce_n) begin
+        reads++;
+        if (int'(sram_addr) >= 1326 * depth) begin
+          $display("ERROR: read above the deinterleaver at %05h", sram_addr);
+          errors++;
+        end
+        if (sram_oe_n) begin
+          $display("ERROR: read with oe_n high");
+          errors++;
+        end
+        read_word = memory[sram_addr];
+        last_read_addr <= sram_addr;
+        last_was_read <= 1'b1;
+        fork
+          begin
+            #1;
+            sram_dq_in = POISON;
+            #7.7;
+            sram_dq_in = sram_oe_n ? POISON : read_word;
+            #9.6;
+            sram_dq_in = POISON;
+          end
+        join_none
+      end else begin
+        last_was_read <= 1'b0;
+      end
+    end
+  end
+
+  // Compare the symbols that leave
+  always @(posedge clk) begin
+    if (rst_n && out_valid && out_ready) begin
+      outputs++;
+      if (expected_symbol.size() == 0) begin
+        $display("ERROR: unexpected output %04h", out_data);
+        errors++;
+      end else begin
+        if (int'(out_data) != expected_symbol[0]) begin
+          $display("ERROR: output %0d is %04h, expected %04h", outputs, out_data, expected_symbol[0]);
+          errors++;
+        end
+        void'(expected_symbol.pop_front());
+      end
+    end
+    if (rst_n && frame_mark) begin
+      marks_out++;
+    end
+    if (random_ready) begin
+      out_ready <= ($urandom_range(7) != 0);
+    end
+  end
+
+  // Feed the reference at each accepted symbol
+  always @(posedge clk) begin
+    if (rst_n && in_valid && in_ready) begin
+      reference_step(in_data);
+      if (accepted == 0) begin
+        first_accept_cycle = cycle;
+      end
+      last_accept_cycle = cycle;
+      accepted++;
+    end
+  end
+
+  task automatic send_frame(input int symbols, input logic with_mark, input int gap);
+    for (int index = 0; index < symbols; index++) begin
+      in_valid <= 1'b1;
+      in_data <= {with_mark && (index == 0), 14'($urandom)};
+      @(posedge clk);
+      while (!in_ready) begin
+        @(posedge clk);
+      end
+      in_valid <= 1'b0;
+      repeat (gap) @(posedge clk);
+    end
+  endtask
+
+  task automatic drain();
+    repeat (40) @(posedge clk);
+  endtask
+
+  initial begin
+    int reads_before;
+    int marks_in = 0;
+    real cycles_per_symbol;
+
+    depth_720 = $test$plusargs("depth720");
+    depth = depth_720 ? 720 : 240;
+    for (int location = 0; location < CELLS; location++) begin
+      memory[location] = 16'((location * 37) ^ (location >> 6));
+    end
+    reference_reset();
+    $display("tdi: M = %0d", depth);
+
+    #20;
+    rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+
+    $display("tdi: symbols before the first mark are dropped");
+    reads_before = reads;
+    send_frame(300, 1'b0, 0);
+    drain();
+    if (reads != reads_before || outputs != 0) begin
+      $display("ERROR: %0d SRAM reads and %0d outputs before the first mark", reads - reads_before, outputs);
+      errors++;
+    end
+
+    $display("tdi: whole and short frames at full speed");
+    accepted = 0;
+    send_frame(3744, 1'b1, 0);
+    marks_in++;
+    cycles_per_symbol = real'(last_accept_cycle - first_accept_cycle) / real'(accepted - 1);
+    $display("tdi: %0.2f core cycles a symbol at full speed (7.56 Msymbols/s needs 15.21)", cycles_per_symbol);
+    if (cycles_per_symbol > 10.0) begin
+      $display("ERROR: deinterleaver too slow");
+      errors++;
+    end
+    random_ready = 1'b1;
+    send_frame(1000, 1'b1, 0);
+    send_frame(3744, 1'b1, 2);
+    marks_in += 2;
+    if (!depth_720) begin
+      send_frame(3744, 1'b1, 0);
+      send_frame(1800, 1'b1, 1);
+      marks_in += 2;
+    end
+    drain();
+
+    $display("tdi: datapath reset in mid-frame");
+    fork
+      send_frame(200, 1'b0, 0);
+      begin
+        repeat (500) @(posedge clk);
+        rst_n = 1'b0;
+      end
+    join_any
+    disable fork;
+    in_valid <= 1'b0;
+    repeat (3) @(posedge clk);
+    reference_reset();
+    rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    reads_before = reads;
+    send_frame(100, 1'b0, 0);
+    drain();
+    if (reads != reads_before) begin
+      $display("ERROR: SRAM reads before the first mark after the reset");
+      errors++;
+    end
+    marks_out = 0;
+    send_frame(3744, 1'b1, 0);
+    send_frame(3744, 1'b1, 3);
+    drain();
+    if (marks_out != 2) begin
+      $display("ERROR: %0d frame marks left after the reset, expected 2", marks_out);
+      errors++;
+    end
+
+    if (expected_symbol.size() != 0 || expected_write_addr.size() != 0) begin
+      $display("ERROR: %0d symbols and %0d writes missing", expected_symbol.size(), expected_write_addr.size());
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("tdi: PASS (%0d symbols out, %0d reads, %0d writes)", outputs, reads, writes);
+    end else begin
+      $display("tdi: FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  // Stop a hung run
+  initial begin
+    #20000000;
+    $display("tdi: FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule

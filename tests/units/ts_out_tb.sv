@@ -1,0 +1,209 @@
+// Stream output testbench
+`timescale 1ns / 1ps
+
+module ts_out_tb;
+
+  localparam int PACKET_BYTES = 188;
+
+  logic       clk = 1'b0;
+  logic       rst_n = 1'b0;
+  logic [2:0] phase_count_q = '0;
+  logic       ts_phase;
+  logic       in_valid = 1'b0;
+  logic       in_bit = 1'b0;
+  logic       in_block_start = 1'b0;
+  logic       in_frame_start = 1'b0;
+  logic       in_ready;
+  logic [7:0] ts_data;
+  logic       ts_valid;
+  logic       ts_sync;
+  logic       packet_sent;
+  logic       sync_error;
+
+  int errors = 0;
+  int bytes_out = 0;
+  int packets = 0;
+  int sync_errors = 0;
+  int expected_bytes [$];
+  int expected_sync [$];
+  logic [14:0] scrambler;
+
+  always #4.348 clk = !clk;
+
+  task automatic tick();
+    @(posedge clk);
+    #1;
+  endtask
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_count_q <= '0;
+    end else begin
+      phase_count_q <= phase_count_q + 3'd1;
+    end
+  end
+
+  assign ts_phase = (phase_count_q == 3'd7);
+
+  ts_out dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ts_phase       (ts_phase),
+    .in_valid       (in_valid),
+    .in_bit         (in_bit),
+    .in_block_start (in_block_start),
+    .in_frame_start (in_frame_start),
+    .in_ready       (in_ready),
+    .ts_data        (ts_data),
+    .ts_valid       (ts_valid),
+    .ts_sync        (ts_sync),
+    .packet_sent    (packet_sent),
+    .sync_error     (sync_error)
+  );
+
+  // Receiver at each rising edge of the forwarded ts_clk
+  logic       phase_q = 1'b0;
+  logic [9:0] pins_q = '0;
+
+  always @(posedge clk) begin
+    phase_q <= ts_phase;
+    pins_q <= {ts_valid, ts_sync, ts_data};
+    if (rst_n && !phase_q && ({ts_valid, ts_sync, ts_data} != pins_q)) begin
+      $display("ERROR: stream pins changed away from a ts_clk edge");
+      errors++;
+    end
+    if (rst_n && ts_phase && ts_valid) begin
+      if (expected_bytes.size() == 0) begin
+        $display("ERROR: unexpected byte %02h", ts_data);
+        errors++;
+      end else begin
+        if ((int'(ts_data) != expected_bytes[0]) || (int'(ts_sync) != expected_sync[0])) begin
+          $display("ERROR: byte %0d is %02h sync %b, expected %02h sync %0d", bytes_out, ts_data, ts_sync,
+                   expected_bytes[0], expected_sync[0]);
+          errors++;
+        end
+        void'(expected_bytes.pop_front());
+        void'(expected_sync.pop_front());
+      end
+      bytes_out++;
+    end
+    if (rst_n && !ts_valid && (ts_sync || (ts_data != 8'd0))) begin
+      $display("ERROR: ts_sync or ts_data set without ts_valid");
+      errors++;
+    end
+    if (packet_sent) begin
+      packets++;
+    end
+    if (sync_error) begin
+      sync_errors++;
+    end
+  end
+
+  // Scramble so that the descrambled bytes are the wanted ones
+  function automatic logic next_prbs();
+    logic prbs;
+    prbs = scrambler[13] ^ scrambler[14];
+    scrambler = {scrambler[13:0], prbs};
+    return prbs;
+  endfunction
+
+  // The first bytes of `typed` are sent as zero bits and expected as typed
+  task automatic send_block(input logic first, input int packet_count, input int typed [$]);
+    logic [7:0] value;
+    logic       zero;
+    logic       prbs;
+    if (first) begin
+      scrambler = 15'b000000010101001;
+    end
+    for (int index = 0; index < packet_count * PACKET_BYTES; index++) begin
+      zero = (index < typed.size());
+      if (zero) begin
+        value = 8'(typed[index]);
+      end else if (index % PACKET_BYTES == 0) begin
+        value = 8'h47;
+      end else begin
+        value = 8'($urandom);
+      end
+      expected_bytes.push_back(int'(value));
+      expected_sync.push_back(int'(index % PACKET_BYTES == 0));
+      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+        in_valid = 1'b1;
+        prbs = next_prbs();
+        in_bit = zero ? 1'b0 : (value[bit_index] ^ prbs);
+        in_block_start = (index == 0) && (bit_index == 7);
+        in_frame_start = first && (index == 0) && (bit_index == 7);
+        #1;
+        while (!in_ready) begin
+          tick();
+        end
+        tick();
+        in_valid = 1'b0;
+        in_block_start = 1'b0;
+        in_frame_start = 1'b0;
+        repeat ($urandom_range(1)) tick();
+      end
+    end
+  endtask
+
+  initial begin
+    int zeros [$];
+
+    #20;
+    rst_n = 1'b1;
+    repeat (2) tick();
+
+    $display("ts_out: descrambler first bytes from an all-zero block");
+    zeros = '{'h03, 'hF6, 'h08, 'h34, 'h30, 'hB8, 'hA3, 'h93};
+    send_block(1'b1, 2, zeros);
+    wait (expected_bytes.size() == 0);
+    tick();
+    if (sync_errors != 1) begin
+      $display("ERROR: %0d sync errors for a first byte of 03, expected 1", sync_errors);
+      errors++;
+    end
+
+    $display("ts_out: blocks of 3 and 4 packets, descrambler running on");
+    zeros.delete();
+    send_block(1'b0, 3, zeros);
+    send_block(1'b0, 4, zeros);
+    $display("ts_out: new frame reseeds the descrambler");
+    send_block(1'b1, 2, zeros);
+    wait (expected_bytes.size() == 0);
+    repeat (20) tick();
+    if (packets != 11 || sync_errors != 1) begin
+      $display("ERROR: %0d packets and %0d sync errors, expected 11 and 1", packets, sync_errors);
+      errors++;
+    end
+
+    $display("ts_out: datapath reset clears the pins");
+    fork
+      send_block(1'b1, 1, zeros);
+      begin
+        repeat (300) tick();
+      end
+    join_any
+    disable fork;
+    in_valid = 1'b0;
+    rst_n = 1'b0;
+    tick();
+    if (ts_valid || ts_sync || (ts_data != 8'd0)) begin
+      $display("ERROR: stream pins not 0 in reset");
+      errors++;
+    end
+
+    if (errors == 0) begin
+      $display("ts_out: PASS (%0d bytes, %0d packets)", bytes_out, packets);
+    end else begin
+      $display("ts_out: FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  // Stop a hung run
+  initial begin
+    #20000000;
+    $display("ts_out: FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
