@@ -6,6 +6,7 @@ module dec_buf
   input  logic        mem_clk,
   input  logic        bist_clk,
   input  logic        rst_n,
+  input  logic        mem_rst_n,
 
   // Writer (decoder), always granted
   output logic        wr_free,
@@ -99,7 +100,7 @@ module dec_buf
     .clk       (clk),
     .mem_clk   (mem_clk),
     .bist_clk  (bist_clk),
-    .rst_n     (rst_n),
+    .rst_n     (mem_rst_n),
     .en        (mem_en_q),
     .we        (mem_we_q),
     .addr      (mem_addr_q),

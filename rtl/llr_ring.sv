@@ -6,6 +6,7 @@ module llr_ring
   input  logic         mem_clk,
   input  logic         bist_clk,
   input  logic         rst_n,
+  input  logic         mem_rst_n,
 
   // Writer (demapper)
   input  logic         wr_valid,
@@ -183,7 +184,7 @@ module llr_ring
     .clk       (clk),
     .mem_clk   (mem_clk),
     .bist_clk  (bist_clk),
-    .rst_n     (rst_n),
+    .rst_n     (mem_rst_n),
     .en        (mem_en_q),
     .we        (mem_we_q),
     .addr      (mem_addr_q),
@@ -197,7 +198,7 @@ module llr_ring
     .clk       (clk),
     .mem_clk   (mem_clk),
     .bist_clk  (bist_clk),
-    .rst_n     (rst_n),
+    .rst_n     (mem_rst_n),
     .en        (mem_en_q),
     .we        (mem_we_q),
     .addr      (mem_addr_q),

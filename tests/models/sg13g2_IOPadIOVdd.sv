@@ -1,0 +1,9 @@
+// I/O supply pad model
+module sg13g2_IOPadIOVdd (
+  inout wire iovdd,
+  inout wire iovss,
+  inout wire vdd,
+  inout wire vss
+);
+
+endmodule

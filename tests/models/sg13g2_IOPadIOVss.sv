@@ -1,0 +1,9 @@
+// I/O ground pad model
+module sg13g2_IOPadIOVss (
+  inout wire iovdd,
+  inout wire iovss,
+  inout wire vdd,
+  inout wire vss
+);
+
+endmodule

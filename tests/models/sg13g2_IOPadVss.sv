@@ -1,0 +1,9 @@
+// Core ground pad model
+module sg13g2_IOPadVss (
+  inout wire iovdd,
+  inout wire iovss,
+  inout wire vdd,
+  inout wire vss
+);
+
+endmodule

@@ -1,0 +1,19 @@
+// Clock gate cell model
+module sg13g2_lgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK
+);
+
+  logic enable_latch;
+
+  // Hold the enable while the clock is high
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = GATE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
