@@ -489,10 +489,4 @@ two-port macros, all macros side by side. Exit mirrors entry, and the resets
 are released last. Done and one fail bit a macro are then readable. A run
 takes about 12,000 core cycles.
 
-Reference model
----------------
-
-``model/`` holds the reference model in Python: the code tables and their
-generator, the encoder used to make test data, the demapper, the decoder in
-the schedule's order, the BCH decoder and the descrambler. It writes the
-bench's test vectors into ``tests/cases/``.
+.. include:: units/model.rst
