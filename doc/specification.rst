@@ -368,7 +368,9 @@ Clocks
 
 ``core_clk`` reaches the logic through four group clock gates. In functional
 modes all four are open. The functional logic is divided among the groups as
-follows, so that no group holds more than 30% of the flip-flops.
+follows, so that no group holds more than 30% of the flip-flops. Group 0
+carries the decoder's control, which is about as large as four lanes, so it
+takes only two lanes.
 
 .. list-table::
    :header-rows: 1
@@ -376,14 +378,16 @@ follows, so that no group holds more than 30% of the flip-flops.
    * - Group
      - Logic
    * - 0
-     - LDPC lanes 0 to 3, LDPC control, rotators and memory registers
+     - LDPC lanes 0 and 1, LDPC control, rotators, copy, readout and memory
+       registers
    * - 1
-     - LDPC lanes 4 to 7, ``tdi``, ``xsram_if``, ``sym_in`` read side
+     - LDPC lanes 2 to 5, ``tdi``, ``xsram_if``, the clock dividers
    * - 2
-     - LDPC lanes 8 to 11, ``demap``, ``bch``, ``ts_out``
+     - LDPC lanes 6 to 10, ``demap``, the LLR ring, the decoded-bit store,
+       ``bch``, ``ts_out``
    * - 3
-     - LDPC lanes 12 to 15, ``spi_regs``, ``mbist``, the ``sym_clk`` and
-       ``spi_clk`` domains in test mode
+     - LDPC lanes 11 to 15, ``spi_regs``, ``mbist``, the reset synchronizers,
+       and the ``sym_clk`` and ``spi_clk`` domains in test mode
 
 The macros' functional clock pins are driven by a separate gate that is
 closed during shift, and their BIST clock pins by the BIST gate that the MBIST

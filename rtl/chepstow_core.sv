@@ -240,14 +240,26 @@ module chepstow_core
   logic        block_decoded;
   logic [15:0] block_cycles;
 
+  // Lane clock groups
+  // Group 0 also clocks the decoder's control and memory registers, so it
+  // takes two lanes and groups 2 and 3 take five, to keep every group at or
+  // below 30% of the flip-flops.
+  logic [15:0] lane_clk;
+
+  assign lane_clk[1:0]   = {2{group_clk[0]}};
+  assign lane_clk[5:2]   = {4{group_clk[1]}};
+  assign lane_clk[10:6]  = {5{group_clk[2]}};
+  assign lane_clk[15:11] = {5{group_clk[3]}};
+
   ldpc #(
     .POST_WIDTH (POST_WIDTH)
   ) u_ldpc (
     .clk           (group_clk[0]),
-    .lane_clk      (group_clk),
+    .lane_clk      (lane_clk),
     .mem_clk       (mem_clk),
     .bist_clk      (bist_clk),
     .rst_n         (dp_rst_n),
+    .mem_rst_n     (core_rst_n),
     .blk_avail     (ring_blk_avail),
     .blk_info      (ring_blk_info),
     .ring_rd_req   (ring_rd_req),
