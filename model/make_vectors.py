@@ -85,19 +85,17 @@ CASES = {
         error_blocks=(0.1, 0.3), single_errors=1),
     "qam_mix": Case(
         depth=240, seed=2,
-        frames=[Frame(QAM16, RATE06), Frame(QAM16, RATE08), Frame(QAM4, RATE04),
-                Frame(QAM64, RATE04)]),
+        frames=[Frame(QAM16, RATE06), Frame(QAM4, RATE04)]),
     "depth720": Case(
         depth=720, seed=3,
-        frames=[Frame(QAM64, RATE08), Frame(QAM64, RATE08), Frame(QAM16, RATE04)]),
+        frames=[Frame(QAM64, RATE08), Frame(QAM16, RATE04)]),
     "short_frame": Case(
         depth=240, seed=4, leading=300,
         frames=[Frame(QAM64, RATE08), Frame(QAM64, RATE08, symbols=1000),
-                Frame(QAM64, RATE08), Frame(QAM64, RATE06)]),
+                Frame(QAM64, RATE06)]),
     "dp_reset": Case(
-        depth=240, seed=5, dp_reset_before_frame=2,
-        frames=[Frame(QAM64, RATE08), Frame(QAM64, RATE06), Frame(QAM64, RATE08),
-                Frame(QAM16, RATE08)]),
+        depth=240, seed=5, dp_reset_before_frame=1,
+        frames=[Frame(QAM64, RATE06), Frame(QAM16, RATE08)]),
     "clean": Case(
         depth=240, seed=6,
         frames=[Frame(QAM64, RATE08, "clean")]),

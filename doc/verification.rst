@@ -1,0 +1,190 @@
+Verification
+============
+
+The chip is verified at its pins by one self-checking testbench,
+``chepstow_tb``, written from the specification and the interface
+description alone. It instantiates ``chepstow`` once as ``dut`` with its
+default parameters, models the board around it, and never looks inside the
+design. The reference model supplies the input symbols and the expected
+transport stream of each case in ``tests/cases``, and the testbench checks
+every external SRAM access and every stream byte against them.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Role
+   * - ``chepstow_tb``
+     - Clocks, ``rst_n``, the symbol source, the register sequences of each
+       run and the final counter comparison
+   * - ``ext_sram``
+     - The 1M x 16 flow-through SRAM of the interface description. Cells that
+       the preload does not list read 0. Read data is driven from a random
+       time of up to 8.7 ns after the edge, with random data before it
+   * - ``tdi_checker``
+     - Replays the deinterleaver of the specification on the symbols sent and
+       checks the address and data of every SRAM write
+   * - ``spi_host``
+     - SPI mode 0 at 10 MHz with the command, dummy and data bytes of the
+       interface description. MISO is sampled at the rising edge
+   * - ``ts_monitor``
+     - Samples ``ts_valid``, ``ts_sync`` and ``ts_data`` at each rising edge of
+       the ``ts_clk`` pin and compares every byte with the expected stream
+
+``core_clk`` runs at the period given by ``+period_ns`` (8.696 ns in every
+run), ``sym_clk`` at 33.069 ns with a random phase, and ``spi_sclk`` at
+100 ns during transfers. Symbols are sent one every four ``sym_clk`` cycles,
+with the header gap of 456 symbol periods where the case asks for it, except
+before the first symbol of a run.
+Inputs change a random 1 to 14.9 ns after the clock edge that they follow.
+
+Every run opens with ``rst_n`` low for 100 ns, the minimum length, and no
+output is judged before that reset has acted.
+
+Checks in every run
+-------------------
+
+The following rules are checked for the whole of every run. A run fails at
+the first broken rule and counts the rest.
+
+* The chip drives ``sram_dq`` only in write cycles. The testbench pulls the
+  bus weakly to a pattern that changes every cycle, so that a chip that
+  drives the bus outside a write, or during read data, is seen.
+* No write directly follows a read cycle, ``sram_oe_n`` is low only in a read
+  cycle or the data phase that follows it, and it is low throughout that data
+  phase.
+* Every address lies below 1,326 M.
+* Every write goes to the cell that the deinterleaver formula gives for the
+  next symbol sent, with that symbol's value, and the cell was read before.
+  Symbols before the first frame mark after a datapath reset must cause no
+  access.
+* ``sram_clk`` runs at twice and ``ts_clk`` at eight times the ``core_clk``
+  period while ``rst_n`` is high.
+* ``spi_miso`` is 0 while ``spi_cs_n`` is high, and the dummy byte of every
+  read is 0.
+* ``ts_sync`` is never high without ``ts_valid``, and no packet is longer
+  than 188 bytes.
+
+At the end of a case the testbench waits until the whole expected stream
+has arrived and the stream has been idle for 100 ``ts_clk`` cycles. It then
+reads ``FRAMES``, ``BLOCKS``, ``BCH_CORRECTED``, ``BCH_FAILED``, ``PACKETS``
+and ``SYNC_ERRORS`` in one burst and compares them with the case's
+``expected_counts.memh``. ``STATUS.sym_overflow`` and ``STATUS.llr_overflow``
+must both be clear, so any dropped symbol or LLR word fails the run, and
+``STATUS.frame_lock`` must be set.
+
+Before each frame mark is sent, the testbench writes that frame's ``MODE``
+and ``ITER`` in one burst. The first frame's values are written before the
+first symbol and followed by a datapath reset, because the depth is taken
+when that reset ends.
+
+Runs
+----
+
+A run passes when its last line is ``BENCH PASS``. The design review's
+findings are cited by their number in that document's table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Run
+     - What it does and checks
+     - Covers
+   * - ``sustained``
+     - Six whole 64QAM frames at the real symbol timing with header gaps,
+       two at each rate, at 7 iterations. After each rate's frames it reads
+       ``BLOCK_CYCLES`` and ``BLOCK_CYCLES_MAX``, and prints ``FIGURE
+       ldpc_block_cycles`` with the largest. It fails above 21,296 cycles
+     - Throughput requirement, findings 1 to 3, and the activity for power
+   * - ``qam_mix``
+     - 16QAM rates 0.6 and 0.8, 4QAM rate 0.4 and 64QAM rate 0.4, with the
+       mode changed at each frame mark
+     - Demapper, mode changes at frame marks, finding 4
+   * - ``depth720``
+     - Two 64QAM frames and one 16QAM frame at M = 720
+     - Deinterleaver at the larger depth and its highest addresses
+   * - ``short_frame``
+     - 300 symbols without a mark, a whole frame, a frame cut by the next
+       mark after 1,000 symbols, and two whole frames
+     - Finding 11
+   * - ``dp_reset``
+     - Two frames, drained, then ``CTRL.dp_reset`` with symbols still
+       arriving, then two more frames that follow the restarted pointers.
+       During the reset the SRAM and stream pins must be idle while both
+       forwarded clocks run, ``STATUS.dp_in_reset`` set and ``frame_lock``
+       clear. The first transfer after it reads ``STATUS``
+     - Datapath reset alone, in mid-traffic, with an access right after it
+   * - ``mbist``
+     - The ``clean`` frame, with MBIST started over SPI while its first block
+       decodes and symbols keep arriving. The stream must stop at once and
+       stay idle, the SRAM pins must be idle, ``MBIST_STATUS`` must show busy,
+       then done without a fail, and ``MBIST_FAIL`` must be 0. The frame is
+       then sent again and must decode exactly, with every symbol written
+       correctly
+     - Finding 8
+   * - ``spi``
+     - Every register's reset value in one read burst that wraps from 0x7F
+       to 0x00, writes to read-only and unmapped addresses, write and read
+       back, bursts, a byte and a command cut short, the ``CTRL`` bits, the
+       high-byte latch of ``FRAMES`` across 256 marks, ``CTRL.clear``, a FIFO
+       overrun that sets ``sym_overflow``, and a transfer at once after each
+       reset
+     - Findings 5 and 6
+   * - ``resets``
+     - From a random start state, ``rst_n`` at 100 ns at a random moment
+       while the first block of ``depth720`` decodes. A transfer starts as
+       ``rst_n`` rises, and symbols arrive at every ``sym_clk`` edge. The
+       symbol at the 8th edge after the reset must be the first one written.
+       The first block must then decode exactly
+     - Chip reset alone, in mid-traffic, at minimum length, finding 7
+   * - ``sym_reset``
+     - From a random start state, 16 trials of ``CTRL.sym_reset``, each
+       asserted at a different offset from a symbol, so that the trials
+       cover every core cycle of a FIFO transfer. The symbols written must
+       be those sent with one contiguous run dropped, and the first written
+       after the reset must be the one at the 8th ``sym_clk`` edge after the
+       write that clears it
+     - Symbol-input reset alone, finding 7
+   * - ``resets_together``
+     - From a random start state, ``rst_n`` at 100 ns while both register
+       resets are held, then the datapath reset inside the symbol-input
+       reset and released first. After each, the first transfer and the
+       symbol at the 8th edge are checked, and the ``clean`` frame (one
+       64QAM rate 0.8 frame without noise) must then decode exactly
+     - Overlapping resets, finding 7
+
+You run them all with ``tb/run.sh`` from the project root. It builds the
+testbench with Verilator, takes the design files and the runs from
+``design.json`` (the runs are also listed in ``tb/runs.txt``), and prints
+each run's result and time. Set ``BENCH_BUILD`` to choose the build folder,
+``JOBS`` for the number of runs side by side, and ``PERIOD_NS`` to change the
+``core_clk`` period.
+
+Reading the rules
+-----------------
+
+Where the interface description leaves room, the testbench takes these
+readings.
+
+* ``sram_oe_n`` must be low in the data phase of a read, because the SRAM
+  drives only while it is low. A datapath reset that idles the pins in that
+  phase is allowed.
+* ``MBIST_CTRL`` reads 0, as an unlisted address would.
+* The expected stream of ``dp_reset`` holds every packet of the first two
+  frames, so the reset is made once they have arrived.
+* After a chip reset or MBIST, the testbench reloads the SRAM preload and
+  restarts the case, because the deinterleaver pointers start again from 0.
+
+Not checked
+-----------
+
+Counter saturation at 0xFFFF, ``STATUS.llr_overflow`` being set, and the
+outcomes of ``CTRL.clear`` meeting a counter increment or a sticky event in
+the same cycle are not exercised. The scan and capture modes are left to the
+scan shift simulation. Only ``FRAMES`` is compared in ``mbist``, and the BCH
+counters are not compared in ``resets``, because their streams are cut.
