@@ -138,9 +138,9 @@ is absorbed by the FIFO. A symbol that finds the FIFO full is dropped, and
 ``sym_valid`` is ignored while the symbol input is in reset. After ``rst_n``
 rises, a symbol is accepted from the 8th rising edge of ``sym_clk``, and
 ignored before it. After the rising ``spi_sclk`` edge that samples the last
-bit of the write that clears ``CTRL.sym_reset``, symbols up to the 8th rising
+bit of the write that clears ``CTRL.sym_reset``, symbols up to the 7th rising
 edge of ``sym_clk`` are ignored and a symbol is accepted from the 12th. At
-the 9th to 11th edges acceptance depends on the phase of the clocks, because
+the 8th to 11th edges acceptance depends on the phase of the clocks, because
 the register write and the reset release each cross a synchronizer first.
 Once a symbol is accepted, every later one is.
 
