@@ -1,0 +1,182 @@
+#!/usr/bin/env python3
+# Output switching noise estimate
+import bisect
+import os
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+IO_LIBS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_io/lib"
+CORNER_LIBS = {
+    "typical": "sg13g2_io_typ_1p2V_3p3V_25C.lib",
+    "fast": "sg13g2_io_fast_1p32V_3p6V_m40C.lib",
+    "slow": "sg13g2_io_slow_1p08V_3p0V_125C.lib",
+}
+
+# Sink and source current of each drive strength, in mA, at the NOM and FAST
+# corners, from the IHP SG13G2 I/O library documentation, drive strength
+# simulation, tables "Sink current" and "Source current".
+SINK_MA = {4: {"typical": 4.0, "fast": 6.1}, 16: {"typical": 16.0, "fast": 24.5}, 30: {"typical": 30.0, "fast": 46.0}}
+SOURCE_MA = {4: {"typical": 4.0, "fast": 6.4}, 16: {"typical": 16.0, "fast": 25.5}, 30: {"typical": 30.0, "fast": 47.8}}
+
+# Assumptions
+BOND_WIRE_NH = 2.0
+BOARD_LOAD_PF = 10.0
+CORE_SLEW_NS = 0.2
+
+# The limit is the noise margin of 3.3 V LVCMOS (VOL 0.4 V against VIL 0.8 V,
+# and VOH 2.4 V against VIH 2.0 V, JEDEC JESD8C.01). A quiet output carries
+# the bounce of its own rail to the board, so the bounce must stay below it.
+LIMIT_V = 0.4
+
+# The plan put every output on 30 mA pads, with 3 IOVDD and 2 IOVSS pads.
+PLAN_STRENGTH = 30
+PLAN_IOVDD = 3
+PLAN_IOVSS = 2
+
+# Output budgets at the pin, in ns from the launching edge, and the time
+# allowed inside the core for the clock tree, the flop and, for SPI, the
+# sclk input pad.
+BUDGETS = {
+    "sram": (17.391 - 7.8, 1.5),
+    "ts": (69.565 - 30.0, 1.5),
+    "spi_miso": (100.0 - 50.0, 3.0),
+}
+
+
+def read_pads(path):
+    """Pad cell and port group of every pad instance."""
+    pads = []
+    for master, name in re.findall(r"^\s*(sg13g2_IOPad\w+)\s+(u_pad_\w+)\s*\(", path.read_text(), re.M):
+        port = name[len("u_pad_"):]
+        group = "sram" if port.startswith("sram_") else "ts" if port.startswith("ts_") else port
+        pads.append((master, port, group))
+    return pads
+
+
+def read_tables(path):
+    """Delay and transition tables, and drive current, of each output pad."""
+    text = path.read_text()
+    cells = {}
+    for match in re.finditer(r"cell \((sg13g2_IOPad(?:Out|InOut)\d+mA)\)", text):
+        body = text[match.end():match.end() + 60000]
+        pad_pin = body[body.find("pin (pad)"):]
+        cell = {"drive": float(re.search(r"drive_current : ([\d.]+)", pad_pin).group(1))}
+        for kind in ("cell_rise", "cell_fall", "rise_transition", "fall_transition"):
+            table = pad_pin[pad_pin.find(kind + " ("):]
+            slews = [float(x) for x in re.search(r'index_1 \("([^"]+)"', table).group(1).split(",")]
+            loads = [float(x) for x in re.search(r'index_2 \("([^"]+)"', table).group(1).split(",")]
+            rows = re.search(r"values \((.*?)\);", table, re.S).group(1)
+            values = [[float(x) for x in row.split(",")] for row in re.findall(r'"([^"]+)"', rows)]
+            cell[kind] = (slews, loads, values)
+        cells[match.group(1)] = cell
+    return cells
+
+
+def lookup(table, slew, load):
+    """Bilinear interpolation in a Liberty table."""
+    slews, loads, values = table
+
+    def bracket(axis, value):
+        upper = max(1, min(len(axis) - 1, bisect.bisect_left(axis, value)))
+        return upper - 1, upper, (value - axis[upper - 1]) / (axis[upper] - axis[upper - 1])
+
+    row0, row1, row_part = bracket(slews, slew)
+    col0, col1, col_part = bracket(loads, load)
+    low = values[row0][col0] * (1 - col_part) + values[row0][col1] * col_part
+    high = values[row1][col0] * (1 - col_part) + values[row1][col1] * col_part
+    return low * (1 - row_part) + high * row_part
+
+
+def strength(master):
+    return int(re.search(r"(\d+)mA", master).group(1))
+
+
+def output_master(strength_ma, inout):
+    return f"sg13g2_IOPad{'InOut' if inout else 'Out'}{strength_ma}mA"
+
+
+def bounce(switching, supply_pads, currents, edge, tables):
+    """Rail bounce in V: bond wires in parallel, each output ramping its current over its edge."""
+    slope = 0.0
+    for master in switching:
+        slope += currents[strength(master)] / lookup(tables[master][edge], CORE_SLEW_NS, BOARD_LOAD_PF)
+    return BOND_WIRE_NH / supply_pads * slope / 1000.0
+
+
+def main():
+    failed = False
+    pad_file = Path(sys.argv[1]) if len(sys.argv) > 1 else ROOT / "rtl" / "chepstow.sv"
+    pads = read_pads(pad_file)
+    if not pads:
+        print(f"ssn: no pads found in {pad_file}")
+        return 1
+    iovss = sum(1 for master, _, _ in pads if master == "sg13g2_IOPadIOVss")
+    iovdd = sum(1 for master, _, _ in pads if master == "sg13g2_IOPadIOVdd")
+    outputs = [(master, port, group) for master, port, group in pads if re.match(r"sg13g2_IOPad(Out|InOut)", master)]
+    print(f"ssn: {len(pads)} pads, {len(outputs)} outputs, {iovdd} IOVDD, {iovss} IOVSS")
+
+    tables = {corner: read_tables(IO_LIBS / name) for corner, name in CORNER_LIBS.items()}
+    for master, cell in tables["typical"].items():
+        if cell["drive"] != SINK_MA[strength(master)]["typical"]:
+            print(f"ssn: {master} drives {cell['drive']} mA in Liberty, not the documented figure")
+            failed = True
+
+    # Worst edge
+    # The core edge that raises ts_clk also raises sram_clk, so every SRAM and
+    # stream output may change on it. The forwarded clocks rise, and spi_miso
+    # is asynchronous and may turn either way.
+    clocks = {"sram_clk", "ts_clk"}
+    falling = [(master, port) for master, port, _ in outputs if port not in clocks]
+    rising = [(master, port) for master, port, _ in outputs]
+    print(f"ssn: worst edge has {len(falling)} outputs that may fall and {len(rising)} that may rise")
+
+    def inout(port):
+        return port.startswith("sram_dq")
+
+    cases = {
+        "plan": ([output_master(PLAN_STRENGTH, inout(port)) for _, port in falling],
+                 [output_master(PLAN_STRENGTH, inout(port)) for _, port in rising], PLAN_IOVSS, PLAN_IOVDD),
+        "design": ([master for master, _ in falling], [master for master, _ in rising], iovss, iovdd),
+    }
+    print(f"{'case':8s} {'corner':8s} {'ground V':>9s} {'supply V':>9s}")
+    for name, (fall_set, rise_set, ground_pads, supply_pads) in cases.items():
+        for corner in ("typical", "fast"):
+            currents_sink = {key: value[corner] for key, value in SINK_MA.items()}
+            currents_source = {key: value[corner] for key, value in SOURCE_MA.items()}
+            ground = bounce(fall_set, ground_pads, currents_sink, "fall_transition", tables[corner])
+            supply = bounce(rise_set, supply_pads, currents_source, "rise_transition", tables[corner])
+            verdict = ""
+            if name == "design" and max(ground, supply) > LIMIT_V:
+                verdict = f"over {LIMIT_V} V"
+                failed = True
+            print(f"{name:8s} {corner:8s} {ground:9.2f} {supply:9.2f} {verdict}")
+
+    # Output budgets at the slow corner
+    print(f"ssn: pad delay into {BOARD_LOAD_PF:g} pF at the slow corner against the output budgets")
+    groups = {}
+    for master, port, group in outputs:
+        groups.setdefault(group, set()).add(master)
+    for group, masters in sorted(groups.items()):
+        available, allowance = BUDGETS[group]
+        for master in sorted(masters):
+            inout_pad = "InOut" in master
+            for strength_ma in (4, 16, 30):
+                cell = tables["slow"][output_master(strength_ma, inout_pad)]
+                delay = max(lookup(cell["cell_rise"], CORE_SLEW_NS, BOARD_LOAD_PF),
+                            lookup(cell["cell_fall"], CORE_SLEW_NS, BOARD_LOAD_PF))
+                slack = available - allowance - delay
+                used = " (placed)" if strength_ma == strength(master) else ""
+                table_end = cell["cell_rise"][1][-1]
+                print(f"  {group:9s} {output_master(strength_ma, inout_pad):24s} delay {delay:5.2f} ns, "
+                      f"slack {slack:6.2f} ns of {available:.3f}, tables to {table_end:g} pF{used}")
+                if used and slack < 0:
+                    failed = True
+
+    print("ssn: FAIL" if failed else "ssn: PASS")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

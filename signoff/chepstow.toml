@@ -1,0 +1,112 @@
+# Chepstow-FEC sign-off
+include = "signoff/chepstow.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/chepstow.v"
+def = "build/layout/final.def"
+gds = "build/layout/chepstow.gds"
+
+# Power at the peak workload
+[power]
+workload = "test=sustained"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["sdc/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/mbist.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/shift.sdc"]
+
+# Corners, with the pads' own Liberty beside the cells
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# SRAM macros
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Board load on the output pads
+[[timing.macro_pin]]
+name = ["u_pad_sram_*/pad", "u_pad_ts_*/pad", "u_pad_spi_miso/pad"]
+reason = "The board load of 10 pF lies above the pads' own Liberty limit of 2.1 to 2.6 pF, inside the range of their delay tables, which reach 15 pF."
+
+# Asynchronous inputs and crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "The chip reset asserts asynchronously and is released through reset_sync in each clock domain."
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "Held by the tester for a whole test and tied low in the application."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clk_rst.sym_hold_q"]
+reason = "The symbol-input reset request from the register file and MBIST asserts the sym_clk reset synchronizer asynchronously and is released through it."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_sym_in.write_gray_q", "u_core.u_sym_in.read_ready_q", "u_core.u_sym_in.overflow_toggle_q", "u_core.u_spi_regs.u_target.write_toggle", "u_core.u_spi_regs.u_target.read_toggle"]
+reason = "The symbol FIFO's Gray write pointer, the read side's ready flag, and the toggles that announce a symbol overflow and each SPI write and read pass two-flop synchronizers."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_sym_in.storage_q"]
+to = ["u_core.u_sym_in.out_data_q"]
+reason = "A FIFO word is written one sym_clk edge before the Gray write pointer that covers it, and is read only once that pointer has passed its synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_regs.u_target.write_address", "u_core.u_spi_regs.u_target.write_data", "u_core.u_spi_regs.u_target.read_address"]
+reason = "The SPI target holds the address and data of a transfer still until its write or read toggle has been synchronized into core_clk, which is when the register file takes them."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi_regs.read_data_q"]
+to = ["u_core.u_spi_regs.u_target.miso_shift_q"]
+reason = "The register file samples the read data in core_clk during the byte before it is sent, and the word then holds still for the eight spi_sclk periods (800 ns) before the target loads it into the MISO shift register."
+
+# Scan
+[[inserted]]
+hold = { test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "Scan flops and chains are added by the layout flow. With test_mode low, scan enable is low and ts_data carries the stream."
