@@ -1,0 +1,54 @@
+# Layout commands from the clock tree to the GDS
+
+BACKEND_STAGES := cts repair global_route route eco final
+KLAYOUT := KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz
+BACKEND_SETTINGS := flow/settings.tcl $(wildcard sdc/*.sdc)
+
+.PHONY: backend backend-check backend-picture $(addprefix backend-,$(BACKEND_STAGES)) backend-gds
+
+# Stages, each from the database of the one before
+$(LAYOUT_DIR)/cts.odb: flow/cts.tcl $(LAYOUT_DIR)/detail_place.odb
+$(LAYOUT_DIR)/repair.odb: flow/repair.tcl $(LAYOUT_DIR)/cts.odb
+$(LAYOUT_DIR)/global_route.odb: flow/global_route.tcl $(LAYOUT_DIR)/repair.odb
+$(LAYOUT_DIR)/route.odb: flow/route.tcl $(LAYOUT_DIR)/global_route.odb
+$(LAYOUT_DIR)/eco.odb: flow/eco.tcl $(LAYOUT_DIR)/route.odb
+
+$(addprefix $(LAYOUT_DIR)/,$(addsuffix .odb,cts repair global_route route eco)): $(BACKEND_SETTINGS)
+	@echo "layout: $(basename $(notdir $@)), log in $(basename $@).log"
+	$(LAYPNR) flow/$(basename $(notdir $@)).tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+
+# Fill cells, checks, and the database, DEF and netlist for sign-off
+$(LAYOUT_DIR)/final.odb: flow/finish.tcl $(LAYOUT_DIR)/eco.odb $(BACKEND_SETTINGS)
+	@echo "layout: finish, log in $(LAYOUT_DIR)/finish.log"
+	FINISH_FROM=eco $(LAYPNR) flow/finish.tcl > $(LAYOUT_DIR)/finish.log 2>&1 || { tail -20 $(LAYOUT_DIR)/finish.log; exit 1; }
+
+# GDS with the kit's cells, fill and the seal ring
+$(LAYOUT_DIR)/final.gds: flow/gds.py $(LAYOUT_DIR)/final.odb
+	@echo "layout: GDS, log in $(LAYOUT_DIR)/gds.log"
+	$(KLAYOUT) -r flow/gds.py -rd layout_dir=$(abspath $(LAYOUT_DIR)) > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	@tail -3 $(LAYOUT_DIR)/gds.log
+
+backend-cts: $(LAYOUT_DIR)/cts.odb
+backend-repair: $(LAYOUT_DIR)/repair.odb
+backend-global_route: $(LAYOUT_DIR)/global_route.odb
+backend-route: $(LAYOUT_DIR)/route.odb
+backend-eco: $(LAYOUT_DIR)/eco.odb
+backend-final: $(LAYOUT_DIR)/final.odb
+backend-gds: $(LAYOUT_DIR)/final.gds
+
+# Whole back end
+backend: $(LAYOUT_DIR)/final.gds backend-check backend-picture
+
+# Clock offset, utilization and hold share of the final layout
+backend-check: $(LAYOUT_DIR)/final.odb
+	OFFSET_STAGE=final OFFSET_PARASITICS=extracted $(LAYPNR) scripts/macro_clock_offset.tcl > $(LAYOUT_DIR)/macro_clock_offset.log 2>&1; \
+	  status=$$?; grep -E '^(slow|fast)|PASSED|FAILED|Error' $(LAYOUT_DIR)/macro_clock_offset.log; test $$status -eq 0
+	python3 scripts/utilization.py --def $(LAYOUT_DIR)/final.def
+	python3 scripts/hold_share.py --def $(LAYOUT_DIR)/final.def \
+	  --hold-list $(LAYOUT_DIR)/cts_hold_cells.txt \
+	  --hold-list $(LAYOUT_DIR)/hold_cells.txt \
+	  --hold-list $(LAYOUT_DIR)/eco_hold_cells.txt
+
+# Picture of the routed layout
+backend-picture: $(LAYOUT_DIR)/final.odb
+	PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$(LAYOUT_DIR)/routed.png $(PICTURE)
