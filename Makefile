@@ -4,9 +4,22 @@ SHELL := /bin/bash
 POST_WIDTH ?= 7
 export POST_WIDTH
 
-.PHONY: all tables vectors model-test units bench test signoff-quick early ci clean
+.PHONY: all tables vectors model-test units bench test signoff-quick mutants early ci signoff handoff clean FORCE
 
 all: test
+
+# Content stamps
+# Each stage depends on the stamp of its inputs, and a stamp is rewritten
+# only when the content of those inputs changes, so a checkout or a touched
+# file does not redo a stage whose inputs are the same.
+STAMP_DIR := build/stamps
+
+$(STAMP_DIR)/%.sum: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+FORCE:
 
 # Code tables and the decoder schedule
 tables:
@@ -25,6 +38,7 @@ model-test:
 units:
 	tests/units/run.sh build/units
 	tests/control/run.sh
+	tests/ldpc/run.sh
 
 # Chip testbench, every run
 bench:
@@ -37,7 +51,41 @@ test: model-test units bench
 signoff-quick:
 	signoff run signoff/chepstow.toml --only lock,design,bench --out build/signoff-quick
 
+mutants:
+	signoff run signoff/chepstow.toml --only lock,design,bench,mutants --out build/signoff-mutants
+
+# Constraints and taps of the placed design
+early: $(LAYOUT_DIR)/detail_place.odb
+	signoff run signoff/chepstow.toml --early $(LAYOUT_DIR)/detail_place.def --out build/signoff-early
+
+# A project check that may stand in signoff/pending as a listed miss
+LISTED := scripts/listed_miss.sh
+
+# Continuous integration
+ci:
+	$(MAKE) model-test
+	signoff run signoff/chepstow.toml --only lock,design,bench,mutants --out build/signoff-ci
+	$(MAKE) synth
+	$(MAKE) layout-ci
+	$(MAKE) early
+	$(LISTED) floorplan_rules python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/detail_place.def --chains $(LAYOUT_DIR)/chains.txt
+	$(LISTED) eqcheck $(MAKE) eqcheck EQ_NETLIST=$(LAYOUT_DIR)/detail_place.v EQ_CONSTANTS='{test_mode: 0}' EQ_BUDGET=900
+
+# Whole flow to GDS, the sign-off command and the project's own checks
+signoff: $(LAYOUT_DIR)/final.gds
+	$(MAKE) backend-check
+	$(LISTED) scan_shift $(MAKE) scan-sim LAYOUT_STAGE=final
+	$(LISTED) reset_4state $(MAKE) reset-sim
+	$(LISTED) mbist_netlist $(MAKE) mbist-sim LAYOUT_STAGE=final
+	$(LISTED) shift_ir_drop $(MAKE) shift-ir LAYOUT_STAGE=final
+	$(LISTED) ssn_estimate python3 scripts/ssn_estimate.py
+	$(LISTED) floorplan_rules python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/chains.txt
+	signoff run signoff/chepstow.toml --out build/signoff/chepstow
+
 clean:
 	rm -rf build/*
 
 include tools/tools.mk
+include tools/layout.mk
+include tools/backend.mk
+include tools/netlist.mk

@@ -21,6 +21,13 @@ module reset_sync (
   end
 
   // Hand the raw reset to the flops in test mode so the tester controls it
-  assign sync_rst_n = test_mode ? rst_n : stage2_q;
+  // The bypass is a kit cell so that synthesis keeps it apart from the
+  // flops it resets, and the crossing check sees the synchronizer's output.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2_q),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (sync_rst_n)
+  );
 
 endmodule

@@ -46,7 +46,7 @@ module sym_in
   logic                   read_ready_q;
   logic [PTR_BITS-1:0]    write_ptr_next;
   logic [PTR_BITS-1:0]    read_ptr_q;
-  logic [PTR_BITS-1:0]    to_gray_read_ptr;
+  logic [PTR_BITS-1:0]    read_gray_q;
   logic [PTR_BITS-1:0]    write_gray_core;
   logic [PTR_BITS-1:0]    read_ptr_next;
   logic                   empty;
@@ -93,7 +93,7 @@ module sym_in
   sync_bits #(.WIDTH(PTR_BITS)) u_read_ptr_sync (
     .clk   (sym_clk),
     .rst_n (sym_rst_n),
-    .d     (to_gray_read_ptr),
+    .d     (read_gray_q),
     .q     (read_gray_sym)
   );
 
@@ -142,18 +142,20 @@ module sym_in
     .q     (write_gray_core)
   );
 
-  assign to_gray_read_ptr = to_gray(read_ptr_q);
   assign read_ptr_next = read_ptr_q + PTR_BITS'(1);
-  assign empty = (to_gray_read_ptr == write_gray_core);
+  assign empty = (read_gray_q == write_gray_core);
 
   // Keep draining while the datapath is in reset
   assign pop = !empty && (!out_valid_q || out_ready || !dp_rst_n);
 
+  // Register the Gray pointer, so that only flops feed its synchronizer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_ptr_q <= '0;
+      read_ptr_q  <= '0;
+      read_gray_q <= '0;
     end else if (pop) begin
-      read_ptr_q <= read_ptr_next;
+      read_ptr_q  <= read_ptr_next;
+      read_gray_q <= to_gray(read_ptr_next);
     end
   end
 

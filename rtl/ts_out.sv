@@ -149,4 +149,22 @@ module ts_out (
   assign packet_sent = packet_sent_q;
   assign sync_error = sync_error_q;
 
+  // Pins change only at edges that raise ts_clk
+  // This backs the eight-cycle path to the stream pins in the constraints.
+  logic [9:0] pins_q;
+  logic       ts_phase_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pins_q     <= '0;
+      ts_phase_q <= 1'b0;
+    end else begin
+      pins_q     <= {ts_data, ts_valid, ts_sync};
+      ts_phase_q <= ts_phase;
+    end
+  end
+
+  a_pins_on_phase : assert property (@(posedge clk) disable iff (!rst_n)
+    ({ts_data, ts_valid, ts_sync} != pins_q) |-> ts_phase_q);
+
 endmodule

@@ -140,4 +140,19 @@ module xsram_if (
   a_drive_only_in_write : assert property (@(posedge clk) disable iff (!rst_n)
     sram_dq_oe |-> !sram_ce_n && !sram_we_n && sram_oe_n);
 
+  // Pins change only at edges that raise sram_clk
+  // This backs the two-cycle path to the SRAM pins in the constraints.
+  logic [39:0] pins_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pins_q <= {20'd0, 3'b111, 16'd0, 1'b0};
+    end else begin
+      pins_q <= {sram_addr, sram_ce_n, sram_we_n, sram_oe_n, sram_dq_out, sram_dq_oe};
+    end
+  end
+
+  a_pins_on_phase : assert property (@(posedge clk) disable iff (!rst_n)
+    ({sram_addr, sram_ce_n, sram_we_n, sram_oe_n, sram_dq_out, sram_dq_oe} != pins_q) |-> phase_q);
+
 endmodule

@@ -43,7 +43,8 @@ set_input_delay -clock sram_clk -min 0.0 [get_ports {sram_dq[*]}]
 
 # SRAM pins launch every other core edge
 # xsram_if loads its pin registers only at an edge that closes a cycle with
-# sram_phase high, which is the edge that raises sram_clk.
+# sram_phase high, which is the edge that raises sram_clk, as the assertion
+# a_pins_on_phase in xsram_if checks.
 set_multicycle_path -setup -start 2 -to $sram_outputs
 set_multicycle_path -hold -start 1 -to $sram_outputs
 
@@ -61,7 +62,8 @@ set_output_delay -clock ts_clk -min 0.0 $stream_outputs
 
 # Stream pins launch every eighth core edge
 # ts_out loads its pin registers only at an edge that closes a cycle with
-# ts_phase high, which is the edge that raises ts_clk.
+# ts_phase high, which is the edge that raises ts_clk, as the assertion
+# a_pins_on_phase in ts_out checks.
 set_multicycle_path -setup -start 8 -to $stream_outputs
 set_multicycle_path -hold -start 7 -to $stream_outputs
 

@@ -58,6 +58,7 @@ module bch_tb;
     .mem_clk     (clk),
     .bist_clk    (clk),
     .rst_n       (rst_n),
+    .mem_rst_n   (rst_n),
     .wr_free     (wr_free),
     .wr_en       (wr_en),
     .wr_word     (wr_word),

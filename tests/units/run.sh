@@ -46,7 +46,7 @@ macros=(-DFUNCTIONAL
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 
-compile sym_in "$rtl/chepstow_pkg.sv" "$rtl/sync_bits.sv" "$rtl/reset_sync.sv" "$rtl/sym_in.sv" &&
+compile sym_in "$rtl/chepstow_pkg.sv" "$rtl/sync_bits.sv" "$rtl/reset_sync.sv" "$root/tests/models/sg13g2_mux2_1.sv" "$rtl/sym_in.sv" &&
   run sym_in
 
 compile tdi "$rtl/chepstow_pkg.sv" "$rtl/tdi.sv" "$rtl/xsram_if.sv" &&
