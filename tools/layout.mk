@@ -12,20 +12,32 @@ LAYOUT_SETTINGS := flow/settings.tcl
 .PHONY: layout layout-ci layout-check layout-picture $(addprefix layout-,$(LAYOUT_STAGES))
 
 # Run each stage on the database of the one before
-$(LAYOUT_DIR)/floorplan.odb: flow/floorplan.tcl $(LAYOUT_SETTINGS) $(LAYOUT_NETLIST) $(wildcard sdc/*.sdc)
+$(STAMP_DIR)/floorplan.sum: flow/floorplan.tcl $(LAYOUT_SETTINGS) $(LAYOUT_NETLIST) $(wildcard sdc/*.sdc)
+
+$(LAYOUT_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sum
 	@mkdir -p $(LAYOUT_DIR)
 	@echo "layout: floorplan, log in $(LAYOUT_DIR)/floorplan.log"
 	$(LAYPNR) flow/floorplan.tcl > $(LAYOUT_DIR)/floorplan.log 2>&1 || { tail -20 $(LAYOUT_DIR)/floorplan.log; exit 1; }
 
-$(LAYOUT_DIR)/pads.odb: flow/pads.tcl $(LAYOUT_DIR)/floorplan.odb
-$(LAYOUT_DIR)/macros.odb: flow/macros.tcl $(LAYOUT_DIR)/pads.odb
-$(LAYOUT_DIR)/pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/macros.odb
-$(LAYOUT_DIR)/scan_swap.odb: flow/scan_swap.tcl $(LAYOUT_DIR)/pdn.odb
-$(LAYOUT_DIR)/place.odb: flow/place.tcl $(LAYOUT_DIR)/scan_swap.odb
-$(LAYOUT_DIR)/scan_stitch.odb: flow/scan_stitch.tcl $(LAYOUT_DIR)/place.odb
-$(LAYOUT_DIR)/detail_place.odb: flow/detail_place.tcl $(LAYOUT_DIR)/scan_stitch.odb
+$(STAMP_DIR)/pads.sum: flow/pads.tcl $(LAYOUT_DIR)/floorplan.odb
+$(STAMP_DIR)/macros.sum: flow/macros.tcl $(LAYOUT_DIR)/pads.odb
+$(STAMP_DIR)/pdn.sum: flow/pdn.tcl $(LAYOUT_DIR)/macros.odb
+$(STAMP_DIR)/scan_swap.sum: flow/scan_swap.tcl $(LAYOUT_DIR)/pdn.odb
+$(STAMP_DIR)/place.sum: flow/place.tcl $(LAYOUT_DIR)/scan_swap.odb
+$(STAMP_DIR)/scan_stitch.sum: flow/scan_stitch.tcl $(LAYOUT_DIR)/place.odb
+$(STAMP_DIR)/detail_place.sum: flow/detail_place.tcl $(LAYOUT_DIR)/scan_stitch.odb
 
-$(addprefix $(LAYOUT_DIR)/,$(addsuffix .odb,$(filter-out floorplan,$(LAYOUT_STAGES)))): $(LAYOUT_SETTINGS)
+$(LAYOUT_DIR)/pads.odb: $(STAMP_DIR)/pads.sum
+$(LAYOUT_DIR)/macros.odb: $(STAMP_DIR)/macros.sum
+$(LAYOUT_DIR)/pdn.odb: $(STAMP_DIR)/pdn.sum
+$(LAYOUT_DIR)/scan_swap.odb: $(STAMP_DIR)/scan_swap.sum
+$(LAYOUT_DIR)/place.odb: $(STAMP_DIR)/place.sum
+$(LAYOUT_DIR)/scan_stitch.odb: $(STAMP_DIR)/scan_stitch.sum
+$(LAYOUT_DIR)/detail_place.odb: $(STAMP_DIR)/detail_place.sum
+
+$(addprefix $(STAMP_DIR)/,$(addsuffix .sum,$(filter-out floorplan,$(LAYOUT_STAGES)))): $(LAYOUT_SETTINGS)
+
+$(addprefix $(LAYOUT_DIR)/,$(addsuffix .odb,$(filter-out floorplan,$(LAYOUT_STAGES)))):
 	@echo "layout: $(basename $(notdir $@)), log in $(basename $@).log"
 	$(LAYPNR) flow/$(basename $(notdir $@)).tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 
@@ -34,7 +46,7 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval layout-$(stage): $(LAYOUT_DIR)/$(stage).
 # Run the whole flow, or the part that CI runs
 layout: $(LAYOUT_DIR)/detail_place.odb layout-check layout-picture
 
-layout-ci: $(LAYOUT_DIR)/place.odb
+layout-ci: $(LAYOUT_DIR)/detail_place.odb
 
 # Check the floorplan and scan rules
 layout-check: $(LAYOUT_DIR)/detail_place.odb

@@ -42,10 +42,10 @@ puts "synth: reading [llength $rtl_files] files at POST_WIDTH $post_width"
 read_rtl -top chepstow -parameter POST_WIDTH=$post_width {*}$rtl_files
 link_design chepstow
 
-# Keep the clock cells
-# The constraints and the layout scripts find the gates and clock muxes by
-# their instance names, so they must stay as the RTL places them.
-set_dont_touch [get_cells -hierarchical {*u_group_gate*.u_cell *u_mem_gate.u_cell *u_bist_gate.u_cell *_clk_mux.u_cell}]
+# Keep the clock, reset and scan-out cells
+# The constraints and the layout scripts find the gates and muxes by their
+# instance names, so they must stay as the RTL places them.
+set_dont_touch [get_cells -hierarchical {*u_group_gate*.u_cell *u_mem_gate.u_cell *u_bist_gate.u_cell *_clk_mux.u_cell *_rst_sync.u_bypass *g_scan_out*.u_mux}]
 
 # Read the functional constraints
 read_sdc sdc/func.sdc

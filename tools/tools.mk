@@ -14,7 +14,9 @@ SYNTH := gatesyn tools/synth.tcl
 # Synthesis at the chosen width
 synth: $(SYNTH_DIR)/chepstow.v
 
-$(SYNTH_DIR)/chepstow.v: tools/synth.tcl $(RTL_FILES) $(SDC_FILES) design.json
+$(STAMP_DIR)/synth.sum: tools/synth.tcl $(RTL_FILES) $(SDC_FILES) design.json
+
+$(SYNTH_DIR)/chepstow.v: $(STAMP_DIR)/synth.sum
 	@echo "synthesis: POST_WIDTH $(POST_WIDTH), log in $(SYNTH_DIR)/synth.log"
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH) $(POST_WIDTH) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -26,7 +28,7 @@ WIDTHS := 6 7 8
 synth-widths: $(foreach width,$(WIDTHS),$(SYNTH_DIR)/width$(width)/chepstow.v)
 	@for width in $(WIDTHS); do echo "== POST_WIDTH $$width"; cat $(SYNTH_DIR)/width$$width/counts.txt; done
 
-$(SYNTH_DIR)/width%/chepstow.v: tools/synth.tcl $(RTL_FILES) $(SDC_FILES) design.json
+$(SYNTH_DIR)/width%/chepstow.v: $(STAMP_DIR)/synth.sum
 	@echo "synthesis: POST_WIDTH $*, log in $(SYNTH_DIR)/width$*/synth.log"
 	@mkdir -p $(SYNTH_DIR)/width$*
 	$(SYNTH) $* $(SYNTH_DIR)/width$* $(RTL_FILES) > $(SYNTH_DIR)/width$*/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/width$*/synth.log; exit 1; }
@@ -40,6 +42,7 @@ $(SYNTH_DIR)/width%/chepstow.v: tools/synth.tcl $(RTL_FILES) $(SDC_FILES) design
 EQ_NETLIST ?= $(SYNTH_DIR)/chepstow.v
 EQ_STAGES ?= $(SYNTH_DIR)/stages
 EQ_CONSTANTS ?= {}
+EQ_BUDGET ?= 3600
 EQ_GOLDEN_X ?= free
 EQ_REGISTERS ?= free
 EQ_DIR ?= $(shell readlink -f build)/eqcheck
@@ -74,7 +77,7 @@ eqcheck: $(EQ_NETLIST)
 	  echo "constants: $(EQ_CONSTANTS)"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: 4"; \
-	  echo "budget_wall_s: 3600"; \
+	  echo "budget_wall_s: $(EQ_BUDGET)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; } > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml
