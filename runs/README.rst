@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run of the flow. Slacks are in ns at the slow corner in the
+func mode unless a column says otherwise, and areas are standard-cell areas
+in um2. A record of each run that decided something stands beside this
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 14 10 10 8 9 7 10 16
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 001
+     - ``aec4055``
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 997,760
+     - ``001-first-synthesis.rst``
+   * - 002a
+     - ``aec4055``
+     - detailed placement
+     - -12.69
+     - not read
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - ``002-placement.rst`` (stopped by the floorplan check)
+   * - 002
+     - ``4a7ebd3``
+     - detailed placement
+     - -12.60 (+0.28 without the SRAM read data)
+     - -175.04
+     - not timed
+     - not routed
+     - not routed
+     - 1,275,804
+     - ``002-placement.rst``
