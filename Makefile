@@ -64,7 +64,7 @@ LISTED := scripts/listed_miss.sh
 # Continuous integration
 ci:
 	$(MAKE) model-test
-	signoff run signoff/chepstow.toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/chepstow.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) synth
 	$(MAKE) layout-ci
 	$(MAKE) early

@@ -71,7 +71,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=sustained",
+      "+test=sustained +verilator+rand+reset+2 +verilator+seed+14",
       "+test=qam_mix",
       "+test=depth720",
       "+test=short_frame",

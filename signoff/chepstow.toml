@@ -9,7 +9,7 @@ gds = "build/layout/chepstow.gds"
 
 # Power at the peak workload
 [power]
-workload = "test=sustained"
+workload = "test=sustained +verilator+rand+reset+2 +verilator+seed+14"
 
 # Modes
 [[mode]]
