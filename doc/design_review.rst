@@ -135,7 +135,7 @@ A run named "pending" has not been made yet and is listed in
        symbols are discarded until the first mark
      - Bench run ``short_frame``: a frame cut after 1,000 symbols between
        whole frames, with 300 leading symbols without a mark, compared with
-       the model
+       the model. Passes
    * - 12
      - All 39 SRAM address, data and control outputs launch on one core edge
        through 30 mA pads onto two IOVSS pads. With 26 falling together and
@@ -144,5 +144,7 @@ A run named "pending" has not been made yet and is listed in
      - High
      - The SRAM, stream and SPI outputs use 16 mA pads where their budgets
        hold into 10 pF, and one of the three IOVDD pads becomes an IOVSS pad
-     - ``scripts/ssn_estimate.py`` on the pad list, and the sign-off output
-       budgets with the weaker pads
+     - ``scripts/ssn_estimate.py`` on the pad list: 0.90 V for the plan and
+       0.24 V for the design at the typical corner, but 0.51 V at the fast
+       corner, over its 0.4 V limit, so the case stays open. The sign-off
+       output budgets with the weaker pads
