@@ -72,7 +72,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=sustained +verilator+rand+reset+2 +verilator+seed+14",
-      "+test=qam_mix",
+      "+test=qam_mix +verilator+rand+reset+2 +verilator+seed+15",
       "+test=depth720",
       "+test=short_frame",
       "+test=dp_reset",

@@ -85,7 +85,7 @@ CASES = {
         error_blocks=(0.1, 0.3), single_errors=1),
     "qam_mix": Case(
         depth=240, seed=2,
-        frames=[Frame(QAM16, RATE06), Frame(QAM4, RATE04)]),
+        frames=[Frame(QAM16, RATE06, iterations=1), Frame(QAM4, RATE04)]),
     "depth720": Case(
         depth=720, seed=3,
         frames=[Frame(QAM64, RATE08), Frame(QAM16, RATE04)]),
