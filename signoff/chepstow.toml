@@ -2,10 +2,19 @@
 include = "signoff/chepstow.limits.toml"
 design = "design.json"
 
+# The chip at full size needs more time than the tools allow by default
+patience = 3
+
 [files]
-synth = "build/synth/chepstow.v"
-def = "build/layout/final.def"
-gds = "build/layout/chepstow.gds"
+synth = "$synth_dir/chepstow.v"
+def = "$layout_dir/final.def"
+gds = "$layout_dir/final.gds"
+
+# Where a run finds its netlist and layout; a recorded run passes its own
+# folders with -D
+[vars]
+synth_dir = "build/synth"
+layout_dir = "build/layout"
 
 # Power at the peak workload
 [power]

@@ -1,0 +1,358 @@
+# Clock trees
+source [file join [file dirname [info script]] settings.tcl]
+open_stage detail_place
+read_constraints
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+# Find one instance by name pattern
+proc find_cell {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    stop_stage "[llength $found] instances match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Find the clock cells
+set root_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
+set group_gates {}
+foreach group {0 1 2 3} {
+  lappend group_gates [find_cell *u_group_gate$group.u_cell]
+}
+set mem_gate [find_cell *u_mem_gate.u_cell]
+set bist_gate [find_cell *u_bist_gate.u_cell]
+set sym_mux [find_cell *u_sym_clk_mux.u_cell]
+set spi_mux [find_cell *u_spi_clk_mux.u_cell]
+
+# Find the forwarded clock flops behind their pads
+# Repair may have put buffers between a flop and its pad, so the trace
+# walks back through them.
+proc forwarded_flop {pad_name} {
+  set net [[[$::block findInst $pad_name] findITerm c2p] getNet]
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      stop_stage "no driver behind $pad_name"
+    }
+    if {[[$driver getMaster] isSequential]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set forwarded_flops [list [forwarded_flop u_pad_sram_clk] [forwarded_flop u_pad_ts_clk]]
+
+# Build one tree for each clock net
+# Listing the nets keeps every tree to its own net, so the macro
+# branches behind u_mem_gate and u_bist_gate are not balanced against
+# the register trees and stay early. The trunk from the pad to the gates
+# is a tree of its own.
+set tree_nets [list $root_net]
+foreach gate [concat $group_gates $mem_gate $bist_gate $sym_mux $spi_mux] {
+  lappend tree_nets [output_net $gate]
+}
+set tree_net_names [lmap net $tree_nets {$net getName}]
+set clock_cluster_size 8
+set clock_max_skew 0.15
+clock_tree_synthesis -clk_nets $tree_net_names \
+  -sink_clustering_size $clock_cluster_size \
+  -max_skew $clock_max_skew \
+  -no_timing
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the sinks behind a net
+# The walk passes the buffers and inverters of the tree and ends at any
+# other cell.
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      lappend sinks {*}[tree_sinks [output_net $inst]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc arrival {iterm} {
+  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [arrival $iterm]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# Give the forwarded clock flops a branch of their own
+# Each flop is fed by one buffer at its group gate, so it launches
+# sram_clk or ts_clk about a tree's delay ahead of the pin registers.
+# The data then reaches the pads after the clock, as hold at the pins
+# needs. The buffer keeps the long wire to the flop off the gate's own
+# output.
+set forward_buffer_cell sg13g2_buf_8
+proc group_gate_of {iterm} {
+  foreach gate $::group_gates {
+    foreach sink [tree_sinks [output_net $gate]] {
+      if {$sink eq $iterm} {
+        return $gate
+      }
+    }
+  }
+  stop_stage "[pin_name $iterm] is in no group tree"
+}
+foreach flop $forwarded_flops {
+  set clock_pin [$flop findITerm CLK]
+  set leaf_arrival [arrival $clock_pin]
+  set gate [group_gate_of $clock_pin]
+  $clock_pin disconnect
+  $clock_pin connect [output_net $gate]
+  set location [$gate getLocation]
+  insert_buffer -buffer_cell $forward_buffer_cell -load_pins [list [pin_name $clock_pin]] \
+    -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+    -buffer_name forward_clock -net_name forward_clock
+  estimate_parasitics -placement
+  puts [format "%s is clocked %.3f ns ahead of its group" [pin_name $clock_pin] [expr {$leaf_arrival - [arrival $clock_pin]}]]
+}
+
+# Sharpen the forwarded clock paths
+# The pad of a forwarded clock must see as sharp an edge as the pads of
+# its data. With the weak cells that repair left on the way, its pad
+# took 5 ns into the board load against 4 ns for the data pads, and
+# hold at the pins needed eight delay cells on each SRAM output. The
+# flop gets its stronger size and each buffer up to the pad a strong one.
+set db [ord::get_db]
+set strong_buffer [$db findMaster sg13g2_buf_8]
+foreach flop $forwarded_flops pad {u_pad_sram_clk u_pad_ts_clk} {
+  set stronger [$db findMaster [regsub {_1$} [[$flop getMaster] getName] _2]]
+  if {$stronger ne "NULL"} {
+    $flop swapMaster $stronger
+  }
+  set net [[[$block findInst $pad] findITerm c2p] getNet]
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || $driver eq $flop} {
+      break
+    }
+    if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      $driver swapMaster $strong_buffer
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Delay the scan data behind the forwarded clock flops
+# These flops launch ahead of their group, so the next flop of the
+# chain would see its scan data change inside its own hold window.
+# Repair leaves their outputs alone, because they carry a generated
+# clock, so each scan input behind them gets one delay cell here.
+proc scan_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      lappend loads [pin_name $iterm]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      lappend loads {*}[scan_loads [output_net $inst]]
+    }
+  }
+  return $loads
+}
+set scan_delay_cell sg13g2_dlygate4sd3_1
+set cts_hold_file $layout_dir/cts_hold_cells.txt
+set channel [open $cts_hold_file w]
+puts $channel "# Generated by flow/cts.tcl: delay cells on scan data behind the forwarded clock flops"
+foreach flop $forwarded_flops {
+  foreach load [scan_loads [[$flop findITerm Q] getNet]] {
+    set cell [insert_buffer -buffer_cell $scan_delay_cell -load_pins [list $load] \
+      -buffer_name scan_delay -net_name scan_delay]
+    puts $channel "[get_full_name $cell] $scan_delay_cell"
+    puts "Delayed the scan data into $load"
+  }
+}
+close $channel
+estimate_parasitics -placement
+
+# Measure the group trees
+proc register_sinks {gate} {
+  set registers {}
+  foreach sink [tree_sinks [output_net $gate]] {
+    if {[[[$sink getInst] getMaster] isSequential]} {
+      lappend registers $sink
+    }
+  }
+  return $registers
+}
+set all_registers {}
+foreach gate $group_gates {
+  set registers($gate) [register_sinks $gate]
+  lappend all_registers {*}$registers($gate)
+}
+foreach gate $group_gates {
+  set group_mean($gate) [mean_arrival $registers($gate)]
+  puts [format "%s: %d registers, mean arrival %.3f ns" [$gate getName] [llength $registers($gate)] $group_mean($gate)]
+}
+
+# Delay the register trees behind the macro branches
+# Every macro clock pin must arrive well ahead of the mean register
+# arrival, so that macro input hold is met without delay cells. One
+# chain in front of the four group gates and the stagger counter moves
+# them together, and the counter keeps its place just ahead of the gate
+# enables it drives. The offset is counted against the latest group,
+# which the balance below brings the others up to.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[string match $macro_master_pattern [[$inst getMaster] getName]]} {
+    foreach pin {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend macro_clock_pins $iterm
+      }
+    }
+  }
+}
+proc latest_macro_arrival {} {
+  return [tcl::mathfunc::max {*}[lmap iterm $::macro_clock_pins {arrival $iterm}]]
+}
+set trunk_loads {}
+foreach iterm [tree_sinks $root_net] {
+  set inst [$iterm getInst]
+  if {$inst ni [list $mem_gate $bist_gate]} {
+    lappend trunk_loads [pin_name $iterm]
+  }
+}
+
+# Size the chain at the slow corner
+# The fast corner keeps a little under half of the slow offset, so the
+# 1.25 ns asked for here leaves about 0.45 ns there.
+set clock_delay_cell sg13g2_buf_2
+set macro_clock_offset_target 1.25
+set latest [tcl::mathfunc::max {*}[lmap gate $group_gates {set group_mean($gate)}]]
+set first_gate [[lindex $group_gates 0] findITerm CLK]
+set start [arrival $first_gate]
+set offset [expr {$latest - [latest_macro_arrival]}]
+puts [format "Macro clock offset before the delay chain: %.3f ns" $offset]
+set added 0
+while {$offset < $macro_clock_offset_target} {
+  insert_buffer -buffer_cell $clock_delay_cell -load_pins $trunk_loads -load_pins_on_diff_nets \
+    -buffer_name clock_delay -net_name clock_delay
+  estimate_parasitics -placement
+  incr added
+  set offset [expr {$latest + [arrival $first_gate] - $start - [latest_macro_arrival]}]
+}
+puts [format "Delay chain of %d buffers adds %.3f ns" $added [expr {[arrival $first_gate] - $start}]]
+foreach gate $group_gates {
+  set group_mean($gate) [expr {$group_mean($gate) + [arrival $first_gate] - $start}]
+}
+
+# Balance the groups
+# A group that arrives early gets buffers in front of its gate until its
+# mean is within half a buffer of the latest group. Its tree is not
+# changed, so the gate's own arrival tracks the group mean.
+set latest [tcl::mathfunc::max {*}[lmap gate $group_gates {set group_mean($gate)}]]
+foreach gate $group_gates {
+  set clock_pin [$gate findITerm CLK]
+  set start [arrival $clock_pin]
+  set added 0
+  while {1} {
+    set delay [expr {[arrival $clock_pin] - $start}]
+    set buffer_delay [expr {$added == 0 ? 0.1 : $delay / $added}]
+    if {$latest - $group_mean($gate) - $delay < $buffer_delay / 2} {
+      break
+    }
+    insert_buffer -buffer_cell $clock_delay_cell -load_pins [list [pin_name $clock_pin]] \
+      -buffer_name clock_balance -net_name clock_balance
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "%s: %d balance buffers add %.3f ns" [$gate getName] $added [expr {[arrival $clock_pin] - $start}]]
+}
+
+# Legalize the new clock cells
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Check fanout on the clock nets
+set clock_max_fanout 8
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      lappend nets {*}[tree_nets [output_net $inst]]
+    }
+  }
+  return $nets
+}
+set faults 0
+foreach net [concat $tree_nets [lmap gate $group_gates {output_net $gate}]] {
+  foreach branch [tree_nets $net] {
+    set loads [expr {[llength [$branch getITerms]] - 1}]
+    if {$loads > $clock_max_fanout} {
+      puts "Error: clock net [$branch getName] drives $loads pins"
+      incr faults
+    }
+  }
+}
+if {$faults > 0} {
+  stop_stage "$faults clock nets exceed a fanout of $clock_max_fanout"
+}
+
+# Report the trees
+set report_file $layout_dir/cts_clocks.rpt
+report_clock_latency -digits 3
+report_clock_skew -digits 3
+report_clock_latency -digits 3 > $report_file
+report_clock_skew -digits 3 >> $report_file
+foreach gate $group_gates {
+  puts [format "%s: mean register arrival %.3f ns" [$gate getName] [mean_arrival $registers($gate)]]
+}
+puts [format "Macro clock offset %.3f ns at the slow corner" [expr {[mean_arrival $all_registers] - [latest_macro_arrival]}]]
+puts "Saved $report_file"
+
+save_stage cts 1

@@ -1,0 +1,207 @@
+# GDS merge, fill and seal ring
+import os
+import sys
+import time
+
+import pya
+
+
+def setting(name, default=None):
+    value = globals().get(name) or os.environ.get(name.upper())
+    if value is None and default is None:
+        sys.exit(f"Error: give -rd {name}=... or {name.upper()}")
+    return value if value is not None else default
+
+
+project_dir = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+layout_dir = setting("layout_dir", os.path.join(project_dir, "build", "layout"))
+def_file = setting("def_file", os.path.join(layout_dir, "final_pads.def"))
+gds_file = setting("gds_file", os.path.join(layout_dir, "final.gds"))
+platform_dir = setting("platform_dir", os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2"))
+kit_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+started = time.time()
+
+
+def report(message):
+    print(f"[{time.time() - started:6.1f} s] {message}", flush=True)
+
+
+# Views of the kit
+macro_masters = [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+]
+lef_files = [
+    os.path.join(platform_dir, "lef", "sg13g2_tech.lef"),
+    os.path.join(platform_dir, "lef", "sg13g2_stdcell.lef"),
+    os.path.join(platform_dir, "lef", "sg13g2_io.lef"),
+    os.path.join(platform_dir, "lef", "bondpad_70x70.lef"),
+] + [os.path.join(kit_dir, "sg13g2_sram", "lef", f"{master}.lef") for master in macro_masters]
+cell_gds_files = [
+    os.path.join(kit_dir, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),
+    os.path.join(kit_dir, "sg13g2_io", "gds", "sg13g2_io.gds"),
+    os.path.join(platform_dir, "gds", "bondpad_70x70.gds"),
+] + [os.path.join(kit_dir, "sg13g2_sram", "gds", f"{master}.gds") for master in macro_masters]
+
+# Read the routed design
+# The LEF files are given by full path, because the technology file
+# would look for them beside the DEF and drop the vias without them.
+technology = pya.Technology()
+technology.load(os.path.join(platform_dir, "sg13g2.lyt"))
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.lef_files = lef_files
+lefdef.map_file = os.path.join(platform_dir, "sg13g2.map")
+lefdef.macro_resolution_mode = 2
+options.lefdef_config = lefdef
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+report(f"Read {def_file}: top cell {top.name}")
+
+# Fill the cells from the kit's layouts
+# Each library is read on its own and copied under the cell that the DEF
+# made, so that cells of the same name in two libraries stay apart.
+missing = {layout.cell(index).name for index in top.each_child_cell() if layout.cell(index).is_ghost_cell()}
+for path in cell_gds_files:
+    library = pya.Layout()
+    library.read(path)
+    for name in sorted(missing):
+        source = library.cell(name)
+        if source is None:
+            continue
+        target = layout.cell(name)
+        target.copy_tree(source)
+        missing.discard(name)
+    report(f"Merged {os.path.basename(path)}")
+if missing:
+    sys.exit(f"Error: no layout for {' '.join(sorted(missing))}")
+
+die = top.dbbox()
+report(f"Die {die.width():.1f} x {die.height():.1f} um")
+
+
+# Fill in tiles
+# Fill squares stand on one grid across all tiles, so that squares of
+# neighbouring tiles keep their space. They keep clear of the drawn
+# shapes of their layer and of every macro and pad, whose own layouts
+# set their density. The layer numbers, sizes and spaces are the kit's
+# fill rules (filler datatype 22).
+def layer_index(number, datatype):
+    return layout.layer(number, datatype)
+
+
+def outlines(masters):
+    region = pya.Region()
+    for instance in top.each_inst():
+        if instance.cell.name.startswith(masters):
+            region.insert(instance.bbox())
+    return region
+
+
+core_box = pya.Box(top.bbox())
+block_region = outlines(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad"))
+seal_margin = int(float(setting("seal_margin", "75")) / layout.dbu)
+fill_area = pya.Region(core_box.enlarged(-seal_margin, -seal_margin))
+cell_region = outlines(("sg13g2_",)) - block_region
+
+fill_rules = [
+    # layer, number, width, height, step x, step y, offset y, keep-out, kept out of the cell rows
+    ("Metal1", 8, 5.0, 2.0, 6.2, 3.78, 0.89, 0.42, False),
+    ("Metal2", 10, 5.0, 2.0, 6.2, 3.2, 0.0, 0.42, False),
+    ("Metal3", 30, 2.0, 5.0, 3.2, 6.2, 0.0, 0.42, False),
+    ("Metal4", 50, 5.0, 2.0, 6.2, 3.2, 0.0, 0.42, False),
+    ("Metal5", 67, 2.0, 5.0, 3.2, 6.2, 0.0, 0.42, False),
+    ("TopMetal1", 126, 10.0, 5.0, 13.0, 8.0, 0.0, 4.9, False),
+    ("TopMetal2", 134, 5.0, 10.0, 8.0, 13.0, 0.0, 4.9, False),
+    ("Activ", 1, 3.4, 3.4, 5.0, 5.0, 0.0, 1.1, True),
+    ("GatPoly", 5, 5.0, 1.4, 8.6, 5.0, 0.0, 1.1, True),
+]
+# Metal1 fill runs along the rows, one square a row between the rails,
+# which the row pitch of 3.78 um and the offset of 0.89 um keep 0.67 um
+# away. Activ and GatPoly fill keep out of the cell rows, whose outlines
+# hold all of their front-end layers and NWell. GatPoly fill also keeps
+# clear of the Activ fill, which it would otherwise cross as a gate.
+# Macros and pads are kept out with the same margin, because their own
+# shapes reach their outlines. Every keep-out grows by 0.2 um, because a
+# sized region cuts its corners and would let a square sit a little
+# closer there.
+filler_datatype = 22
+corner_allowance = 0.2
+tile = int(float(setting("fill_tile", "200")) / layout.dbu)
+
+
+def drawn_shapes(number, datatype):
+    shapes = top.begin_shapes_rec(layer_index(number, datatype))
+    shapes.unselect_cells("RM_IHPSG13*")
+    shapes.unselect_cells("sg13g2_IOPad*")
+    shapes.unselect_cells("bondpad*")
+    return pya.Region(shapes)
+
+
+for name, number, width, height, step_x, step_y, offset_y, keep_out, out_of_rows in fill_rules:
+    margin = int((keep_out + corner_allowance) / layout.dbu)
+    blocked = drawn_shapes(number, 0).sized(margin) + block_region.sized(margin)
+    if out_of_rows:
+        blocked += cell_region.sized(margin)
+    if name == "GatPoly":
+        blocked += drawn_shapes(1, filler_datatype).sized(margin)
+    free = fill_area - blocked
+    target = top.shapes(layer_index(number, filler_datatype))
+    square = pya.Box(0, 0, int(width / layout.dbu), int(height / layout.dbu))
+    pitch_x = int(step_x / layout.dbu)
+    pitch_y = int(step_y / layout.dbu)
+    origin_y = core_box.bottom + int(offset_y / layout.dbu)
+    placed = 0
+    for x in range(core_box.left, core_box.right, tile):
+        for y in range(core_box.bottom, core_box.top, tile):
+            window = free & pya.Region(pya.Box(x, y, x + tile, y + tile))
+            if window.is_empty():
+                continue
+            first_x = core_box.left + -(-(x - core_box.left) // pitch_x) * pitch_x
+            first_y = origin_y + -(-(y - origin_y) // pitch_y) * pitch_y
+            grid = pya.Region()
+            for grid_x in range(first_x, x + tile, pitch_x):
+                for grid_y in range(first_y, y + tile, pitch_y):
+                    grid.insert(square.moved(grid_x, grid_y))
+            squares = grid.inside(window)
+            target.insert(squares)
+            placed += squares.count()
+    report(f"{name}: {placed} fill squares")
+
+# Add the seal ring
+# The kit's seal ring cell adds its edge box on every side, so it is
+# asked for the die less two edge boxes. Its length runs along x.
+library = pya.Library.library_by_name("SG13_dev")
+if library is None:
+    sys.exit("Error: the kit's SG13_dev library is not loaded; run KLayout with -n sg13g2 and KLAYOUT_PATH set")
+declaration = library.layout().pcell_declaration("sealring")
+edge_box = next(float(p.default.rstrip("u")) for p in declaration.get_parameters() if p.name == "edgeBox")
+seal_length = die.width() - 2 * edge_box
+seal_width = die.height() - 2 * edge_box
+seal = layout.add_pcell_variant(library, declaration.id(), {"l": f"{seal_length}u", "w": f"{seal_width}u"})
+top.insert(pya.CellInstArray(seal, pya.Trans(pya.Point(0, 0))))
+report(f"Seal ring {seal_length:.1f} x {seal_width:.1f} um, drawn over {layout.cell(seal).dbbox()}")
+
+# Flatten the seal ring into the top cell
+# Sign-off compares the cells of the GDS with the database, so the added
+# layers go in as plain shapes of the top cell, and only the top cell's
+# hierarchy is written.
+for instance in [instance for instance in top.each_inst() if instance.cell_index == seal]:
+    instance.flatten()
+
+# Flatten the bond pads the same way
+# The sign-off database leaves them out, so they too are shapes of the top cell.
+bond_pads = [instance for instance in top.each_inst() if layout.cell(instance.cell_index).name.startswith("bondpad")]
+for instance in bond_pads:
+    instance.flatten()
+report(f"Flattened {len(bond_pads)} bond pads into the top cell")
+
+# Write
+save = pya.SaveLayoutOptions()
+save.write_context_info = False
+save.select_cell(top.cell_index())
+layout.write(gds_file, save)
+report(f"Saved {gds_file}")
