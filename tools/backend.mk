@@ -20,7 +20,7 @@ $(addprefix $(LAYOUT_DIR)/,$(addsuffix .odb,cts repair global_route route eco)):
 # Fill cells, checks, and the database, DEF and netlist for sign-off
 $(LAYOUT_DIR)/final.odb: flow/finish.tcl $(LAYOUT_DIR)/eco.odb $(BACKEND_SETTINGS)
 	@echo "layout: finish, log in $(LAYOUT_DIR)/finish.log"
-	FINISH_FROM=eco $(LAYPNR) flow/finish.tcl > $(LAYOUT_DIR)/finish.log 2>&1 || { tail -20 $(LAYOUT_DIR)/finish.log; exit 1; }
+	$(LAYPNR) flow/finish.tcl > $(LAYOUT_DIR)/finish.log 2>&1 || { tail -20 $(LAYOUT_DIR)/finish.log; exit 1; }
 
 # GDS with the kit's cells, fill and the seal ring
 $(LAYOUT_DIR)/final.gds: flow/gds.py $(LAYOUT_DIR)/final.odb
