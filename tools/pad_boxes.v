@@ -1,28 +1,52 @@
-// Pad cells as boxes for the equivalence check
+// Pad cells for the equivalence check
 
-(* blackbox *)
-module sg13g2_IOPadIn (pad, p2c);
-  input pad;
-  output p2c;
-endmodule
+// Signal pads as buffers
 
-(* blackbox *)
 module sg13g2_IOPadOut4mA (pad, c2p);
   output pad;
   input c2p;
+
+  sg13g2_buf_1 u_buffer (
+    .A (c2p),
+    .X (pad)
+  );
+
 endmodule
 
-(* blackbox *)
 module sg13g2_IOPadOut16mA (pad, c2p);
   output pad;
   input c2p;
+
+  sg13g2_buf_1 u_buffer (
+    .A (c2p),
+    .X (pad)
+  );
+
 endmodule
 
-(* blackbox *)
 module sg13g2_IOPadOut30mA (pad, c2p);
   output pad;
   input c2p;
+
+  sg13g2_buf_1 u_buffer (
+    .A (c2p),
+    .X (pad)
+  );
+
 endmodule
+
+module sg13g2_IOPadIn (pad, p2c);
+  input pad;
+  output p2c;
+
+  sg13g2_buf_1 u_buffer (
+    .A (pad),
+    .X (p2c)
+  );
+
+endmodule
+
+// Bidirectional pads as boxes
 
 (* blackbox *)
 module sg13g2_IOPadInOut4mA (pad, c2p, c2p_en, p2c);
@@ -48,18 +72,16 @@ module sg13g2_IOPadInOut30mA (pad, c2p, c2p_en, p2c);
   output p2c;
 endmodule
 
-(* blackbox *)
+// Supply pads, left out
+
 module sg13g2_IOPadVdd ();
 endmodule
 
-(* blackbox *)
 module sg13g2_IOPadVss ();
 endmodule
 
-(* blackbox *)
 module sg13g2_IOPadIOVdd ();
 endmodule
 
-(* blackbox *)
 module sg13g2_IOPadIOVss ();
 endmodule

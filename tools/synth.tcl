@@ -76,6 +76,12 @@ set pad_area 0.0
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
   set area [get_property $cell area]
+
+  # The equivalence twin reads the bidirectional pads as boxes, which have no area.
+  if {$area eq ""} {
+    set area 0.0
+  }
+
   if {[string match RM_IHPSG13_* $master]} {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[string match sg13g2_IOPad* $master]} {
