@@ -218,3 +218,98 @@ The IR figures come from a placed design without a clock tree, where each
 group clock gate drives its whole group, and they are estimates. The worst
 drop lies at the group 0 and group 3 clock gates. The figures must be taken
 again on the routed design.
+
+Equivalence
+-----------
+
+The equivalence check compares a gate netlist of ``chepstow`` with the RTL
+at the chosen ``POST_WIDTH``. The RTL is read as a flat reference of word
+cells, and the checker looks for a relation between the registers of the two
+designs that holds after eight cycles of ``rst_n`` low and is kept by every
+clock cycle (``core_clk``, ``sym_clk`` and ``spi_sclk``). The macros are
+compared at their pins. Only exit code 0 is a pass, and a run that is
+undecided fails. The commands are in ``tools/tools.mk``, and the tool notes
+and log excerpts in ``tools/``.
+
+Both designs read the pads from ``tools/pad_boxes.v``. The input and output
+pads are buffers, so a held input such as ``test_mode`` reaches the core.
+The ``sram_dq`` pads are boxes whose ``c2p`` and ``c2p_en`` pins are
+compared and whose ``p2c`` pins are free inputs, and ``sram_dq`` is made an
+output in copies of the RTL top and of the netlist, because a reference
+cannot show a cell that drives an inout port. The supply pads are taken out
+of the netlist copy. The pads' own function is left to LVS.
+
+Synthesis writes no stage netlists for the chip itself, because its
+bidirectional pads drive an inout port. A twin of the chip, in which
+``sram_dq`` is an output and the bidirectional pads are boxes, is therefore
+synthesized with the same script into ``build/synth/twin``. Its stages and
+register record guide the search. Nothing in them is believed, so the small
+differences between the twin and the real netlist cannot make a false pass.
+
+Running the check
+~~~~~~~~~~~~~~~~~
+
+You run the check from the repository root. Its work folder is
+``build/eqcheck``, which the target resolves to the real folder behind the
+``build`` link.
+
+.. code-block:: sh
+
+   make eqcheck
+   make eqcheck EQ_NETLIST=build/layout-r2/detail_place.v EQ_CONSTANTS='{test_mode: 0}'
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``EQ_NETLIST``
+     - ``build/synth/chepstow.v``
+     - the netlist under test
+   * - ``EQ_CONSTANTS``
+     - ``{}``
+     - inputs held during the proof
+   * - ``EQ_BUDGET``
+     - 900
+     - wall-clock budget of the proof in seconds
+   * - ``EQ_THREADS``
+     - 6
+     - threads of the proof
+
+A netlist with scan stitched must be checked with ``test_mode`` held at 0.
+Scan enable is then 0, the scan multiplexers pass their functional inputs,
+and the ``ts_data`` multiplexers select the stream data, so the scan paths
+are not covered. With three clocks the glitch and crossing rules are off,
+which leaves crossings to the sign-off crossing check.
+
+Equivalence results
+~~~~~~~~~~~~~~~~~~~
+
+No proof of the whole chip has finished. Every run below is on the
+synthesized netlist at ``POST_WIDTH`` 7 with six threads, and each ended
+undecided, so each is a failure. The placed netlist has not been run with
+these settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Verdict
+     - Wall time
+   * - Registers paired by name, complement allowed
+     - Refused, because the SPI clock passes a clock multiplexer
+     - 1 s
+   * - Hints from the twin, RTL x taken as free
+     - Undecided, 3,750 points open
+     - 810 s
+   * - As above, RTL x as any value, unreset registers chosen after reset
+     - Undecided
+     - 754 s
+
+The open points lie in the decoder control. The data of
+``u_ldpc.u_ctrl.rom_read_column_q`` (about 4,700 gates over 29 inputs and
+registers, through the schedule ROM) is not decided, and
+``u_ldpc.u_ctrl.iterations_q``, which resets to 1, has no partner. Registers
+cannot be paired one to one, because the cell library has no plain flop
+with a set pin, so the 44 registers that reset to 1 store their complement.
