@@ -12,13 +12,20 @@ create_generated_clock -name shift_clk3 -source [get_ports core_clk] -master_clo
 set scan_shift 1
 source [file join [file dirname [info script]] test.sdc]
 
+# Hold rst_n high while shifting
+# The tester keeps the chip out of reset for the whole shift, and rst_n
+# reaches every flop's asynchronous reset in all four staggered groups, so
+# its recovery is timed in capture mode, where every group takes the same
+# edge, and not here.
+set_case_analysis 1 [get_ports rst_n]
+
 # Tester budget on every pin
 # Each pin is timed against the group that launches or captures it. Chains
 # start in group 3 and end in group 0 (ts_data), the SRAM port and the clock
 # dividers are in group 1, ts_out in group 2, and the sym_clk and spi_clk
 # domains follow group 3 in test mode.
 set group1_inputs [get_ports {sram_dq[*]}]
-set group3_inputs [get_ports {rst_n test_mode sym_* spi_sclk spi_cs_n spi_mosi}]
+set group3_inputs [get_ports {test_mode sym_* spi_sclk spi_cs_n spi_mosi}]
 set_input_delay -clock shift_clk1 -max 10.0 $group1_inputs
 set_input_delay -clock shift_clk1 -min 0.0 $group1_inputs
 set_input_delay -clock shift_clk3 -max 10.0 $group3_inputs
