@@ -3,6 +3,8 @@
 SHELL := /bin/bash
 POST_WIDTH ?= 7
 export POST_WIDTH
+LAYOUT_DIR ?= build/layout
+SIGNOFF_CORES ?= 12
 
 .PHONY: all tables vectors model-test units bench test signoff-quick mutants early ci signoff handoff clean FORCE
 
@@ -64,7 +66,7 @@ LISTED := scripts/listed_miss.sh
 # Continuous integration
 ci:
 	$(MAKE) model-test
-	signoff run signoff/chepstow.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
+	signoff run signoff/chepstow.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff-ci
 	$(MAKE) synth
 	$(MAKE) layout-ci
 	$(MAKE) early
@@ -80,7 +82,7 @@ signoff: $(LAYOUT_DIR)/final.gds
 	$(LISTED) shift_ir_drop $(MAKE) shift-ir LAYOUT_STAGE=final
 	$(LISTED) ssn_estimate python3 scripts/ssn_estimate.py
 	$(LISTED) floorplan_rules python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/chains.txt
-	signoff run signoff/chepstow.toml --out build/signoff/chepstow
+	signoff run signoff/chepstow.toml -j $(SIGNOFF_CORES) --out build/signoff/chepstow
 
 clean:
 	rm -rf build/*
