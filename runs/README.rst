@@ -50,3 +50,23 @@ table.
      - not routed
      - 1,275,804
      - ``002-placement.rst``
+   * - 003
+     - ``7bde368``
+     - routed, filled, sealed GDS
+     - -20.53 (-17.05 without the bond pads)
+     - -301.3
+     - +0.122 (fast)
+     - no gcell short
+     - 0 router markers
+     - 1,322,600
+     - ``003-first-route.rst``
+   * - 004
+     - ``27002b9``
+     - sign-off on run 003
+     - -17.03
+     - -237.1
+     - met
+     - as run 003
+     - see record
+     - 1,322,600
+     - ``004-signoff.rst``

@@ -85,6 +85,18 @@ reason = "The board load of 10 pF lies above the pads' own Liberty limit of 2.1 
 
 # Asynchronous inputs and crossings
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_clk_rst.stagger_phase_q"]
+reason = "The shift-stagger counter is held at 0 by its synchronous clear whenever scan enable is low, so its raw reset releases a flop whose input and output are already 0."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_regs.u_target.*"]
+reason = "spi_sclk runs only during transfers, so the SPI target is cleared asynchronously while rst_n is low or spi_cs_n is high, and released as spi_cs_n falls with spi_sclk low, half a clock period before its first edge."
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
@@ -102,8 +114,8 @@ reason = "The symbol-input reset request from the register file and MBIST assert
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_sym_in.write_gray_q", "u_core.u_sym_in.read_ready_q", "u_core.u_sym_in.overflow_toggle_q", "u_core.u_spi_regs.u_target.write_toggle", "u_core.u_spi_regs.u_target.read_toggle"]
-reason = "The symbol FIFO's Gray write pointer, the read side's ready flag, and the toggles that announce a symbol overflow and each SPI write and read pass two-flop synchronizers."
+from = ["u_core.u_sym_in.write_gray_q", "u_core.u_sym_in.read_gray_q", "u_core.u_sym_in.read_ready_q", "u_core.u_sym_in.overflow_toggle_q", "u_core.u_spi_regs.u_target.write_toggle", "u_core.u_spi_regs.u_target.read_toggle"]
+reason = "The symbol FIFO's Gray write and read pointers, the read side's ready flag, and the toggles that announce a symbol overflow and each SPI write and read pass two-flop synchronizers."
 
 [[crossing]]
 scheme = "qualified"
