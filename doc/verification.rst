@@ -188,3 +188,16 @@ outcomes of ``CTRL.clear`` meeting a counter increment or a sticky event in
 the same cycle are not exercised. The scan and capture modes are left to the
 scan shift simulation. Only ``FRAMES`` is compared in ``mbist``, and the BCH
 counters are not compared in ``resets``, because their streams are cut.
+
+Mutant survivors
+----------------
+
+The sign-off mutant run (run 004) leaves one survivor. It is a stuck bit in
+the next value of the MBIST controller's wait counter (``rtl/mbist.sv``), so
+one of the settle waits around the ``BIST_EN`` change becomes a cycle or two
+shorter. No pin shows the MBIST sequence at cycle level, and the wrapper
+assertion still sees the single quiet cycle it requires, so no chip run can
+tell. The control unit test times the sequence directly, but it is not a
+bench of the chip and does not count. The clear of lane 0's minimum ring
+survived an earlier run; the ``qam_mix`` run now starts from a random state
+and decodes its first frame at one iteration, and catches it.
