@@ -58,7 +58,8 @@ Results
      - the new Gray read-pointer register of the symbol FIFO had no entry, and
        ``rst_n`` reaches the stagger counter and the SPI target without a
        synchronizer, by design. Entries with their reasons were added after
-       the run
+       the run, with one for the test modes' reset bypass, and
+       ``--only crossings`` on the same layout then passed 16 of 16 items
    * - routing
      - fail
      - "top_layer: 75 nets above Metal5: core_clk on TopMetal2 ...": the

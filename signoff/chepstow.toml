@@ -87,6 +87,12 @@ reason = "The board load of 10 pF lies above the pads' own Liberty limit of 2.1 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
+modes = ["capture", "shift"]
+reason = "In test mode the reset synchronizers are bypassed, so the tester drives every asynchronous reset from rst_n directly, and its patterns change rst_n only while the clocks are stopped."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
 to = ["u_core.u_clk_rst.stagger_phase_q"]
 reason = "The shift-stagger counter is held at 0 by its synchronous clear whenever scan enable is low, so its raw reset releases a flop whose input and output are already 0."
 
