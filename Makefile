@@ -71,7 +71,7 @@ ci:
 	$(MAKE) layout-ci
 	$(MAKE) early
 	$(LISTED) floorplan_rules python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/detail_place.def --chains $(LAYOUT_DIR)/chains.txt
-	$(LISTED) eqcheck $(MAKE) eqcheck EQ_NETLIST=$(LAYOUT_DIR)/detail_place.v EQ_CONSTANTS='{test_mode: 0}' EQ_BUDGET=900
+	$(LISTED) equivalence $(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/detail_place.v EQ_CONSTANTS='{test_mode: 0}' EQ_BUDGET=900
 	@echo "ci: 7 passed, 0 failed"
 
 # Whole flow to GDS, the sign-off command and the project's own checks

@@ -250,13 +250,13 @@ Running the check
 ~~~~~~~~~~~~~~~~~
 
 You run the check from the repository root. Its work folder is
-``build/eqcheck``, which the target resolves to the real folder behind the
+``build/equivalence``, which the target resolves to the real folder behind the
 ``build`` link.
 
 .. code-block:: sh
 
-   make eqcheck
-   make eqcheck EQ_NETLIST=build/layout-r2/detail_place.v EQ_CONSTANTS='{test_mode: 0}'
+   make equivalence
+   make equivalence EQ_NETLIST=build/layout-r2/detail_place.v EQ_CONSTANTS='{test_mode: 0}'
 
 .. list-table::
    :header-rows: 1
