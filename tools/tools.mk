@@ -9,7 +9,7 @@ SDC_FILES := $(wildcard sdc/*.sdc)
 SYNTH_DIR := build/synth
 SYNTH := gatesyn tools/synth.tcl
 
-.PHONY: synth synth-widths eq-twin eqcheck
+.PHONY: synth synth-widths eq-twin equivalence
 
 # Synthesis at the chosen width
 synth: $(SYNTH_DIR)/chepstow.v
@@ -50,7 +50,7 @@ EQ_THREADS ?= 6
 # the reference shows as x, so an x of the RTL may take any value until that
 # read is bounded.
 EQ_GOLDEN_X ?= dont_care
-EQ_DIR ?= $(shell readlink -f build)/eqcheck
+EQ_DIR ?= $(shell readlink -f build)/equivalence
 EQ_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,RM_IHPSG13_2P_512x32 RM_IHPSG13_2P_256x32 RM_IHPSG13_1P_512x64 RM_IHPSG13_1P_256x64,$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
 EQ_INOUT_PADS := sg13g2_IOPadInOut4mA sg13g2_IOPadInOut16mA sg13g2_IOPadInOut30mA
@@ -75,7 +75,7 @@ $(EQ_TWIN_DIR)/stages/ladder.txt: $(STAMP_DIR)/synth.sum tools/pad_boxes.v
 
 eq-twin: $(EQ_TWIN_DIR)/stages/ladder.txt
 
-eqcheck: $(EQ_NETLIST) $(EQ_TWIN_DIR)/stages/ladder.txt
+equivalence: $(EQ_NETLIST) $(EQ_TWIN_DIR)/stages/ladder.txt
 	@echo "equivalence: $(EQ_NETLIST) against the RTL at POST_WIDTH $(POST_WIDTH), constants $(EQ_CONSTANTS)"
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in/stages
