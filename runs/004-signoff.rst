@@ -92,6 +92,14 @@ which gained 3.5 ns on the SRAM read data. Holding ``rst_n`` high in the
 shift constraints (the tester keeps it high while shifting, and its recovery
 is timed in capture) cleared the shift mode.
 
+The project's own checks on the same routed netlist: the scan shift
+simulation passes all eight chains (1,770 to 1,775 flip-flops, each pattern
+out after exactly its length), MBIST over SPI passes with no fail bit, and no
+control output is unknown after reset in the four-state run. In shift, the
+drop at 1.25 times the simulated activity (46 mW) is 4.25 mV on VDD and
+3.77 mV on VSS, but the check fails because the north and south supply pads
+reach no strap of the core grid.
+
 Causes and next steps
 ---------------------
 
