@@ -12,6 +12,13 @@ the pad ring's cells (``sg13g2_Corner``, the I/O fillers and the bond pads).
 The configuration now names the I/O library's views under ``[platform]``, and
 the bond pads go into the GDS as shapes.
 
+The run was stopped after 55 minutes, when the session ended, with the DRC
+decks, the LVS extraction and the comparison of the routed netlist with the
+RTL still running. Those checks, and the goals, faults and record checks
+that come after them, have no verdict from this run. The density deck had
+by then reported 42 markers: M2Fil.h 16, M3Fil.h 9, M5Fil.h 7, M4Fil.h 6, and
+GFil.g, M1Fil.h, M1.j and M2.j one each.
+
 Results
 -------
 
@@ -108,5 +115,7 @@ which give the ``sram_*`` ports both the board driver and the 10 pF board
 load, and ``sram_dq`` is bidirectional. These stay listed. The clock slew and
 port skew need an ECO on the routed database: a stronger buffer for the
 divider flops' clock pins, and the stagger counter's clock pin moved onto
-the balanced tree. The DRC, LVS, mutant and record checks are reported in
-the README once the run ends, or listed as not finished.
+the balanced tree. The fill must reach the density rules on Metal1 to
+Metal5 and GatPoly, and the power grid stage must join the north and south
+supply pads to the core straps. The mutant check passed (one survivor, in
+``doc/verification.rst``).
