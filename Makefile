@@ -60,6 +60,9 @@ mutants:
 early: $(LAYOUT_DIR)/detail_place.odb
 	signoff run signoff/chepstow.toml --early $(LAYOUT_DIR)/detail_place.def --out build/signoff-early
 
+# The placed netlist and DEF come with the placed database
+$(LAYOUT_DIR)/detail_place.v $(LAYOUT_DIR)/detail_place.def: $(LAYOUT_DIR)/detail_place.odb
+
 # A project check that may stand in signoff/pending as a listed miss
 LISTED := scripts/listed_miss.sh
 
