@@ -5,6 +5,8 @@ POST_WIDTH ?= 7
 export POST_WIDTH
 LAYOUT_DIR ?= build/layout
 SIGNOFF_CORES ?= 12
+# --record for a run whose figures go into runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: all tables vectors model-test units bench test signoff-quick mutants early ci signoff handoff clean FORCE
 
@@ -81,12 +83,12 @@ ci:
 signoff: $(LAYOUT_DIR)/final.gds
 	$(MAKE) backend-check
 	$(LISTED) scan_shift $(MAKE) scan-sim LAYOUT_STAGE=final
-	$(LISTED) reset_4state $(MAKE) reset-sim
-	$(LISTED) mbist_netlist $(MAKE) mbist-sim LAYOUT_STAGE=final
+	$(LISTED) reset_4state $(MAKE) reset-sim RESET_NETLISTS='build/synth/chepstow.v $(LAYOUT_DIR)/final.v'
+	$(LISTED) mbist_netlist $(MAKE) mbist-sim MBIST_NETLIST=$(LAYOUT_DIR)/final.v
 	$(LISTED) shift_ir_drop $(MAKE) shift-ir LAYOUT_STAGE=final
 	$(LISTED) ssn_estimate python3 scripts/ssn_estimate.py
 	$(LISTED) floorplan_rules python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/chains.txt
-	signoff run signoff/chepstow.toml -j $(SIGNOFF_CORES) --out build/signoff/chepstow
+	signoff run signoff/chepstow.toml -j $(SIGNOFF_CORES) -D synth_dir=build/synth -D layout_dir=$(LAYOUT_DIR) $(SIGNOFF_FLAGS) --out build/signoff/chepstow
 
 clean:
 	rm -rf build/*

@@ -127,6 +127,9 @@ proc mean_arrival {iterms} {
 # needs. The buffer keeps the long wire to the flop off the gate's own
 # output.
 set forward_buffer_cell sg13g2_buf_8
+set forward_repeat_distance 1100.0
+set forward_lead_max 0.8
+set clock_delay_cell sg13g2_buf_2
 proc group_gate_of {iterm} {
   foreach gate $::group_gates {
     foreach sink [tree_sinks [output_net $gate]] {
@@ -144,10 +147,37 @@ foreach flop $forwarded_flops {
   $clock_pin disconnect
   $clock_pin connect [output_net $gate]
   set location [$gate getLocation]
-  insert_buffer -buffer_cell $forward_buffer_cell -load_pins [list [pin_name $clock_pin]] \
-    -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
-    -buffer_name forward_clock -net_name forward_clock
+  # Repeaters at most every forward_repeat_distance along the way, the
+  # last beside the flop: with the one buffer at the gate the flop's clock
+  # pin saw 300 ps of slew at the typical corner.
+  set flop_location [$flop getLocation]
+  set distance [expr {abs([lindex $flop_location 0] - [lindex $location 0]) + abs([lindex $flop_location 1] - [lindex $location 1])}]
+  set stages [expr {max(2, 1 + int(ceil([ord::dbu_to_microns $distance] / $forward_repeat_distance)))}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set fraction [expr {double($stage) / ($stages - 1)}]
+    set x [expr {round([lindex $location 0] + $fraction * ([lindex $flop_location 0] - [lindex $location 0]))}]
+    set y [expr {round([lindex $location 1] + $fraction * ([lindex $flop_location 1] - [lindex $location 1]))}]
+    insert_buffer -buffer_cell $forward_buffer_cell -load_pins [list [pin_name $clock_pin]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name forward_clock -net_name forward_clock
+  }
   estimate_parasitics -placement
+  puts [format "%s: %d forward clock buffers over %.0f um" [pin_name $clock_pin] $stages [ord::dbu_to_microns $distance]]
+  # A flop that still leads its group by more than forward_lead_max gets
+  # delay buffers beside it: as a port register it must stay within the
+  # port skew limit of 1.2 ns of the mean port-register arrival, and the
+  # ts_clk flop led shift_clk1's port registers by 1.20 ns.
+  set delays 0
+  while {$leaf_arrival - [arrival $clock_pin] > $forward_lead_max} {
+    insert_buffer -buffer_cell $clock_delay_cell -load_pins [list [pin_name $clock_pin]] \
+      -location [list [ord::dbu_to_microns [lindex $flop_location 0]] [ord::dbu_to_microns [lindex $flop_location 1]]] \
+      -buffer_name forward_delay -net_name forward_delay
+    estimate_parasitics -placement
+    incr delays
+    if {$delays > 10} {
+      stop_stage "[pin_name $clock_pin] does not come within $forward_lead_max ns of its group"
+    }
+  }
   puts [format "%s is clocked %.3f ns ahead of its group" [pin_name $clock_pin] [expr {$leaf_arrival - [arrival $clock_pin]}]]
 }
 
@@ -311,6 +341,37 @@ foreach gate $group_gates {
   }
   puts [format "%s: %d balance buffers add %.3f ns" [$gate getName] $added [expr {[arrival $clock_pin] - $start}]]
 }
+
+# Delay the stagger counter
+# The counter sits on the trunk, ahead of the group gates that its enables
+# drive, and so about a group tree's delay ahead of the registers. Its D
+# input comes from the scan_en pins, which makes it a port register, and
+# at 1.7 ns from the mean port-register arrival it broke the port skew
+# limit of 1.2 ns in capture mode. Buffers in front of its clock pins bring
+# it to within stagger_offset_target of the latest group mean. Launching
+# after the gates' clock edge only adds hold margin at the gate enables,
+# whose setup has most of a cycle.
+set stagger_offset_target 0.7
+set stagger_pins {}
+foreach inst [$block getInsts] {
+  if {[string match *u_clk_rst.stagger_phase_q* [$inst getName]]} {
+    lappend stagger_pins [$inst findITerm CLK]
+  }
+}
+if {[llength $stagger_pins] != 2} {
+  stop_stage "found [llength $stagger_pins] stagger counter flops, expected 2"
+}
+set added 0
+while {$latest - [mean_arrival $stagger_pins] > $stagger_offset_target} {
+  insert_buffer -buffer_cell $clock_delay_cell -load_pins [lmap iterm $stagger_pins {pin_name $iterm}] \
+    -buffer_name stagger_delay -net_name stagger_delay
+  estimate_parasitics -placement
+  incr added
+  if {$added > 20} {
+    stop_stage "the stagger counter's clock does not reach its target"
+  }
+}
+puts [format "Stagger counter: %d buffers, %.3f ns before the latest group mean" $added [expr {$latest - [mean_arrival $stagger_pins]}]]
 
 # Legalize the new clock cells
 detailed_placement

@@ -58,6 +58,13 @@ global_route -start_incremental
 repair_design
 set hold_margin 0.03
 repair_timing -hold -hold_margin $hold_margin
+# The routed layout's repair may sharpen the SRAM data pads' output
+# enable net, whose delay cells held the pins' hold: in run 006 that took
+# 0.32 ns and left sixteen paths 0.26 ns short, which hold repair leaves
+# alone at inout ports.
+set pad_delay_cell sg13g2_dlygate4sd3_1
+set pad_hold_margin 0.1
+pad_hold_repair $pad_hold_margin $pad_delay_cell {}
 detailed_placement
 global_route -end_incremental
 set added {}

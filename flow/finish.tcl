@@ -28,8 +28,11 @@ foreach mode $modes {
 source $platform_dir/setRC.tcl
 
 # Fill the rows
-# Plain fill cells only: the decap cells break the kit's rule M1.b.
-set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
+# Plain fill cells only: the decap cells break the kit's rule M1.b. The
+# wide ones come first, since their dummy gates carry GatPoly and Activ:
+# with fill_2 and fill_1 alone the chip's GatPoly density was 9.9%
+# against the kit's 15% (run 004).
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

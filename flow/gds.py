@@ -109,26 +109,34 @@ cell_region = outlines(("sg13g2_",)) - block_region
 
 fill_rules = [
     # layer, number, width, height, step x, step y, offset y, keep-out, kept out of the cell rows
-    ("Metal1", 8, 5.0, 2.0, 6.2, 3.78, 0.89, 0.42, False),
-    ("Metal2", 10, 5.0, 2.0, 6.2, 3.2, 0.0, 0.42, False),
-    ("Metal3", 30, 2.0, 5.0, 3.2, 6.2, 0.0, 0.42, False),
-    ("Metal4", 50, 5.0, 2.0, 6.2, 3.2, 0.0, 0.42, False),
-    ("Metal5", 67, 2.0, 5.0, 3.2, 6.2, 0.0, 0.42, False),
+    ("Metal1", 8, 5.0, 2.0, 5.6, 3.78, 0.89, 0.42, False),
+    ("Metal2", 10, 5.0, 2.0, 5.6, 2.6, 0.0, 0.42, False),
+    ("Metal3", 30, 2.0, 5.0, 2.6, 5.6, 0.0, 0.42, False),
+    ("Metal4", 50, 5.0, 2.0, 5.6, 2.6, 0.0, 0.42, False),
+    ("Metal5", 67, 2.0, 5.0, 2.6, 5.6, 0.0, 0.42, False),
     ("TopMetal1", 126, 10.0, 5.0, 13.0, 8.0, 0.0, 4.9, False),
     ("TopMetal2", 134, 5.0, 10.0, 8.0, 13.0, 0.0, 4.9, False),
-    ("Activ", 1, 3.4, 3.4, 5.0, 5.0, 0.0, 1.1, True),
-    ("GatPoly", 5, 5.0, 1.4, 8.6, 5.0, 0.0, 1.1, True),
+    ("Activ", 1, 3.4, 3.4, 5.0, 8.0, 0.0, 1.1, True),
+    ("GatPoly", 5, 5.0, 1.9, 5.8, 8.0, 4.75, 1.1, True),
 ]
-# Metal1 fill runs along the rows, one square a row between the rails,
-# which the row pitch of 3.78 um and the offset of 0.89 um keep 0.67 um
-# away. Activ and GatPoly fill keep out of the cell rows, whose outlines
-# hold all of their front-end layers and NWell. GatPoly fill also keeps
-# clear of the Activ fill, which it would otherwise cross as a gate.
+# Metal squares stand 0.6 um apart, the kit's least fill spacing, and are
+# fitted to each gap between the wires: with the kit's own pattern (1.2 um
+# apart, on one grid) the chip missed the global Metal1 and Metal2
+# densities of 35% and the 25% of 800 um windows over the routed core on
+# Metal2 to Metal5 (run 004). The steps in y of Metal1 to Metal5 are not
+# used. Activ and GatPoly fill keep out of the cell rows, whose outlines
+# hold all of their front-end layers and NWell. Outside them they share
+# the ground in bands 8 um high: a row of Activ squares, then a row of
+# GatPoly bars 1.35 um clear of it (the kit's 1.1 um and the corner
+# allowance), which gives about 29% Activ and 20% GatPoly there. GatPoly
+# fill also keeps clear of the Activ fill, which it would otherwise cross
+# as a gate.
 # Macros and pads are kept out with the same margin, because their own
 # shapes reach their outlines. Every keep-out grows by 0.2 um, because a
 # sized region cuts its corners and would let a square sit a little
 # closer there.
 filler_datatype = 22
+metal_fill_small = 2.0
 corner_allowance = 0.2
 tile = int(float(setting("fill_tile", "200")) / layout.dbu)
 
@@ -139,6 +147,35 @@ def drawn_shapes(number, datatype):
     shapes.unselect_cells("sg13g2_IOPad*")
     shapes.unselect_cells("bondpad*")
     return pya.Region(shapes)
+
+
+def fill_metal(window, layer, sizes, space):
+    """Fill one window of a metal layer with squares of each size in turn.
+
+    Each pass fits a grid of squares to every free polygon of its own, and
+    the next pass fills what is left at least the fill spacing away from
+    them. The squares go into the top cell as plain shapes.
+    """
+    scratch = layout.create_cell("FILL_SCRATCH")
+    placed = 0
+    remaining = window
+    for width, height in sizes:
+        square = pya.Box(0, 0, int(width / layout.dbu), int(height / layout.dbu))
+        fill_cell = layout.create_cell("FILL_SQUARE")
+        fill_cell.shapes(layer).insert(square)
+        left = pya.Region()
+        scratch.fill_region(remaining, fill_cell.cell_index(), square,
+                            pya.Vector(square.width() + space, 0), pya.Vector(0, square.height() + space),
+                            None, left, pya.Vector(space, space), None)
+        remaining = left
+    scratch.flatten(True)
+    shapes = scratch.shapes(layer)
+    placed = shapes.size()
+    top.shapes(layer).insert(shapes)
+    layout.delete_cell(scratch.cell_index())
+    for index in [cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("FILL_SQUARE")]:
+        layout.delete_cell(index)
+    return placed
 
 
 for name, number, width, height, step_x, step_y, offset_y, keep_out, out_of_rows in fill_rules:
@@ -155,6 +192,21 @@ for name, number, width, height, step_x, step_y, offset_y, keep_out, out_of_rows
     pitch_y = int(step_y / layout.dbu)
     origin_y = core_box.bottom + int(offset_y / layout.dbu)
     placed = 0
+    if name.startswith("Metal"):
+        # Metal1 to Metal5: squares fitted to the gaps between the wires,
+        # first of the layer's size and then of 2 x 2 um, the kit's least
+        # fill width and area; each tile keeps half the spacing from its
+        # edges, so that squares of neighbouring tiles keep it too
+        space = pitch_x - square.width()
+        half = space // 2 + 1
+        sizes = [(width, height), (metal_fill_small, metal_fill_small)]
+        for x in range(core_box.left, core_box.right, tile):
+            for y in range(core_box.bottom, core_box.top, tile):
+                window = free & pya.Region(pya.Box(x + half, y + half, x + tile - half, y + tile - half))
+                if not window.is_empty():
+                    placed += fill_metal(window, layer_index(number, filler_datatype), sizes, space)
+        report(f"{name}: {placed} fill squares")
+        continue
     for x in range(core_box.left, core_box.right, tile):
         for y in range(core_box.bottom, core_box.top, tile):
             window = free & pya.Region(pya.Box(x, y, x + tile, y + tile))

@@ -105,42 +105,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Pad the pad inputs that hold repair leaves
-# Repair leaves paths into inout ports alone, such as the SRAM data
-# output enable, which reaches sixteen pads from one register. Delay
-# cells go on the common net where every load misses, else at the pins.
+# The pads get a wider hold margin than the core: the routed wires took
+# 0.1 to 0.2 ns of hold from the SRAM data pins (run 005), and their
+# setup slack of about 4.9 ns affords it.
 set pad_delay_cell sg13g2_dlygate4sd3_1
-for {set round 0} {$round < 12} {incr round} {
-  set missing {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isPad]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getName] in {c2p c2p_en} && [$iterm getNet] ne "NULL"} {
-        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-        if {[llength $pin] == 1 && [get_property $pin slack_min] < $hold_margin} {
-          dict lappend missing [$iterm getNet] $iterm
-        }
-      }
-    }
-  }
-  if {[dict size $missing] == 0} {
-    break
-  }
-  dict for {net iterms} $missing {
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] == [llength $iterms]} {
-      lappend hold_cells [insert_buffer -buffer_cell $pad_delay_cell -net [$net getName] \
-        -buffer_name pad_hold -net_name pad_hold]
-    } else {
-      set names [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-      lappend hold_cells [insert_buffer -buffer_cell $pad_delay_cell -load_pins $names -load_pins_on_diff_nets \
-        -buffer_name pad_hold -net_name pad_hold]
-    }
-  }
-  estimate_parasitics -placement
-  puts "Round [expr {$round + 1}]: delayed [dict size $missing] pad nets"
-}
+set pad_hold_margin 0.25
+lappend hold_cells {*}[pad_hold_repair $pad_hold_margin $pad_delay_cell {estimate_parasitics -placement}]
 
 set hold_file $layout_dir/hold_cells.txt
 set channel [open $hold_file w]

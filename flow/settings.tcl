@@ -218,6 +218,49 @@ proc check_constraint_coverage {} {
 # Save the database, and for other tools a DEF and a netlist
 # The netlist leaves out the pad ring's physical cells, which have no
 # function.
+# Pad the pad inputs that hold repair leaves
+# Repair leaves paths into inout ports alone, such as the SRAM data
+# output enable, which reaches sixteen pads from one register. Delay
+# cells go on the common net where every load misses, else at the pins.
+# The command that renews the parasitics after each round is given, and
+# the new cells are returned.
+proc pad_hold_repair {margin delay_cell update} {
+  set cells {}
+  for {set round 0} {$round < 12} {incr round} {
+    set missing {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isPad]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {c2p c2p_en} && [$iterm getNet] ne "NULL"} {
+          set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+          if {[llength $pin] == 1 && [get_property $pin slack_min] < $margin} {
+            dict lappend missing [$iterm getNet] $iterm
+          }
+        }
+      }
+    }
+    if {[dict size $missing] == 0} {
+      break
+    }
+    dict for {net iterms} $missing {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] == [llength $iterms]} {
+        lappend cells [insert_buffer -buffer_cell $delay_cell -net [$net getName] \
+          -buffer_name pad_hold -net_name pad_hold]
+      } else {
+        set names [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+        lappend cells [insert_buffer -buffer_cell $delay_cell -load_pins $names -load_pins_on_diff_nets \
+          -buffer_name pad_hold -net_name pad_hold]
+      }
+    }
+    uplevel #0 $update
+    puts "Round [expr {$round + 1}]: delayed [dict size $missing] pad nets"
+  }
+  return $cells
+}
+
 proc save_stage {name {with_views 0}} {
   write_db $::layout_dir/$name.odb
   puts "Saved $::layout_dir/$name.odb"
