@@ -22,10 +22,11 @@ NETLIST_ENV := NETLIST_SIM='$(NETLIST_SIM)' RTL_SIM='$(RTL_SIM)' POWER_TOOL='$(P
   PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 
 # Inputs, the placed layout until the routed one exists
+LAYOUT_DIR ?= build/layout
 LAYOUT_STAGE ?= detail_place
-SCAN_NETLIST ?= build/layout/$(LAYOUT_STAGE).v
-SCAN_CHAINS ?= build/layout/chains.txt
-IR_DEF ?= build/layout/$(LAYOUT_STAGE).def
+SCAN_NETLIST ?= $(LAYOUT_DIR)/$(LAYOUT_STAGE).v
+SCAN_CHAINS ?= $(LAYOUT_DIR)/chains.txt
+IR_DEF ?= $(LAYOUT_DIR)/$(LAYOUT_STAGE).def
 RESET_NETLISTS ?= build/synth/chepstow.v
 MBIST_NETLIST ?= build/synth/chepstow.v
 
