@@ -110,25 +110,28 @@ cell_region = outlines(("sg13g2_",)) - block_region
 fill_rules = [
     # layer, number, width, height, step x, step y, offset y, keep-out, kept out of the cell rows
     ("Metal1", 8, 5.0, 2.0, 5.6, 3.78, 0.89, 0.42, False),
-    ("Metal2", 10, 5.0, 2.0, 5.6, 2.6, 0.0, 0.42, False),
-    ("Metal3", 30, 2.0, 5.0, 2.6, 5.6, 0.0, 0.42, False),
-    ("Metal4", 50, 5.0, 2.0, 5.6, 2.6, 0.0, 0.42, False),
-    ("Metal5", 67, 2.0, 5.0, 2.6, 5.6, 0.0, 0.42, False),
+    ("Metal2", 10, 2.0, 5.0, 2.6, 5.6, 0.0, 0.42, False),
+    ("Metal3", 30, 5.0, 2.0, 5.6, 2.6, 0.0, 0.42, False),
+    ("Metal4", 50, 2.0, 5.0, 2.6, 5.6, 0.0, 0.42, False),
+    ("Metal5", 67, 5.0, 2.0, 5.6, 2.6, 0.0, 0.42, False),
     ("TopMetal1", 126, 10.0, 5.0, 13.0, 8.0, 0.0, 4.9, False),
     ("TopMetal2", 134, 5.0, 10.0, 8.0, 13.0, 0.0, 4.9, False),
-    ("Activ", 1, 3.4, 3.4, 5.0, 8.0, 0.0, 1.1, True),
-    ("GatPoly", 5, 5.0, 1.9, 5.8, 8.0, 4.75, 1.1, True),
+    ("Activ", 1, 4.0, 4.0, 5.0, 9.1, 0.0, 1.1, True),
+    ("GatPoly", 5, 5.0, 2.46, 5.8, 9.1, 5.32, 1.1, True),
 ]
-# Metal squares stand 0.6 um apart, the kit's least fill spacing, and are
-# fitted to each gap between the wires: with the kit's own pattern (1.2 um
+# Metal squares stand 0.6 um apart, the kit's least fill spacing, are
+# long along the layer's routing direction (Metal1, 3 and 5 run in x,
+# Metal2 and 4 in y) and are fitted to each gap between the wires: with the kit's own pattern (1.2 um
 # apart, on one grid) the chip missed the global Metal1 and Metal2
 # densities of 35% and the 25% of 800 um windows over the routed core on
 # Metal2 to Metal5 (run 004). The steps in y of Metal1 to Metal5 are not
 # used. Activ and GatPoly fill keep out of the cell rows, whose outlines
 # hold all of their front-end layers and NWell. Outside them they share
-# the ground in bands 8 um high: a row of Activ squares, then a row of
-# GatPoly bars 1.35 um clear of it (the kit's 1.1 um and the corner
-# allowance), which gives about 29% Activ and 20% GatPoly there. GatPoly
+# the ground in bands 9.1 um high: a row of 4 um Activ squares, then a row
+# of GatPoly bars 1.3 um clear of it (the kit's 1.1 um and the corner
+# allowance), which gives about 35% Activ and 24% GatPoly there. With 3.4
+# um squares in 8 um bands the chip's Activ density was 33.9% against the
+# kit's 35% (run 007). GatPoly
 # fill also keeps clear of the Activ fill, which it would otherwise cross
 # as a gate.
 # Macros and pads are kept out with the same margin, because their own
