@@ -161,10 +161,19 @@ Forwarded clocks
 the same 16 mA pads as their data. Hold at the pins needs the data to reach
 the pad later than the clock, and the stage arranges this in three steps:
 
-* Each forwarded clock flop is fed by one ``sg13g2_buf_8`` at its group
-  gate, so it is clocked ahead of the pin registers. How far ahead depends on
-  how far the flop sits from the gate (0.38 ns for ``sram_clk_q`` near the
-  east pads, 1.23 ns for ``ts_clk_q``).
+* Each forwarded clock flop is fed from its group gate by a chain of
+  ``sg13g2_buf_8`` cells, one at the gate, one beside the flop and one at
+  most every 1,100 um between, so it is clocked ahead of the pin registers
+  with a sharp edge at its pin. ``sram_clk_q`` sits 2,132 um from its gate
+  near the east pads and gets three, and leads its group by 0.65 ns;
+  ``ts_clk_q`` sits 681 um away and gets two. With one buffer at the gate
+  alone the ``sram_clk_q`` clock pin saw 300 ps of slew at the typical
+  corner, against the limit of 150 ps (run 004).
+* A flop that still leads its group by more than 0.8 ns gets
+  ``sg13g2_buf_2`` cells beside it. It is a port register, and must stay
+  within 1.2 ns of the mean port-register arrival: ``ts_clk_q`` led the
+  port registers of ``shift_clk1`` by 1.20 ns (run 004) and now leads its
+  group by 0.70 ns.
 * The flop is given its ``_2`` size and every buffer between it and its pad
   becomes an ``sg13g2_buf_8``. Repair at placement had left a ``buf_1`` in
   front of the ``sram_clk`` pad, whose rising edge then took 5.0 ns into the
@@ -178,6 +187,19 @@ The rising edge of a 16 mA pad into 10 pF is still slower than the falling
 edge of the data pads. What hold remains at the SRAM pins is mended by the
 repair stage with delay cells at the pads, and is counted with the hold
 cells.
+
+Stagger counter
+~~~~~~~~~~~~~~~
+
+The two flops of the shift-stagger counter sit on the trunk ahead of the
+group gates, about a group tree's delay ahead of the registers. Their D
+input comes from the ``scan_en`` pins, which makes them port registers, and
+in capture mode they stood 1.74 ns from the mean port-register arrival
+against the limit of 1.2 ns (run 004). After the group balance they get
+``sg13g2_buf_2`` cells in front of their clock pins until they are within
+0.7 ns of the latest group mean (twelve cells in run 007). They then launch
+after the gates' own clock edge, which only adds hold margin at the gate
+enables, whose setup has most of a cycle.
 
 Timing repair
 -------------
@@ -199,9 +221,12 @@ The steps are:
    not rebuilt, so the equivalence check can pair every register.
 #. Repair hold with a margin of 0.06 ns in every scene.
 #. Put delay cells in front of pad inputs (``c2p``, ``c2p_en``) whose hold
-   still misses, because repair leaves paths into inout ports alone. The
-   cell goes on the net where every load misses, so one cell serves the 16
-   ``sram_dq`` output enables, and at the pins otherwise.
+   is under 0.25 ns, because repair leaves paths into inout ports alone.
+   The cell goes on the net where every load misses, so one cell serves the
+   16 ``sram_dq`` output enables, and at the pins otherwise. The margin is
+   wider than the core's because the routed wires took 0.1 to 0.2 ns of
+   hold from the SRAM data pins (run 005), and those paths have about
+   4.9 ns of setup slack.
 #. Legalize, and report every scene.
 
 Every cell that hold repair adds is listed in ``hold_cells.txt`` for the
@@ -249,7 +274,10 @@ ECO on the routed layout
 
 ``flow/eco.tcl`` times the routed wires with extracted parasitics, mends
 what the wires broke and routes the changed nets again. It repairs slew and
-load, then hold with a margin of 0.03 ns. Setup is not repaired here,
+load, then hold with a margin of 0.03 ns, then puts delay cells in front of
+pad inputs whose hold is under 0.1 ns, as the repair stage does. In run 006
+the repair of load had sharpened the ``sram_dq`` output-enable net and
+taken 0.32 ns of hold from sixteen pins, which hold repair leaves alone. Setup is not repaired here,
 because it is closed at placement and moves little on the wires. The cells
 it adds are listed in ``eco_hold_cells.txt``. A change asked for as an ECO
 on a frozen design is scripted in the same way on that design's routed
@@ -258,8 +286,11 @@ database.
 Finish
 ------
 
-The finish stage fills the rows with ``sg13g2_fill_2`` and ``sg13g2_fill_1``.
-Decap cells are not used, because they break the kit's rule M1.b. It then
+The finish stage fills the rows with ``sg13g2_fill_8``, ``sg13g2_fill_4``,
+``sg13g2_fill_2`` and ``sg13g2_fill_1``, the widest first, since the dummy
+gates of the wide ones carry GatPoly and Activ: with ``fill_2`` and
+``fill_1`` alone the chip's GatPoly density was 9.9% against the kit's 15%
+(run 004). Decap cells are not used, because they break the kit's rule M1.b. It then
 runs the router's own checker (``final_drc.rpt``) and the antenna check, and
 writes ``final.odb``, ``final.def`` and ``final.v`` before any extraction,
 which would drop the router's patches. The netlist leaves out the fill cells
@@ -277,15 +308,36 @@ from the kit's GDS: standard cells, I/O cells, bond pads and the four SRAM
 types. Every library is read on its own and copied under its cell, so cells
 of the same name in two libraries stay apart.
 
-Fill is drawn in tiles of 200 um on the kit's filler datatype (22). On each
-layer the squares stand on one grid across all tiles, clear of the drawn
-shapes of the layer by the keep-out below, and clear of every macro, pad,
-corner and bond pad by the same keep-out, because their own shapes reach
-their outlines. Activ and GatPoly fill also keep out of the standard-cell
-rows, whose outlines hold all of their front-end layers and NWell, and
-GatPoly fill keeps clear of the Activ fill, which it would otherwise cross
-as a gate. Each keep-out is drawn 0.2 um wider than the rule, because a
-grown region cuts its corners.
+Fill is drawn in tiles of 200 um on the kit's filler datatype (22). On
+every layer the squares keep clear of the drawn shapes of the layer by the
+keep-out below, and of every macro, pad, corner and bond pad by the same
+keep-out, because their own shapes reach their outlines. The front-end keep-outs
+are drawn 0.2 um wider than the rule.
+Fill stays 75 um inside the die edge.
+
+Metal1 to Metal5 squares are fitted to each gap between the wires: a
+first pass places squares of the layer's size on a grid of its own in
+every free polygon, 0.5 um apart (the kit's least fill spacing is
+0.42 um), and two more passes fill what is left, at least 0.5 um from
+them, with 2 x 2 um and then 1 x 1 um squares (the kit's least fill width
+is 1 um). The metal keep-out is drawn only 0.01 um wider than the rule,
+since a grown rectangle keeps its corners: the 0.2 um margin of run 007
+left the gaps between wires in the routed core mostly unfilled, and the
+window of 800 um at the middle of the core had 18.0% on Metal2. The squares lie along the
+layer's routing direction. Each tile keeps 0.25 um from its edges, so
+squares of neighbouring tiles keep the spacing too. With the kit's own
+pattern (1.2 um apart, on one grid) the chip missed the global Metal1 and
+Metal2 densities and the 800 um windows over the routed core on Metal2 to
+Metal5 (run 004).
+
+TopMetal1, TopMetal2, Activ and GatPoly squares stand on one grid across
+all tiles. Activ and GatPoly fill keep out of the standard-cell rows, whose
+outlines hold all of their front-end layers and NWell. Outside them they
+share the ground in bands 9.6 um high: a row of Activ squares 0.5 um
+apart, then a row of GatPoly bars 1.3 um clear of it, which gives about
+42% Activ and 22% GatPoly there. With 3.4 um squares in 8 um bands the
+chip's Activ density was 33.9% against the kit's 35% (run 007). GatPoly fill keeps clear of the Activ fill, which it would
+otherwise cross as a gate.
 
 .. list-table::
    :header-rows: 1
@@ -294,17 +346,13 @@ grown region cuts its corners.
      - Square (um)
      - Pitch x, y (um)
      - Keep-out (um)
-   * - Metal1
-     - 5.0 x 2.0
-     - 6.2, 3.78
+   * - Metal1, Metal3, Metal5
+     - 5.0 x 2.0, then 2.0 x 2.0 and 1.0 x 1.0
+     - fitted, 0.5 apart
      - 0.42
    * - Metal2, Metal4
-     - 5.0 x 2.0
-     - 6.2, 3.2
-     - 0.42
-   * - Metal3, Metal5
-     - 2.0 x 5.0
-     - 3.2, 6.2
+     - 2.0 x 5.0, then 2.0 x 2.0 and 1.0 x 1.0
+     - fitted, 0.5 apart
      - 0.42
    * - TopMetal1
      - 10.0 x 5.0
@@ -315,17 +363,13 @@ grown region cuts its corners.
      - 8.0, 13.0
      - 4.9
    * - Activ
-     - 3.4 x 3.4
-     - 5.0, 5.0
+     - 4.5 x 4.5
+     - 5.0, 9.6
      - 1.1
    * - GatPoly
-     - 5.0 x 1.4
-     - 8.6, 5.0
+     - 5.0 x 2.46
+     - 5.8, 9.6 (5.82 above the Activ row)
      - 1.1
-
-Metal1 fill runs along the rows at the row pitch, 0.89 um above each row
-edge, so that one square fits between the rails wherever a fill cell
-leaves the row empty. Fill stays 75 um inside the die edge.
 
 The seal ring is the kit's ``sealring`` cell from the ``SG13_dev`` library,
 asked for the die less its 25 um edge box on each side and placed at the

@@ -199,11 +199,19 @@ Power grid
        supply pins and up to the TopMetal1 mesh
      - 2 um, each net every 12 um
 
-The grid generator joins the ring to the core-side supply pins of the pad
-row, and the VDD and VSS pads that feed it sit at the middle of each side. The macros' ``VDD!`` and
-``VDDARRAY!`` pins are on VDD, and ``VSS!`` on VSS. Signals route on Metal1
-to Metal5 only, and TopMetal1 and TopMetal2 carry supplies alone. The static
-drop of this grid has not been analysed yet.
+The grid generator joins the ring to the core-side supply pins of the east
+and west pad rows with TopMetal2 stubs. On the north and south sides both
+ring wires are on TopMetal2 and the pads' vss bus lies between the core
+and their vdd bus on TopMetal1, so the generator draws no stub there, and
+the power grid stage adds them: a TopMetal2 stub from the outer (VDD) ring
+wire into the TopMetal2 vdd bus of each Vdd pad, and two TopMetal1 stubs
+from the inner (VSS) ring wire into the vss bus of each Vss pad, clear of
+the mesh straps, with TopVia2 cuts where they cross the VSS wire. The VDD
+and VSS pads that feed the ring sit at the middle of each side, and all
+eight now reach it. The macros' ``VDD!`` and ``VDDARRAY!`` pins are on
+VDD, and ``VSS!`` on VSS. Signals route on Metal1 to Metal5 only, and
+TopMetal1 and TopMetal2 carry supplies alone. Sign-off's ``ir`` check and
+``scripts/shift_ir_drop.py`` give the static drop (see the README).
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~

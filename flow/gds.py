@@ -109,38 +109,39 @@ cell_region = outlines(("sg13g2_",)) - block_region
 
 fill_rules = [
     # layer, number, width, height, step x, step y, offset y, keep-out, kept out of the cell rows
-    ("Metal1", 8, 5.0, 2.0, 5.6, 3.78, 0.89, 0.42, False),
-    ("Metal2", 10, 2.0, 5.0, 2.6, 5.6, 0.0, 0.42, False),
-    ("Metal3", 30, 5.0, 2.0, 5.6, 2.6, 0.0, 0.42, False),
-    ("Metal4", 50, 2.0, 5.0, 2.6, 5.6, 0.0, 0.42, False),
-    ("Metal5", 67, 5.0, 2.0, 5.6, 2.6, 0.0, 0.42, False),
+    ("Metal1", 8, 5.0, 2.0, 5.5, 3.78, 0.89, 0.42, False),
+    ("Metal2", 10, 2.0, 5.0, 2.5, 5.5, 0.0, 0.42, False),
+    ("Metal3", 30, 5.0, 2.0, 5.5, 2.5, 0.0, 0.42, False),
+    ("Metal4", 50, 2.0, 5.0, 2.5, 5.5, 0.0, 0.42, False),
+    ("Metal5", 67, 5.0, 2.0, 5.5, 2.5, 0.0, 0.42, False),
     ("TopMetal1", 126, 10.0, 5.0, 13.0, 8.0, 0.0, 4.9, False),
     ("TopMetal2", 134, 5.0, 10.0, 8.0, 13.0, 0.0, 4.9, False),
-    ("Activ", 1, 4.0, 4.0, 5.0, 9.1, 0.0, 1.1, True),
-    ("GatPoly", 5, 5.0, 2.46, 5.8, 9.1, 5.32, 1.1, True),
+    ("Activ", 1, 4.5, 4.5, 5.0, 9.6, 0.0, 1.1, True),
+    ("GatPoly", 5, 5.0, 2.46, 5.8, 9.6, 5.82, 1.1, True),
 ]
-# Metal squares stand 0.6 um apart, the kit's least fill spacing, are
-# long along the layer's routing direction (Metal1, 3 and 5 run in x,
+# Metal squares stand 0.5 um apart (the kit's least fill spacing is 0.42
+# um), are long along the layer's routing direction (Metal1, 3 and 5 run in x,
 # Metal2 and 4 in y) and are fitted to each gap between the wires: with the kit's own pattern (1.2 um
 # apart, on one grid) the chip missed the global Metal1 and Metal2
 # densities of 35% and the 25% of 800 um windows over the routed core on
 # Metal2 to Metal5 (run 004). The steps in y of Metal1 to Metal5 are not
 # used. Activ and GatPoly fill keep out of the cell rows, whose outlines
 # hold all of their front-end layers and NWell. Outside them they share
-# the ground in bands 9.1 um high: a row of 4 um Activ squares, then a row
-# of GatPoly bars 1.3 um clear of it (the kit's 1.1 um and the corner
-# allowance), which gives about 35% Activ and 24% GatPoly there. With 3.4
-# um squares in 8 um bands the chip's Activ density was 33.9% against the
-# kit's 35% (run 007). GatPoly
+# the ground in bands 9.6 um high: a row of 4.5 um Activ squares 0.5 um
+# apart, then a row of GatPoly bars 1.3 um clear of it (the kit's 1.1 um
+# and the corner allowance), which gives about 42% Activ and 22% GatPoly
+# there. With 3.4 um squares in 8 um bands the chip's Activ density was
+# 33.9% against the kit's 35% (run 007). GatPoly
 # fill also keeps clear of the Activ fill, which it would otherwise cross
 # as a gate.
 # Macros and pads are kept out with the same margin, because their own
-# shapes reach their outlines. Every keep-out grows by 0.2 um, because a
-# sized region cuts its corners and would let a square sit a little
-# closer there.
+# shapes reach their outlines. The front-end keep-outs grow by 0.2 um, the
+# metal ones by 0.01 um: a grown region keeps its right-angled corners,
+# and the margin of 0.2 um had kept most gaps between the wires unfilled.
 filler_datatype = 22
-metal_fill_small = 2.0
+metal_fill_small = (2.0, 1.0)
 corner_allowance = 0.2
+metal_allowance = 0.01
 tile = int(float(setting("fill_tile", "200")) / layout.dbu)
 
 
@@ -182,7 +183,8 @@ def fill_metal(window, layer, sizes, space):
 
 
 for name, number, width, height, step_x, step_y, offset_y, keep_out, out_of_rows in fill_rules:
-    margin = int((keep_out + corner_allowance) / layout.dbu)
+    allowance = metal_allowance if name.startswith("Metal") else corner_allowance
+    margin = int((keep_out + allowance) / layout.dbu)
     blocked = drawn_shapes(number, 0).sized(margin) + block_region.sized(margin)
     if out_of_rows:
         blocked += cell_region.sized(margin)
@@ -197,12 +199,12 @@ for name, number, width, height, step_x, step_y, offset_y, keep_out, out_of_rows
     placed = 0
     if name.startswith("Metal"):
         # Metal1 to Metal5: squares fitted to the gaps between the wires,
-        # first of the layer's size and then of 2 x 2 um, the kit's least
-        # fill width and area; each tile keeps half the spacing from its
+        # first of the layer's size, then of 2 x 2 um and of 1 x 1 um, the
+        # kit's least fill width; each tile keeps half the spacing from its
         # edges, so that squares of neighbouring tiles keep it too
         space = pitch_x - square.width()
         half = space // 2 + 1
-        sizes = [(width, height), (metal_fill_small, metal_fill_small)]
+        sizes = [(width, height)] + [(size, size) for size in metal_fill_small]
         for x in range(core_box.left, core_box.right, tile):
             for y in range(core_box.bottom, core_box.top, tile):
                 window = free & pya.Region(pya.Box(x + half, y + half, x + tile - half, y + tile - half))
