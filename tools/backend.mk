@@ -52,3 +52,4 @@ backend-check: $(LAYOUT_DIR)/final.odb
 # Picture of the routed layout
 backend-picture: $(LAYOUT_DIR)/final.odb
 	PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$(LAYOUT_DIR)/routed.png $(PICTURE)
+	magick $(LAYOUT_DIR)/routed.png -resize 560x560 -colors 128 doc/layout_routed.png
