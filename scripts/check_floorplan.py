@@ -8,6 +8,8 @@ import re
 import subprocess
 import sys
 
+FILL_PATTERN = re.compile(r"^sg13g2_(fill|decap)_")
+
 PROJECT = pathlib.Path(__file__).resolve().parent.parent
 SETTINGS = PROJECT / "flow" / "settings.tcl"
 UTILIZATION_TOLERANCE = 0.03
@@ -144,6 +146,9 @@ def main():
     cells = []
     for name, component in components.items():
         if name in macros or name in pads or component[0] not in sizes:
+            continue
+        # Fill cells stand in the free space and count as none of it
+        if FILL_PATTERN.match(component[0]):
             continue
         box = box_of(component, sizes)
         if inside(box, core):
