@@ -140,6 +140,8 @@ fill_rules = [
 # and the margin of 0.2 um had kept most gaps between the wires unfilled.
 filler_datatype = 22
 metal_fill_small = (2.0, 1.0)
+# The kit's least spacing between fill squares (MnFil.b)
+space_rule = int(0.42 / layout.dbu)
 corner_allowance = 0.2
 metal_allowance = 0.01
 tile = int(float(setting("fill_tile", "200")) / layout.dbu)
@@ -157,29 +159,35 @@ def fill_metal(window, layer, sizes, space):
     """Fill one window of a metal layer with squares of each size in turn.
 
     Each pass fits a grid of squares to every free polygon of its own, and
-    the next pass fills what is left at least the fill spacing away from
-    them. The squares go into the top cell as plain shapes.
+    the next pass fills what is left after the squares so far, grown by the
+    fill spacing, are taken out. Squares that still stand closer than the
+    spacing to another, as where two free polygons meet at a corner, are
+    dropped. The squares go into the top cell as plain shapes.
     """
-    scratch = layout.create_cell("FILL_SCRATCH")
-    placed = 0
+    placed = pya.Region()
     remaining = window
     for width, height in sizes:
         square = pya.Box(0, 0, int(width / layout.dbu), int(height / layout.dbu))
+        scratch = layout.create_cell("FILL_SCRATCH")
         fill_cell = layout.create_cell("FILL_SQUARE")
         fill_cell.shapes(layer).insert(square)
-        left = pya.Region()
         scratch.fill_region(remaining, fill_cell.cell_index(), square,
                             pya.Vector(square.width() + space, 0), pya.Vector(0, square.height() + space),
-                            None, left, pya.Vector(space, space), None)
-        remaining = left
-    scratch.flatten(True)
-    shapes = scratch.shapes(layer)
-    placed = shapes.size()
-    top.shapes(layer).insert(shapes)
-    layout.delete_cell(scratch.cell_index())
-    for index in [cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("FILL_SQUARE")]:
-        layout.delete_cell(index)
-    return placed
+                            None, None, pya.Vector(0, 0), None)
+        fill_index = fill_cell.cell_index()
+        scratch.flatten(True)
+        squares = pya.Region(scratch.shapes(layer))
+        layout.delete_cell(scratch.cell_index())
+        if layout.is_valid_cell_index(fill_index):
+            layout.delete_cell(fill_index)
+        placed += squares
+        remaining = remaining - squares.sized(space)
+    placed.merged_semantics = False
+    close = placed.space_check(space_rule, False, pya.Metrics.Euclidian)
+    if not close.is_empty():
+        placed = placed.not_interacting(close.polygons(1))
+    top.shapes(layer).insert(placed)
+    return placed.count()
 
 
 for name, number, width, height, step_x, step_y, offset_y, keep_out, out_of_rows in fill_rules:

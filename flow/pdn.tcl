@@ -43,8 +43,8 @@ pdngen
 # The ring's connection to the pads joins only the east and west pads: on
 # the north and south sides both ring bars are on TopMetal2, the pads' vss
 # bus lies between the core and their vdd bus on TopMetal1, and no stub is
-# drawn. The Vdd pads bring their vdd bus up on TopMetal2 too, so a
-# TopMetal2 stub joins it to the outer (VDD) ring bar. A TopMetal1 stub
+# drawn. The Vdd pads bring their vdd bus up on TopMetal2 too, so
+# TopMetal2 stubs join it to the outer (VDD) ring bar. A TopMetal1 stub
 # joins each Vss pad's vss bus to the inner (VSS) ring bar, crossing the
 # VDD bar a layer below it, with TopVia2 cuts where it meets the VSS bar.
 proc ring_bar {block net side} {
@@ -113,16 +113,20 @@ proc join_side_pads {} {
     }
     set x0 [$bb xMin]
     if {$master eq "sg13g2_IOPadVdd"} {
-      # TopMetal2 from the VDD bar into the pad's TopMetal2 vdd bus
+      # Two TopMetal2 stubs of 20 um from the VDD bar into the pad's
+      # TopMetal2 vdd bus: one stub across the bus's whole 63 um broke the
+      # kit's rule that metal over 30 um wide needs slits (Slt.c, run 008)
       lassign [ring_bar $block VDD $side] by0 by1
       set py [pad_y $inst $side 142.5]
       set sw [odb::dbSWire_create [$block findNet VDD] ROUTED]
-      set xa [expr {$x0 + round(8.5 * $dbu)}]
-      set xb [expr {$x0 + round(71.5 * $dbu)}]
-      if {$side eq "N"} {
-        odb::dbSBox_create $sw $tm2 $xa $by0 $xb $py STRIPE
-      } else {
-        odb::dbSBox_create $sw $tm2 $xa $py $xb $by1 STRIPE
+      foreach {left right} {8.5 28.5 51.5 71.5} {
+        set xa [expr {$x0 + round($left * $dbu)}]
+        set xb [expr {$x0 + round($right * $dbu)}]
+        if {$side eq "N"} {
+          odb::dbSBox_create $sw $tm2 $xa $by0 $xb $py STRIPE
+        } else {
+          odb::dbSBox_create $sw $tm2 $xa $py $xb $by1 STRIPE
+        }
       }
       incr joined
     } else {

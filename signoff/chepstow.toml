@@ -146,3 +146,15 @@ hold = { test_mode = 0 }
 ports = []
 stage = "layout"
 reason = "Scan flops and chains are added by the layout flow. With test_mode low, scan enable is low and ts_data carries the stream."
+
+# Renamed demap slot registers
+# The RTL reader names ten of demap's LLR slot registers after the ring's
+# write-data net that they drive (u_core.llr_wr_data[5*slot + bit]), where
+# the netlist keeps their own names (u_core.u_demap.slots_q[slot][bit]);
+# the rtl comparison of run 008 paired every other slot register but left
+# these ten without a partner: llr_wr_data[22] is slots_q[4][2], [57] is
+# [11][2], [63] [12][3], [64] [12][4], [84] [16][4], [85] [17][0], [89]
+# [17][4], [99] [19][4], [101] [20][1] and [103] [20][3].
+[[retimed]]
+registers = ["u_core.llr_wr_data[22]", "u_core.llr_wr_data[57]", "u_core.llr_wr_data[63]", "u_core.llr_wr_data[64]", "u_core.llr_wr_data[84]", "u_core.llr_wr_data[85]", "u_core.llr_wr_data[89]", "u_core.llr_wr_data[99]", "u_core.llr_wr_data[101]", "u_core.llr_wr_data[103]"]
+reason = "the RTL names these ten demap slot registers after the llr_wr_data net they drive, and the netlist keeps u_demap.slots_q; they are the same registers under two names"
