@@ -213,11 +213,22 @@ size, with 13,850 scan flops in eight chains of 1,730 to 1,733.
      - placed layout, 36.3 mW without pads
      - Fail: VDD 8.2 mV and VSS 18.4 mV at 1.25 times the activity, within
        24 mV, but the north and south supply pads feed no strap
+   * - Scan shift, reset, MBIST
+     - routed layout of run 008 (``final.v``, chains of 1,770 to 1,775)
+     - Pass
+   * - Shift IR drop
+     - routed layout of run 003, 46.0 mW without pads
+     - Fail: VDD 4.25 mV and VSS 3.77 mV, but the north and south supply
+       pads feed no strap
+   * - Shift IR drop
+     - routed layout of run 008, 46.0 mW without pads
+     - Pass: VDD 2.75 mV and VSS 2.31 mV at 1.25 times the activity, and
+       every supply pad reaches the grid
 
-The IR figures come from a placed design without a clock tree, where each
-group clock gate drives its whole group, and they are estimates. The worst
-drop lies at the group 0 and group 3 clock gates. The figures must be taken
-again on the routed design.
+The first IR figures came from a placed design without a clock tree, where
+each group clock gate drives its whole group; the routed figures replace
+them. Run 008 is the sign-off run of ``runs/008-signoff.rst``, made by
+``make signoff`` from a clean checkout.
 
 Equivalence
 -----------

@@ -142,6 +142,8 @@ filler_datatype = 22
 metal_fill_small = (2.0, 1.0)
 # The kit's least spacing between fill squares (MnFil.b)
 space_rule = int(0.42 / layout.dbu)
+# The kit's manufacturing grid; the fitted squares are snapped to it
+manufacturing_grid = int(round(0.005 / layout.dbu))
 corner_allowance = 0.2
 metal_allowance = 0.01
 tile = int(float(setting("fill_tile", "200")) / layout.dbu)
@@ -158,7 +160,8 @@ def drawn_shapes(number, datatype):
 def fill_metal(window, layer, sizes, space):
     """Fill one window of a metal layer with squares of each size in turn.
 
-    Each pass fits a grid of squares to every free polygon of its own, and
+    Each pass fits a grid of squares to every free polygon of its own,
+    snapped to the manufacturing grid, and
     the next pass fills what is left after the squares so far, grown by the
     fill spacing, are taken out. Squares that still stand closer than the
     spacing to another, as where two free polygons meet at a corner, are
@@ -176,7 +179,9 @@ def fill_metal(window, layer, sizes, space):
                             None, None, pya.Vector(0, 0), None)
         fill_index = fill_cell.cell_index()
         scratch.flatten(True)
-        squares = pya.Region(scratch.shapes(layer))
+        # on the kit's 5 nm grid: each square moves at most 2.5 nm, which the
+        # keep-out's extra 0.01 um and the 0.5 um spacing absorb
+        squares = pya.Region(scratch.shapes(layer)).snapped(manufacturing_grid, manufacturing_grid)
         layout.delete_cell(scratch.cell_index())
         if layout.is_valid_cell_index(fill_index):
             layout.delete_cell(fill_index)

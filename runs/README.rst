@@ -70,3 +70,33 @@ table.
      - see record
      - 1,322,600
      - ``004-signoff.rst``
+   * - 005, 006
+     - not committed
+     - routed, filled GDS
+     - -17.31, -17.26
+     - -241.5, -240.3
+     - -0.062, -0.162 (fast, SRAM data pins)
+     - none
+     - 32 TopVia2 markers (005), 0 (006)
+     - not read
+     - ``005-second-route.rst`` (trials of the clock and supply fixes)
+   * - 007
+     - ``9d0ff80``
+     - routed, filled, sealed GDS
+     - -17.26 (flow, extracted)
+     - -240.3
+     - +0.125 (fast)
+     - none
+     - 0 router markers
+     - 1,322,010
+     - ``005-second-route.rst``
+   * - 008
+     - ``558940e`` (layout of ``aa5d945``)
+     - ``make signoff`` from a clean checkout
+     - -17.22
+     - -239.6
+     - met
+     - as run 007
+     - see record
+     - as run 007
+     - ``008-signoff.rst``
