@@ -89,7 +89,9 @@ Sign-off command
        ``llr_wr_data`` net they drive, and the netlist keeps
        ``u_demap.slots_q``; the ten pairs map one to one (``llr_wr_data[22]``
        is ``slots_q[4][2]``, and so on). They are listed under
-       ``[[retimed]]`` in commit ``bf3c66a``
+       ``[[retimed]]`` in commit ``bf3c66a``, and ``--only rtl`` on the same
+       netlist then passed every item (3,750 s): 46,837 of 46,854 compare
+       points proved, 17 resting on 20,000 random cycles
    * - drc
      - no verdict
      - the decks had written: density 0 markers, front end 0, wells 0,
@@ -116,4 +118,28 @@ Fixes after the run
 * The density deck reported no marker, and the front-end, wells and
   extra decks 1 to 4 none.
 
-These need a new layout; run 009 makes it (see the README).
+These need a new layout, which run 009 makes.
+
+Run 009
+-------
+
+The flow of commit ``be3be72`` (the layout stages unchanged but for the
+split stubs, and the GDS with the snapped, spaced fill) ran to a new GDS in
+``build/run009``, in 36 minutes, most of it in the fill. Timing, hold
+cells and utilization equal run 007's. The sign-off command then ran on it
+in two parts, side by side:
+
+* every check but ``drc``, ``lvs`` and ``rtl``, with ``--record``, which
+  wrote ``runs/signoff.csv`` (15 figures): 22 checks pass, among them
+  ``clocks`` (41 of 41), ``ir`` (0.63% on VDD and VSS), ``power``
+  (212.8 mW: 116.7 in the cells, 35.9 in the macros, 60.2 in the pads),
+  ``mutants``, ``gatesim``, ``equiv``, ``crossings`` and ``goals``
+  (``ldpc_block_cycles`` 18,416). ``slack`` (-17.225 ns, the SRAM read
+  data), ``electrical`` (the ``sram_dq`` load) and ``routing`` (the bond
+  pads) are open and listed; ``record`` failed only on its stale pending
+  row, since removed. Hold: worst +0.102 ns.
+* ``drc`` alone: DRC009_RECORD_PLACEHOLDER
+
+The own checks on run 009: shift IR drop passes (2.79 mV on VDD, 2.31 mV on
+VSS); the netlist is run 008's, whose scan, reset and MBIST runs pass.
+LVS was not run on run 009.

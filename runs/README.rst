@@ -92,11 +92,22 @@ table.
      - ``005-second-route.rst``
    * - 008
      - ``558940e`` (layout of ``aa5d945``)
-     - ``make signoff`` from a clean checkout
+     - ``make signoff`` from a clean checkout, ended by the memory limit in
+       the DRC report
      - -17.22
      - -239.6
      - met
      - as run 007
-     - see record
+     - 3.3 million off-grid fill markers, 209 extra-rule markers
      - as run 007
      - ``008-signoff.rst``
+   * - 009
+     - layout of ``be3be72``
+     - sign-off with ``--record`` but for drc, lvs and rtl; drc alone
+     - -17.23
+     - -239.7
+     - +0.102
+     - as run 007
+     - see record
+     - 1,322,020
+     - ``008-signoff.rst``, ``signoff.csv``
