@@ -88,6 +88,7 @@ signoff: $(LAYOUT_DIR)/final.gds
 	$(LISTED) shift_ir_drop $(MAKE) shift-ir LAYOUT_STAGE=final
 	$(LISTED) ssn_estimate python3 scripts/ssn_estimate.py
 	$(LISTED) floorplan_rules python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/chains.txt
+	$(LISTED) fill_rules klayout -b -r scripts/fill_check.py -rd gds=$(LAYOUT_DIR)/final.gds
 	signoff run signoff/chepstow.toml -j $(SIGNOFF_CORES) -D synth_dir=build/synth -D layout_dir=$(LAYOUT_DIR) $(SIGNOFF_FLAGS) --out build/signoff/chepstow
 
 clean:
