@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 12
 # --record for a run whose figures go into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: all tables vectors model-test units bench test signoff-quick mutants early ci signoff handoff clean FORCE
+.PHONY: all tables vectors model-test units bench test signoff-quick mutants early ci signoff antenna-check handoff clean FORCE
 
 all: test
 
@@ -89,7 +89,12 @@ signoff: $(LAYOUT_DIR)/final.gds
 	$(LISTED) ssn_estimate python3 scripts/ssn_estimate.py
 	$(LISTED) floorplan_rules python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/chains.txt
 	$(LISTED) fill_rules klayout -b -r scripts/fill_check.py -rd gds=$(LAYOUT_DIR)/final.gds
+	$(LISTED) antenna_strict $(MAKE) antenna-check
 	signoff run signoff/chepstow.toml -j $(SIGNOFF_CORES) -D synth_dir=build/synth -D layout_dir=$(LAYOUT_DIR) $(SIGNOFF_FLAGS) --out build/signoff/chepstow
+
+# Antenna rules on the GDS, diodes counted from the layer that joins them
+antenna-check: $(LAYOUT_DIR)/final.gds
+	scripts/antenna_check.sh $(LAYOUT_DIR)/final.gds chepstow build/antenna 4
 
 clean:
 	rm -rf build/*

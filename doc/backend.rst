@@ -378,6 +378,50 @@ and seal ring are then flattened into the top cell, so that the GDS holds
 the database's cells and nothing else, and only the top cell's hierarchy is
 written.
 
+Checks on the GDS
+-----------------
+
+Two short checks of the GDS run in ``make signoff`` ahead of the sign-off
+command, which they do not replace.
+
+``scripts/fill_check.py`` (KLayout, about a minute) holds every Metal1 to
+Metal5 fill square to the 5 nm grid and 0.42 um from every other fill
+square. The sign-off decks check both, but take over an hour on this die.
+
+``scripts/antenna_check.sh`` (``make antenna-check``, about 55 minutes on
+three threads) runs the kit's antenna deck on the GDS. The sign-off
+command's antenna check reads the antenna areas of the LEF, and the inputs
+of the ``sg13g2_IOPadOut16mA`` and ``sg13g2_IOPadInOut16mA`` pads have none,
+so the nets from the core into the output pads are not checked there. The
+script writes a copy of the kit's deck into ``build/antenna`` in which a
+diode protects a gate only from the layer at which it joins the net, since
+a diode that only a higher metal reaches does not protect the gate while
+the lower metals are etched. It fails on any marker, and when the kit's deck
+no longer has the four lines that it rewrites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Result
+   * - Fill on the grid and apart
+     - run 008 GDS
+     - Fail, as it must: off-grid squares and squares 0.42 um apart or less
+   * - Fill on the grid and apart
+     - run 009 GDS
+     - Pass
+   * - Antenna rules
+     - ``tests/cases/antenna/make_gds.py``, one gate under a 50 um Metal1
+       plate
+     - Fail, as it must: Ant.b on Metal1 to TopMetal2
+   * - Antenna rules
+     - the same gate under a 2 um plate
+     - Pass
+   * - Antenna rules
+     - run 009 GDS
+     - Pass, no marker (53 minutes)
+
 Results
 -------
 
