@@ -193,11 +193,17 @@ The first byte is the command: bit 7 is 1 for a read and 0 for a write, bits
 6:0 the address.
 
 * Write: each further byte is written to the address, which then increments
-  (from 0x7F to 0x00). A write takes effect within 8 ``core_clk`` cycles after
-  the rising ``spi_sclk`` edge that samples its last bit.
+  (from 0x7F to 0x00). A write takes effect at the third rising ``core_clk``
+  edge after the rising ``spi_sclk`` edge that samples its last bit.
 * Read: the second byte is a dummy byte (``spi_miso`` is 0 during it). Each
   further byte returns the register at the address, which then increments.
-  The register is sampled in ``core_clk`` during the byte before it.
+  The register is sampled at the third rising ``core_clk`` edge after the
+  last rising ``spi_sclk`` edge of the byte two before it (for the first
+  register, the command byte), so during the byte before it.
+
+Writes and reads cross into ``core_clk`` through a synchronizer, so where the
+``spi_sclk`` edge nearly coincides with a ``core_clk`` edge, the third edge
+can become the fourth.
 
 A transfer that ends in the middle of a byte drops that byte. ``spi_miso`` is
 0 while ``spi_cs_n`` is high. A transfer may start as soon as ``rst_n`` rises,

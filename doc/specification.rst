@@ -490,7 +490,15 @@ and after it raises ``BIST_EN``, and only then opens the BIST clock gate. It
 runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0)
 with a solid background on every macro, on port A and then on port B of the
 two-port macros, all macros side by side. Exit mirrors entry, and the resets
-are released last. Done and one fail bit a macro are then readable. A run
-takes about 12,000 core cycles.
+are released last. Done and one fail bit a macro are then readable.
+
+A run keeps ``MBIST_STATUS.busy`` set for exactly 10,270 ``core_clk`` cycles,
+from the edge at which the start write takes effect to the edge at which busy
+clears and done is set. Each wait is a counter loaded with n that ends in the
+cycle in which it reads 0, so it lasts n + 1 cycles. Entry waits 9 cycles
+(n = 8), raising ``BIST_EN`` and opening the clock gate take 3 cycles each
+(n = 2), and the march takes 10,240 cycles, because it makes 10 operations at
+each of 512 addresses in each of its two passes (port A, then port B). Exit
+takes 9, 3 and 3 cycles in the same way.
 
 .. include:: units/model.rst

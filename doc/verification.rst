@@ -122,11 +122,14 @@ findings are cited by their number in that document's table.
    * - ``mbist``
      - The ``clean`` frame, with MBIST started over SPI while its first block
        decodes and symbols keep arriving. The stream must stop at once and
-       stay idle, the SRAM pins must be idle, ``MBIST_STATUS`` must show busy,
-       then done without a fail, and ``MBIST_FAIL`` must be 0. The frame is
-       then sent again and must decode exactly, with every symbol written
-       correctly
-     - Finding 8
+       stay idle, the SRAM pins must be idle, and ``MBIST_STATUS`` must show
+       busy. A status read timed to one ``core_clk`` cycle before the end of
+       the specified 10,270 cycles must still show busy, and the next one
+       done without a fail, with ``MBIST_FAIL`` 0. The frame is then sent
+       again and must decode exactly, with every symbol written correctly.
+       A second MBIST run follows, and a read timed to two cycles after its
+       end must show done and not busy
+     - Finding 8, MBIST run length
    * - ``spi``
      - Every register's reset value in one read burst that wraps from 0x7F
        to 0x00, writes to read-only and unmapped addresses, write and read
@@ -179,6 +182,13 @@ readings.
   frames, so the reset is made once they have arrived.
 * After a chip reset or MBIST, the testbench reloads the SRAM preload and
   restarts the case, because the deinterleaver pointers start again from 0.
+* The MBIST start write and a status read may each take effect one
+  ``core_clk`` edge late, so the run length is checked with a cycle of play
+  on each side. The testbench counts ``core_clk`` edges from the start
+  write's last rising ``spi_sclk`` edge to the last rising edge of the read's
+  command byte, and places both edges in the middle of a ``core_clk`` cycle.
+  Busy must read 1 at 10,269 cycles and 0 at 10,272, so a run of 10,269 to
+  10,271 cycles passes.
 
 Not checked
 -----------
@@ -187,17 +197,42 @@ Counter saturation at 0xFFFF, ``STATUS.llr_overflow`` being set, and the
 outcomes of ``CTRL.clear`` meeting a counter increment or a sticky event in
 the same cycle are not exercised. The scan and capture modes are left to the
 scan shift simulation. Only ``FRAMES`` is compared in ``mbist``, and the BCH
-counters are not compared in ``resets``, because their streams are cut.
+counters are not compared in ``resets``, because their streams are cut. The
+steps of the MBIST sequence are not timed one by one at the macro pins. Only
+their sum, the run length, is checked.
 
 Mutant survivors
 ----------------
 
-The sign-off mutant run (run 004) leaves one survivor. It is a stuck bit in
-the next value of the MBIST controller's wait counter (``rtl/mbist.sv``), so
-one of the settle waits around the ``BIST_EN`` change becomes a cycle or two
-shorter. No pin shows the MBIST sequence at cycle level, and the wrapper
-assertion still sees the single quiet cycle it requires, so no chip run can
-tell. The control unit test times the sequence directly, but it is not a
-bench of the chip and does not count. The clear of lane 0's minimum ring
-survived an earlier run; the ``qam_mix`` run now starts from a random state
-and decodes its first frame at one iteration, and catches it.
+The sign-off mutant run (run 004) left one survivor, a stuck bit 0 in the
+next value of the MBIST controller's wait counter (``rtl/mbist.sv``). Every
+wait then counts down in steps of two, so the entry and drain waits end 4
+cycles early and the four 3-cycle steps one cycle early. The wrapper
+assertion still sees the single quiet cycle that it requires, but the run is
+12 cycles short. The ``mbist`` run now times a status read to the specified
+run length and catches it. With the mutation reproduced in a local copy of
+``rtl/mbist.sv`` (the counter's decrement with bit 0 cleared), the run
+fails:
+
+.. code-block:: text
+
+   BENCH 288915.0 ns: MBIST_STATUS 02, read 10269 cycles after the start
+   BENCH ERROR 288915.0 ns: MBIST_STATUS is 02 a cycle before the run's end, expected 01
+   BENCH FAIL
+
+With the RTL as committed it passes:
+
+.. code-block:: text
+
+   BENCH 288915.0 ns: MBIST_STATUS 01, read 10269 cycles after the start
+   BENCH 1172263.3 ns: MBIST_STATUS 02, read 10272 cycles after the start
+   BENCH PASS
+
+The second read was seen to fail in the same way on a run made two cycles
+longer (the drain wait loaded with 10), with ``MBIST_STATUS is 03 two cycles
+after the second run's end, expected 02``. The sign-off mutant check has not
+been run again with this testbench.
+
+The clear of lane 0's minimum ring survived an earlier run; the ``qam_mix``
+run now starts from a random state and decodes its first frame at one
+iteration, and catches it.

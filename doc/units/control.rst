@@ -166,9 +166,9 @@ stages, one toggle for writes and one for reads. The address and data beside a
 toggle change only with the toggle and then stay still for a whole byte (800 ns
 at 10 MHz), so the core uses them without synchronizers. The register file
 samples the read word into ``read_data_q``, which the SPI side loads one byte
-later. A write takes effect in the third core cycle after the sampling
-``spi_sclk`` edge, well inside the 8 cycles that the interface description
-allows.
+later. A write takes effect, and a read word is sampled, at the third rising
+``core_clk`` edge after the ``spi_sclk`` edge that flips the toggle, as the
+interface description states.
 
 Register file
 ~~~~~~~~~~~~~
