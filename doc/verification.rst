@@ -230,8 +230,9 @@ With the RTL as committed it passes:
 
 The second read was seen to fail in the same way on a run made two cycles
 longer (the drain wait loaded with 10), with ``MBIST_STATUS is 03 two cycles
-after the second run's end, expected 02``. The sign-off mutant check has not
-been run again with this testbench.
+after the second run's end, expected 02``. The sign-off mutant check, run
+again with this testbench (``--only lock,design,bench,mutants``, 967 s),
+passes with no survivor.
 
 The clear of lane 0's minimum ring survived an earlier run; the ``qam_mix``
 run now starts from a random state and decodes its first frame at one
