@@ -201,6 +201,20 @@ counters are not compared in ``resets``, because their streams are cut. The
 steps of the MBIST sequence are not timed one by one at the macro pins. Only
 their sum, the run length, is checked.
 
+Known weaknesses
+----------------
+
+These were found by reading the RTL and the run logs. None of them changes
+what is seen at the pins, and the RTL is frozen, so they stay as they are.
+
+* The demapper's send counter ``index_q`` (``rtl/demap.sv``) stops one past
+  the last metric of a 64QAM symbol, so while the demapper is idle the
+  unused ``llr`` reads ``metric_q[6]`` of a six-entry array. The value is
+  never written, because ``llr_valid`` is low, but simulators give it as
+  unknown and synthesis may choose any value.
+* The testbench runs take 46 s one after another (run 010), over the 40 s
+  that keeps the sign-off command's gate simulation and mutant runs short.
+
 Mutant survivors
 ----------------
 
