@@ -304,9 +304,20 @@ GDS
 It reads ``final.def`` with the technology LEF, the cell LEFs and the macro
 LEFs given by full path, because a relative path would be looked for beside
 the DEF and the vias would be lost. Each cell the DEF uses is then filled
-from the kit's GDS: standard cells, I/O cells, bond pads and the four SRAM
-types. Every library is read on its own and copied under its cell, so cells
-of the same name in two libraries stay apart.
+from the kit's GDS: standard cells, I/O cells and the four SRAM types.
+Every library is read on its own and copied under its cell, so cells of the
+same name in two libraries stay apart.
+
+The bond pad is the kit's square bond pad cell of 70 um (``bondpad`` of
+the ``SG13_dev`` library) without its metal stack: TopMetal2 with the
+passivation opening, joined to the I/O cell's pad pin on TopMetal2. The flow
+platform's pad of the same name stacks Metal2 to TopMetal2 with 144 TopVia2
+cuts under the opening, which the kit's rule Pad.kR advises against
+(12,672 markers in run 010). The kit's pad still meets its I/O cell without
+the 7 um of exit metal of rule Pad.fR on TopMetal2, because the I/O cell
+carries another net on TopMetal2 5.5 um behind its pad pin. Meeting that
+rule needs the bond pads 7 um further out and the die 14 um wider and
+taller.
 
 Fill is drawn in tiles of 200 um on the kit's filler datatype (22). On
 every layer the squares keep clear of the drawn shapes of the layer by the

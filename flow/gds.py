@@ -42,7 +42,6 @@ lef_files = [
 cell_gds_files = [
     os.path.join(kit_dir, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),
     os.path.join(kit_dir, "sg13g2_io", "gds", "sg13g2_io.gds"),
-    os.path.join(platform_dir, "gds", "bondpad_70x70.gds"),
 ] + [os.path.join(kit_dir, "sg13g2_sram", "gds", f"{master}.gds") for master in macro_masters]
 
 # Read the routed design
@@ -65,6 +64,33 @@ report(f"Read {def_file}: top cell {top.name}")
 # Each library is read on its own and copied under the cell that the DEF
 # made, so that cells of the same name in two libraries stay apart.
 missing = {layout.cell(index).name for index in top.each_child_cell() if layout.cell(index).is_ghost_cell()}
+
+# Draw the bond pad from the kit's cell
+# A plain TopMetal2 pad with its passivation opening. The flow platform's
+# pad stacks Metal2 to TopMetal2 with vias under the opening, where the kit
+# allows no TopVia2 (Pad.kR). The I/O cell's pad pin has every metal up to
+# TopMetal2, so the pad joins it on TopMetal2 alone.
+kit_library = pya.Library.library_by_name("SG13_dev")
+if kit_library is None:
+    sys.exit("Error: the kit's SG13_dev library is not loaded; run KLayout with -n sg13g2 and KLAYOUT_PATH set")
+bond_name = "bondpad_70x70"
+bond_size = 70.0
+if bond_name in missing:
+    declaration = kit_library.layout().pcell_declaration("bondpad")
+    variant = layout.add_pcell_variant(kit_library, declaration.id(), {
+        "shape": "square",
+        "diameter": f"{bond_size}u",
+        "stack": "nil",
+        "topMetal": "TM2",
+        "padType": "bondpad",
+        "addFillerEx": "nil",
+    })
+    bond = layout.cell(bond_name)
+    bond.ghost_cell = False
+    centre = int(round(bond_size / 2 / layout.dbu))
+    bond.insert(pya.CellInstArray(variant, pya.Trans(pya.Point(centre, centre))))
+    missing.discard(bond_name)
+    report(f"Bond pad {bond_name}: the kit's square {bond_size:.0f} um pad on TopMetal2, {layout.cell(variant).dbbox()}")
 for path in cell_gds_files:
     library = pya.Layout()
     library.read(path)
@@ -244,9 +270,7 @@ for name, number, width, height, step_x, step_y, offset_y, keep_out, out_of_rows
 # Add the seal ring
 # The kit's seal ring cell adds its edge box on every side, so it is
 # asked for the die less two edge boxes. Its length runs along x.
-library = pya.Library.library_by_name("SG13_dev")
-if library is None:
-    sys.exit("Error: the kit's SG13_dev library is not loaded; run KLayout with -n sg13g2 and KLAYOUT_PATH set")
+library = kit_library
 declaration = library.layout().pcell_declaration("sealring")
 edge_box = next(float(p.default.rstrip("u")) for p in declaration.get_parameters() if p.name == "edgeBox")
 seal_length = die.width() - 2 * edge_box
