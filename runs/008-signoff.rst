@@ -97,8 +97,9 @@ Sign-off command
      - the decks had written: density 0 markers, front end 0, wells 0,
        extra decks 1 to 4 0, extra deck 5 209 (MnFil.b 207, Slt.c.TM2 2),
        back end 3,324,907 (off-grid Metal1 to Metal5 fill, and 1,011 Pad.fR
-       markers of the bond pads against their I/O cells, which the command
-       notes and does not count); extra deck 0 had not ended
+       markers of the bond pads against their I/O cells, which this record
+       took to be noted and not counted, but run 010 counted them); extra
+       deck 0 had not ended
    * - lvs
      - no verdict
      - the extraction had ended (1,179 warnings); the comparison had not
@@ -138,7 +139,7 @@ in two parts, side by side:
   data), ``electrical`` (the ``sram_dq`` load) and ``routing`` (the bond
   pads) are open and listed; ``record`` failed only on its stale pending
   row, since removed. Hold: worst +0.102 ns.
-* ``drc`` alone: The density, front-end, wells and extra decks 1 to 5 report no marker, and the back-end deck only the 1,011 Pad.fR markers of the bond pads against their I/O cells (553 on Metal2, 106 on TopMetal2, 88 on each other metal), which the command notes and does not count; extra deck 0 had not ended when the run was stopped at the end of the session, so drc has no verdict.
+* ``drc`` alone: The density, front-end, wells and extra decks 1 to 5 report no marker, and the back-end deck only the 1,011 Pad.fR markers of the bond pads against their I/O cells (553 on Metal2, 106 on TopMetal2, 88 on each other metal), which this record took to be noted and not counted (the whole run 010 counted them); extra deck 0 had not ended when the run was stopped at the end of the session, so drc has no verdict.
 
 The own checks on run 009: shift IR drop passes (2.79 mV on VDD, 2.31 mV on
 VSS); the netlist is run 008's, whose scan, reset and MBIST runs pass.

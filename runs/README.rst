@@ -111,3 +111,13 @@ table.
      - see record
      - 1,322,020
      - ``008-signoff.rst``, ``signoff.csv``
+   * - 010
+     - ``db64601`` (layout of run 009)
+     - the whole sign-off with ``--record``, uninterrupted
+     - -17.23
+     - -239.7
+     - +0.102
+     - as run 007
+     - 1,011 Pad.fR, 12,672 Pad.kR (bond pads); LVS clean
+     - 1,322,020
+     - ``010-signoff.rst``, ``signoff.csv``
