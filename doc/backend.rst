@@ -436,46 +436,33 @@ no longer has the four lines that it rewrites.
 Results
 -------
 
-The latest whole run took the placed design of the layout flow at
-``POST_WIDTH`` 7 (62,014 cells after repair, 14 macros) through every stage
-to a GDS. Slack is from extracted parasitics of the finished layout, at the
-slow and the fast corner, with the present mode files.
+The figures below are from run 010, the whole sign-off on the layout of
+run 009 (``runs/010-signoff.rst``): 61,978 cells after repair and 14
+macros, extracted at the slow, typical and fast corners.
 
 .. list-table::
    :header-rows: 1
 
    * - Scene
-     - Setup WNS (ns)
-     - Setup TNS (ns)
-     - Hold WNS (ns)
-   * - ``func``, slow
-     - -20.527
-     - -301.3
-     - 0.375
-   * - ``func``, fast
-     - -3.317
-     - -45.8
-     - 0.122
-   * - ``mbist``, slow and fast
-     - as ``func``
-     - as ``func``
-     - as ``func``
-   * - ``capture``, slow
-     - 10.183
-     - 0
-     - 0.375
-   * - ``capture``, fast
-     - 22.060
-     - 0
-     - 0.122
-   * - ``shift``, slow
-     - -12.205
-     - -8,964.9
-     - 0.375
-   * - ``shift``, fast
-     - -5.174
-     - -3,441.9
-     - 0.122
+     - Setup, slow (ns)
+     - Setup, fast (ns)
+     - Hold, slow (ns)
+     - Hold, fast (ns)
+   * - ``func`` and ``mbist``
+     - -17.225
+     - -1.976
+     - 0.384
+     - 0.116
+   * - ``capture``
+     - 11.896
+     - 22.687
+     - 0.384
+     - 0.102
+   * - ``shift``
+     - 3.234
+     - 7.343
+     - 0.384
+     - 0.102
 
 .. list-table::
    :header-rows: 1
@@ -483,55 +470,34 @@ slow and the fast corner, with the present mode files.
    * - Item
      - Result
      - Limit
-   * - Stage reached
-     - routed, filled and sealed GDS
-     -
-   * - Worst register-to-register setup, ``func``, slow
-     - 0.850 ns
-     - 0 ns or more
-   * - Global route
-     - no gcell short of tracks (23 edges over the held-back capacity)
-     - none short
    * - Router violations, antenna violations
      - 0, 0
      - 0
    * - Macro clock offset, slow and fast
-     - 1.001 ns, 0.437 ns
-     - 0.8 ns, 0.35 ns
-   * - Group means after balancing, slow, at the tree
-     - 3.775 to 3.799 ns
-     -
+     - 1.078 ns, 0.468 ns
+     - 0.8 ns, 0.35 ns at least
    * - Utilization
-     - 56.4%
+     - 56.37%
      - 56% +/- 3 points
    * - Standard-cell area
-     - 1.323 mm2
+     - 1.322 mm2
      -
    * - Hold cells
-     - 503 cells, 0.60% of cell area
+     - 0.55% of cell area
      - 10%
+   * - Static drop at the workload
+     - 0.63% on VDD and VSS
+     - 1.6%
+   * - LVS
+     - clean: 210,202 instances, 62,978 nets, 79 ports
+     - clean
+   * - DRC
+     - only the bond pads' Pad.fR and Pad.kR markers
+     - no marker
 
-Hold is met in every mode at both corners. Every register-to-register
-path meets setup. The setup misses all start at ports:
-
-* The SRAM read data (``sram_dq`` to ``u_xsram_if.capture_q``) misses by
-  20.5 ns, because the board driver of the limits needs 10.6 ns to charge
-  the 10 pF board load, and the pad's input stage is then slow. This is the
-  miss already listed for the synthesized netlist.
-* Paths from ``rst_n`` miss their 8 ns bound by up to 2.5 ns in ``func``.
-  The board driver and the input pad alone take 4.1 ns, because the bond
-  pad adds 1.6 pF to the port's net. Repair then strings about 30
-  repeaters over the 3 mm from the pad on the west side to the reset logic.
-  The stage takes out such strings, but repair builds this one again.
-* In ``shift``, ``rst_n`` reaches the recovery checks of every flop within
-  a tester budget of 10 ns on a 10 ns clock, which no layout can meet.
-
-Of the kit's DRC deck, the tables that the merge, the fill and the seal ring
-touch (Activ, GatPoly and metal fill, Metal1 to Metal5, seal ring) report no
-marker on the GDS with this fill. The density rules are not met yet: Metal1
-reaches 33.0% and Metal2 25.8% against 35%, GatPoly 10% against 15%, and
-some 800 um windows stay under 25% on Metal1 to Metal5, because the routing
-leaves little room for fill on the lower layers and GatPoly fill may not
-enter the rows. The sign-off configuration does not ask for the density
-rules. The remaining tables of the deck, LVS, static IR drop and sign-off
-timing have not been run on this layout.
+The only setup misses are the 14 SRAM read-data endpoints (``sram_dq`` to
+``u_xsram_if.capture_q``) in ``func`` and ``mbist``. The limits' board
+driver needs 10.6 ns to charge the 10 pF board load, and the pad's input
+stage is then slow, so the path misses by 17.2 ns at the slow corner.
+Every register-to-register path meets setup, and hold is met in every mode
+at every corner.
