@@ -89,6 +89,16 @@ if bond_name in missing:
     bond.ghost_cell = False
     centre = int(round(bond_size / 2 / layout.dbu))
     bond.insert(pya.CellInstArray(variant, pya.Trans(pya.Point(centre, centre))))
+
+    # Put floating plates under the pad on Metal2 to TopMetal1
+    # They keep the global Metal2 density over the kit's 35%, which the
+    # platform pad's stack had given (32.6% without them, run 011). They
+    # stay 2 um inside the pad, clear of the I/O cell's pad pin, so that
+    # no lower metal leaves the pad (Pad.fR) and no via joins them.
+    plate_inset = int(round(2.0 / layout.dbu))
+    plate = pya.Box(plate_inset, plate_inset, 2 * centre - plate_inset, 2 * centre - plate_inset)
+    for number in (10, 30, 50, 67, 126):
+        bond.shapes(layout.layer(number, 0)).insert(plate)
     missing.discard(bond_name)
     report(f"Bond pad {bond_name}: the kit's square {bond_size:.0f} um pad on TopMetal2, {layout.cell(variant).dbbox()}")
 for path in cell_gds_files:
