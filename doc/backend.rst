@@ -313,7 +313,10 @@ the ``SG13_dev`` library) without its metal stack: TopMetal2 with the
 passivation opening, joined to the I/O cell's pad pin on TopMetal2. The flow
 platform's pad of the same name stacks Metal2 to TopMetal2 with 144 TopVia2
 cuts under the opening, which the kit's rule Pad.kR advises against
-(12,672 markers in run 010). The kit's pad still meets its I/O cell without
+(12,672 markers in run 010). Floating plates on Metal2 to TopMetal1,
+2 um inside the pad and joined to nothing, keep the global Metal2 density
+that the platform pad's plates gave (36.46% in run 012, 32.59% without
+them). The kit's pad still meets its I/O cell without
 the 7 um of exit metal of rule Pad.fR on TopMetal2, because the I/O cell
 carries another net on TopMetal2 5.5 um behind its pad pin. Meeting that
 rule needs the bond pads 7 um further out and the die 14 um wider and

@@ -121,3 +121,23 @@ table.
      - 1,011 Pad.fR, 12,672 Pad.kR (bond pads); LVS clean
      - 1,322,020
      - ``010-signoff.rst``, ``signoff.csv``
+   * - 011
+     - ``bca4c51`` (routed database of run 009)
+     - GDS with the kit's bond pad; sign-off ``lvs`` and ``drc``
+     - as run 009
+     - as run 009
+     - as run 009
+     - as run 007
+     - 106 Pad.fR on TopMetal2, Metal2 density 32.59%; LVS clean
+     - 1,322,020
+     - ``011-bond-pads.rst``
+   * - 012
+     - ``298c642`` (routed database of run 009)
+     - GDS with plates under the pads; the kit's pad and density decks
+     - as run 009
+     - as run 009
+     - as run 009
+     - as run 007
+     - 106 Pad.fR on TopMetal2; density clean
+     - 1,322,020
+     - ``011-bond-pads.rst``
