@@ -30,15 +30,28 @@ opening, joined to the I/O cell's pad pin on TopMetal2.
    * - Kit's pad table (``run_drc.py --table=pad``), Pad.fR
      - 1,011 (Metal2 to TopMetal2)
      - 106 (TopMetal2)
-   * - Sign-off density deck
-     - no marker
-     - M2.j: global Metal2 density 32.59%, under 35%
+   * - Sign-off ``drc``
+     - Pad.fR 1,011, Pad.kR 12,672
+     - Pad.fR 106 on TopMetal2, M2.j (global Metal2 density 32.59%, under
+       35%); no other marker
+   * - Sign-off ``lvs``
+     - pass
+     - pass
    * - Antenna rules (``scripts/antenna_check.sh``)
      - no marker
      - no marker (45 minutes)
    * - Fill on the grid and apart
      - pass
      - pass
+
+The sign-off command's ``drc`` and ``lvs`` ran on run 011 on their own
+(``--only drc`` and ``--only lvs``). ``lvs`` passed all 27 items (3,613 s).
+``drc`` (7,225 s) marked only two rules, every other deck, extra deck 0
+included, being clean::
+
+    OPEN  drc          3 of 5 items passed, 7225 s
+            fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.'
+            fail rule/Pad.fR_TM2: 106 of '6.9. Pad.fR_TM2 : Min. recommended TM2 exit length is 7.0 um'
 
 The 106 Pad.fR markers on TopMetal2 are one at each pad, where the pad meets
 the I/O cell's 3 um pad pin, and 18 more where the supply pads' TopMetal2

@@ -128,7 +128,7 @@ table.
      - as run 009
      - as run 009
      - as run 007
-     - 106 Pad.fR on TopMetal2, Metal2 density 32.59%; LVS clean
+     - sign-off: 106 Pad.fR on TopMetal2 and M2.j (32.59%); LVS clean
      - 1,322,020
      - ``011-bond-pads.rst``
    * - 012
