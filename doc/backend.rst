@@ -316,11 +316,13 @@ cuts under the opening, which the kit's rule Pad.kR advises against
 (12,672 markers in run 010). Floating plates on Metal2 to TopMetal1,
 2 um inside the pad and joined to nothing, keep the global Metal2 density
 that the platform pad's plates gave (36.46% in run 012, 32.59% without
-them). The kit's pad still meets its I/O cell without
-the 7 um of exit metal of rule Pad.fR on TopMetal2, because the I/O cell
-carries another net on TopMetal2 5.5 um behind its pad pin. Meeting that
-rule needs the bond pads 7 um further out and the die 14 um wider and
-taller.
+them). Between the opening and the I/O cell a TopMetal2 strip of 7 um,
+as wide as the cell's pad pin, gives the exit metal that the kit's rule
+Pad.fR recommends: the pad pin alone is 3 um deep, with another net on
+TopMetal2 5.5 um behind it (106 Pad.fR markers in run 012, where the pad
+abutted the cell). The bond pads therefore stand 7 um further out, and the
+die is 14 um wider and taller. The script stops unless every strip meets
+an I/O cell across its whole width.
 
 Fill is drawn in tiles of 200 um on the kit's filler datatype (22). On
 every layer the squares keep clear of the drawn shapes of the layer by the

@@ -40,9 +40,14 @@ divides by 0.56. The side is rounded up to whole sites (0.48 um) and rows
      - 2364.96 x 2366.28 um
 
 Outside the core you find, in order, 70.56 um for the core ring, the pad
-row (180 um), the bond pads (70 um) and 70 um to the die edge for the seal
-ring. The die is therefore about 0.78 mm wider than the core, 3147 x 3150 um
-at present. The core's corner is snapped to the site and row grid, and the
+row (180 um), 7 um of exit metal on TopMetal2, the bond pads (70 um) and
+70 um to the die edge for the seal ring. The die is therefore about 0.8 mm
+wider than the core, 3160 x 3165 um at present. The exit metal is the kit's
+recommended 7 um from a pad opening (rule Pad.fR): the I/O cell's own pad
+pin is only 3 um deep, with another net on TopMetal2 5.5 um behind it. The
+bond pad's abstract, ``flow/bondpad_70x77.lef``, holds the opening and the
+exit metal, so that it abuts the I/O cell and the pad ring script joins it
+to the pad's net as before. The core's corner is snapped to the site and row grid, and the
 routing tracks of Metal1 to Metal5 lie on that grid (0.48 um in x, 0.42 um
 in y) from the die origin.
 

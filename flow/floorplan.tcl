@@ -43,7 +43,7 @@ puts [format "Core %.2f x %.2f um for %.0f%% utilization after a growth of %.2f"
   $core_width $core_height [expr {$target_utilization * 100}] $cell_growth]
 
 # Place the core on the cell grid inside the pad ring
-set ring_depth [expr {$seal_ring_offset + $bondpad_size + $pad_depth + $ring_space}]
+set ring_depth [expr {$seal_ring_offset + $bondpad_size + $bondpad_exit + $pad_depth + $ring_space}]
 set core_x [expr {ceil($ring_depth / $site_width) * $site_width}]
 set core_y [expr {ceil($ring_depth / $row_height) * $row_height}]
 set die_width [expr {ceil($core_x + $core_width + $ring_depth)}]

@@ -19,6 +19,19 @@ def_file = setting("def_file", os.path.join(layout_dir, "final_pads.def"))
 gds_file = setting("gds_file", os.path.join(layout_dir, "final.gds"))
 platform_dir = setting("platform_dir", os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2"))
 kit_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+
+
+def flow_setting(name):
+    """Read one number from the flow's settings (a 'set NAME VALUE' line)."""
+    with open(os.path.join(project_dir, "flow", "settings.tcl")) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 3 and words[0] == "set" and words[1] == name:
+                return float(words[2])
+    sys.exit(f"Error: flow/settings.tcl sets no {name}")
+
+
+bondpad_exit = flow_setting("bondpad_exit")
 started = time.time()
 
 
@@ -37,7 +50,7 @@ lef_files = [
     os.path.join(platform_dir, "lef", "sg13g2_tech.lef"),
     os.path.join(platform_dir, "lef", "sg13g2_stdcell.lef"),
     os.path.join(platform_dir, "lef", "sg13g2_io.lef"),
-    os.path.join(platform_dir, "lef", "bondpad_70x70.lef"),
+    os.path.join(project_dir, "flow", "bondpad_70x77.lef"),
 ] + [os.path.join(kit_dir, "sg13g2_sram", "lef", f"{master}.lef") for master in macro_masters]
 cell_gds_files = [
     os.path.join(kit_dir, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),
@@ -73,8 +86,10 @@ missing = {layout.cell(index).name for index in top.each_child_cell() if layout.
 kit_library = pya.Library.library_by_name("SG13_dev")
 if kit_library is None:
     sys.exit("Error: the kit's SG13_dev library is not loaded; run KLayout with -n sg13g2 and KLAYOUT_PATH set")
-bond_name = "bondpad_70x70"
+bond_name = "bondpad_70x77"
 bond_size = 70.0
+centre = int(round(bond_size / 2 / layout.dbu))
+exit_length = int(round(bondpad_exit / layout.dbu))
 if bond_name in missing:
     declaration = kit_library.layout().pcell_declaration("bondpad")
     variant = layout.add_pcell_variant(kit_library, declaration.id(), {
@@ -87,7 +102,6 @@ if bond_name in missing:
     })
     bond = layout.cell(bond_name)
     bond.ghost_cell = False
-    centre = int(round(bond_size / 2 / layout.dbu))
     bond.insert(pya.CellInstArray(variant, pya.Trans(pya.Point(centre, centre))))
 
     # Put floating plates under the pad on Metal2 to TopMetal1
@@ -99,8 +113,16 @@ if bond_name in missing:
     plate = pya.Box(plate_inset, plate_inset, 2 * centre - plate_inset, 2 * centre - plate_inset)
     for number in (10, 30, 50, 67, 126):
         bond.shapes(layout.layer(number, 0)).insert(plate)
+
+    # Draw the exit metal to the I/O cell
+    # The bond pad's abstract (flow/bondpad_70x77.lef) is bondpad_exit
+    # (flow/settings.tcl) taller than the opening, and its top edge meets
+    # the I/O cell's pad pin. A TopMetal2 strip of the pin's width fills
+    # that part, so that the metal leaving the opening runs that far (Pad.fR).
+    bond.shapes(layout.layer(134, 0)).insert(pya.Box(0, 2 * centre, 2 * centre, 2 * centre + exit_length))
     missing.discard(bond_name)
-    report(f"Bond pad {bond_name}: the kit's square {bond_size:.0f} um pad on TopMetal2, {layout.cell(variant).dbbox()}")
+    report(f"Bond pad {bond_name}: the kit's square {bond_size:.0f} um pad on TopMetal2, {layout.cell(variant).dbbox()},"
+           f" exit strip {bondpad_exit:.1f} um")
 for path in cell_gds_files:
     library = pya.Layout()
     library.read(path)
@@ -298,7 +320,16 @@ for instance in [instance for instance in top.each_inst() if instance.cell_index
 
 # Flatten the bond pads the same way
 # The sign-off database leaves them out, so they too are shapes of the top cell.
+# First check that each exit strip ends on an I/O cell's edge across its
+# whole width, which holds only if the pad faces its cell as assumed above.
 bond_pads = [instance for instance in top.each_inst() if layout.cell(instance.cell_index).name.startswith("bondpad")]
+io_outlines = outlines(("sg13g2_IOPad",))
+strip_local = pya.Box(0, 2 * centre, 2 * centre, 2 * centre + exit_length)
+for instance in bond_pads:
+    strip = pya.Region(strip_local.transformed(instance.trans))
+    reach = (strip.sized(1) & io_outlines).bbox()
+    if reach.is_empty() or min(reach.width(), reach.height()) < 1 or max(reach.width(), reach.height()) < 2 * centre:
+        sys.exit(f"Error: the exit strip of the bond pad at {instance.dbbox().center()} does not meet an I/O cell")
 for instance in bond_pads:
     instance.flatten()
 report(f"Flattened {len(bond_pads)} bond pads into the top cell")

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 open_stage floorplan
 
 # Make the pad rows
-set pad_offset [expr {$seal_ring_offset + $bondpad_size}]
+set pad_offset [expr {$seal_ring_offset + $bondpad_size + $bondpad_exit}]
 make_fake_io_site -name IOLibSite -width 1 -height $pad_depth
 make_fake_io_site -name IOLibCSite -width $pad_depth -height $pad_depth
 make_io_sites \
@@ -63,7 +63,17 @@ global_connect
 connect_by_abutment
 
 # Add bond pads
-place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bondpad_size}]] u_pad_*
+# The bond pad's abstract holds the opening and the exit metal that joins
+# it to the I/O cell's pad pin (flow/bondpad_70x77.lef).
+set bond_master [[ord::get_db] findMaster $bondpad_master]
+if {$bond_master eq "NULL"} {
+  stop_stage "no bond pad master $bondpad_master"
+}
+set bond_height [ord::dbu_to_microns [$bond_master getHeight]]
+if {abs($bond_height - $bondpad_size - $bondpad_exit) > 0.001} {
+  stop_stage "bond pad $bondpad_master is $bond_height um high, not bondpad_size and bondpad_exit"
+}
+place_bondpad -bond $bondpad_master -offset [list 5.0 [expr {-$bond_height}]] u_pad_*
 remove_io_rows
 
 save_stage pads

@@ -23,7 +23,7 @@ set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lefs [list \
   $platform_dir/lef/sg13g2_stdcell.lef \
   $platform_dir/lef/sg13g2_io.lef \
-  $platform_dir/lef/bondpad_70x70.lef]
+  $flow_dir/bondpad_70x77.lef]
 set macro_masters {
   RM_IHPSG13_2P_512x32_c2_bm_bist
   RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -49,6 +49,11 @@ set site_width 0.48
 set row_height 3.78
 set pad_depth 180.0
 set bondpad_size 70.0
+# TopMetal2 between each bond pad and its I/O cell: the kit recommends
+# 7 um of exit metal from a pad opening (Pad.fR), and the I/O cell's own
+# pad pin is 3 um deep with another net 5.5 um behind it
+set bondpad_exit 7.0
+set bondpad_master bondpad_70x77
 set seal_ring_offset 70.0
 set ring_space 70.56
 
@@ -83,7 +88,7 @@ set pads_south {
   ts_data_0 ts_data_1 ts_data_2 ts_data_3
   ts_data_4 ts_data_5 ts_data_6 ts_data_7
 }
-set physical_only_cells {sg13g2_Filler* sg13g2_Corner bondpad_70x70}
+set physical_only_cells {sg13g2_Filler* sg13g2_Corner bondpad_70x77}
 set io_fillers {
   sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
   sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200

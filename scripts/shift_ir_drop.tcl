@@ -10,7 +10,7 @@ set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_lef $platform_dir/lef/sg13g2_io.lef
-read_lef $platform_dir/lef/bondpad_70x70.lef
+read_lef [file dirname [file dirname [file normalize [info script]]]]/flow/bondpad_70x77.lef
 read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $kit_dir/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 foreach macro {RM_IHPSG13_2P_512x32 RM_IHPSG13_2P_256x32 RM_IHPSG13_1P_512x64 RM_IHPSG13_1P_256x64} {
