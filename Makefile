@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 12
 # --record for a run whose figures go into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: all tables vectors model-test units bench test signoff-quick mutants early ci signoff antenna-check handoff clean FORCE
+.PHONY: all tables vectors model-test units bench test signoff-quick mutants early ci signoff signoff-checks signoff-command antenna-check handoff clean FORCE
 
 all: test
 
@@ -80,7 +80,10 @@ ci:
 	@echo "ci: 7 passed, 0 failed"
 
 # Whole flow to GDS, the sign-off command and the project's own checks
-signoff: $(LAYOUT_DIR)/final.gds
+# The two halves are independent: make -j2 signoff runs them side by side.
+signoff: signoff-checks signoff-command
+
+signoff-checks: $(LAYOUT_DIR)/final.gds
 	$(MAKE) backend-check
 	$(LISTED) scan_shift $(MAKE) scan-sim LAYOUT_STAGE=final
 	$(LISTED) reset_4state $(MAKE) reset-sim RESET_NETLISTS='build/synth/chepstow.v $(LAYOUT_DIR)/final.v'
@@ -90,6 +93,8 @@ signoff: $(LAYOUT_DIR)/final.gds
 	$(LISTED) floorplan_rules python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/chains.txt
 	$(LISTED) fill_rules klayout -b -r scripts/fill_check.py -rd gds=$(LAYOUT_DIR)/final.gds
 	$(LISTED) antenna_strict $(MAKE) antenna-check
+
+signoff-command: $(LAYOUT_DIR)/final.gds
 	signoff run signoff/chepstow.toml -j $(SIGNOFF_CORES) -D synth_dir=build/synth -D layout_dir=$(LAYOUT_DIR) $(SIGNOFF_FLAGS) --out build/signoff/chepstow
 
 # Antenna rules on the GDS, diodes counted from the layer that joins them
