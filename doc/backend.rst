@@ -33,7 +33,7 @@ its own. The GDS merge is a KLayout script, ``flow/gds.py``.
      - ``global_route.odb``
      - ``route.odb``, ``route_drc.rpt``
    * - ECO
-     - ``flow/eco.tcl``
+     - ``flow/eco.tcl``, ``flow/eco_patches.txt``
      - ``route.odb``
      - ``eco.odb``, ``eco_hold_cells.txt``
    * - Finish
@@ -282,6 +282,17 @@ because it is closed at placement and moves little on the wires. The cells
 it adds are listed in ``eco_hold_cells.txt``. A change asked for as an ECO
 on a frozen design is scripted in the same way on that design's routed
 database.
+
+Last, the stage adds the metal patches listed in ``flow/eco_patches.txt``.
+Each joins two wires of one net that stand closer than the layer's spacing
+where the router's own check passes them and the sign-off command's routing
+check marks Metal Spacing. In run 013 that was one place: two Metal2 wires
+of one net, 45 nm apart beside a pin's access via and joined only by a
+small router patch; a patch of 0.345 x 0.445 um makes one shape of them,
+and the routing check then marks no spacing. Rerouting the net gave the
+same access and the same gap. A patch fits one layout: the stage stops
+when a patch no longer overlaps two shapes of its net, so a changed layout
+cannot carry a stale one.
 
 Finish
 ------

@@ -102,6 +102,65 @@ while {[check_antennas] > 0 && $antenna_rounds < 2} {
 }
 puts "Router violations left: [detailed_route_num_drvs]"
 
+# Metal patches from the sign-off routing check
+# flow/eco_patches.txt lists rectangles of metal, each joining wires of
+# one net where the sign-off command's routing check marks a gap that the
+# router's own check passes (see that file). A patch must overlap at
+# least two shapes of its net on its layer; otherwise the layout has
+# changed under it and the stage stops.
+proc net_layer_boxes {net layer} {
+  set boxes {}
+  set shape [odb::dbShape]
+  set itr [odb::dbWireShapeItr]
+  $itr begin [$net getWire]
+  while {[$itr next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} continue
+    lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  }
+  return $boxes
+}
+
+proc apply_metal_patches {file} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set applied 0
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {$line eq ""} continue
+    lassign $line name layer_name x0 y0 x1 y1
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      stop_stage "metal patch: no routed net $name"
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      stop_stage "metal patch: no layer $layer_name"
+    }
+    set joined 0
+    foreach box [net_layer_boxes $net $layer_name] {
+      lassign $box bx0 by0 bx1 by1
+      if {$bx0 < $x1 && $x0 < $bx1 && $by0 < $y1 && $y0 < $by1} {
+        incr joined
+      }
+    }
+    if {$joined < 2} {
+      stop_stage "metal patch on $name overlaps $joined of its $layer_name shapes, not two: the layout has changed"
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    $encoder newPath $layer ROUTED
+    $encoder addPoint $x0 $y0
+    $encoder addRect 0 0 [expr {$x1 - $x0}] [expr {$y1 - $y0}]
+    $encoder end
+    puts "Metal patch on $name, $layer_name, joining $joined shapes"
+    incr applied
+  }
+  close $channel
+  puts "Applied $applied metal patches"
+}
+apply_metal_patches [file join $flow_dir eco_patches.txt]
+
 # Report
 save_stage eco 1
 extract_parasitics -for_timing -ext_model_file $rules_file
