@@ -6,10 +6,20 @@ import time
 import pya
 
 
+def fail(message):
+    """Stop with an error and a non-zero status.
+
+    KLayout ends a script that calls sys.exit with a message with status 0
+    and prints nothing, so the message goes to stderr and the status is 1.
+    """
+    print(message, file=sys.stderr, flush=True)
+    sys.exit(1)
+
+
 def setting(name, default=None):
     value = globals().get(name) or os.environ.get(name.upper())
     if value is None and default is None:
-        sys.exit(f"Error: give -rd {name}=... or {name.upper()}")
+        fail(f"Error: give -rd {name}=... or {name.upper()}")
     return value if value is not None else default
 
 
@@ -28,7 +38,7 @@ def flow_setting(name):
             words = line.split()
             if len(words) == 3 and words[0] == "set" and words[1] == name:
                 return float(words[2])
-    sys.exit(f"Error: flow/settings.tcl sets no {name}")
+    fail(f"Error: flow/settings.tcl sets no {name}")
 
 
 bondpad_exit = flow_setting("bondpad_exit")
@@ -85,7 +95,7 @@ missing = {layout.cell(index).name for index in top.each_child_cell() if layout.
 # TopMetal2, so the pad joins it on TopMetal2 alone.
 kit_library = pya.Library.library_by_name("SG13_dev")
 if kit_library is None:
-    sys.exit("Error: the kit's SG13_dev library is not loaded; run KLayout with -n sg13g2 and KLAYOUT_PATH set")
+    fail("Error: the kit's SG13_dev library is not loaded; run KLayout with -n sg13g2 and KLAYOUT_PATH set")
 bond_name = "bondpad_70x77"
 bond_size = 70.0
 centre = int(round(bond_size / 2 / layout.dbu))
@@ -135,7 +145,7 @@ for path in cell_gds_files:
         missing.discard(name)
     report(f"Merged {os.path.basename(path)}")
 if missing:
-    sys.exit(f"Error: no layout for {' '.join(sorted(missing))}")
+    fail(f"Error: no layout for {' '.join(sorted(missing))}")
 
 die = top.dbbox()
 report(f"Die {die.width():.1f} x {die.height():.1f} um")
@@ -164,6 +174,22 @@ block_region = outlines(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_
 seal_margin = int(float(setting("seal_margin", "75")) / layout.dbu)
 fill_area = pya.Region(core_box.enlarged(-seal_margin, -seal_margin))
 cell_region = outlines(("sg13g2_",)) - block_region
+
+# Check that each bond pad's exit strip ends on an I/O cell's edge across
+# its whole width, which holds only if the pad faces its cell as the bond
+# pad's abstract assumes.
+io_outlines = outlines(("sg13g2_IOPad",))
+strip_local = pya.Box(0, 2 * centre, 2 * centre, 2 * centre + exit_length)
+strips = 0
+for instance in top.each_inst():
+    if not instance.cell.name.startswith("bondpad"):
+        continue
+    strip = pya.Region(strip_local.transformed(instance.trans))
+    reach = (strip.sized(1) & io_outlines).bbox()
+    if reach.empty() or min(reach.width(), reach.height()) < 1 or max(reach.width(), reach.height()) < 2 * centre:
+        fail(f"Error: the exit strip of the bond pad at {instance.dbbox().center()} does not meet an I/O cell")
+    strips += 1
+report(f"Exit strips of {strips} bond pads meet their I/O cells")
 
 fill_rules = [
     # layer, number, width, height, step x, step y, offset y, keep-out, kept out of the cell rows
@@ -320,16 +346,7 @@ for instance in [instance for instance in top.each_inst() if instance.cell_index
 
 # Flatten the bond pads the same way
 # The sign-off database leaves them out, so they too are shapes of the top cell.
-# First check that each exit strip ends on an I/O cell's edge across its
-# whole width, which holds only if the pad faces its cell as assumed above.
 bond_pads = [instance for instance in top.each_inst() if layout.cell(instance.cell_index).name.startswith("bondpad")]
-io_outlines = outlines(("sg13g2_IOPad",))
-strip_local = pya.Box(0, 2 * centre, 2 * centre, 2 * centre + exit_length)
-for instance in bond_pads:
-    strip = pya.Region(strip_local.transformed(instance.trans))
-    reach = (strip.sized(1) & io_outlines).bbox()
-    if reach.is_empty() or min(reach.width(), reach.height()) < 1 or max(reach.width(), reach.height()) < 2 * centre:
-        sys.exit(f"Error: the exit strip of the bond pad at {instance.dbbox().center()} does not meet an I/O cell")
 for instance in bond_pads:
     instance.flatten()
 report(f"Flattened {len(bond_pads)} bond pads into the top cell")

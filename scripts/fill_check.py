@@ -9,6 +9,17 @@ import time
 
 import pya
 
+
+def fail(message):
+    """Stop with an error and a non-zero status.
+
+    KLayout ends a script that calls sys.exit with a message with status 0
+    and prints nothing, so the message goes to stderr and the status is 1.
+    """
+    print(message, file=sys.stderr, flush=True)
+    sys.exit(1)
+
+
 GRID_NM = 5
 SPACE_NM = 420
 LAYERS = (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67))
@@ -16,11 +27,11 @@ LAYERS = (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal
 start = time.time()
 path = globals().get("gds")
 if not path:
-    sys.exit("Error: give -rd gds=FILE")
+    fail("Error: give -rd gds=FILE")
 layout = pya.Layout()
 layout.read(path)
 if abs(layout.dbu - 0.001) > 1e-9:
-    sys.exit(f"Error: database unit {layout.dbu} um, expected 0.001")
+    fail(f"Error: database unit {layout.dbu} um, expected 0.001")
 top = layout.top_cell()
 failures = 0
 for name, number in LAYERS:
