@@ -188,6 +188,26 @@ edge of the data pads. What hold remains at the SRAM pins is mended by the
 repair stage with delay cells at the pads, and is counted with the hold
 cells.
 
+Test clocks of the symbol and SPI registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In test mode the ``sym_clk`` and ``spi_clk`` registers take group 3's
+clock through their clock muxes, and then the mux's own tree. With the mux
+on a leaf of group 3's tree they came a whole tree later than the group:
+the symbol input registers, which are port registers, stood 1.38 ns after
+the mean port-register arrival in capture mode and 1.24 ns in shift
+(``shift_clk3``) on run 013's layout, against the limit of 1.2 ns. The
+mux's test input is now fed from the group gate by a chain of
+``sg13g2_buf_8`` cells, as the forwarded clock flops are, and a register
+set behind a mux that would still come more than 0.2 ns early gets
+``sg13g2_buf_2`` cells in front of the input. The stage times func mode,
+where the mux passes the pad clock, so the test arrival of a register
+behind a mux is taken as the arrival at the mux's test input plus the
+tree's latency from its pad input. In run 014 the symbol registers came
+1.19 ns after group 3's mean instead of 1.77 ns: their tree alone takes
+1.77 ns, deeper than the group trees, because its 285 registers are spread
+over 10 mm of wire. The SPI registers came 0.30 ns after (0.89 before).
+
 Stagger counter
 ~~~~~~~~~~~~~~~
 

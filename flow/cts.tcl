@@ -181,6 +181,76 @@ foreach flop $forwarded_flops {
   puts [format "%s is clocked %.3f ns ahead of its group" [pin_name $clock_pin] [expr {$leaf_arrival - [arrival $clock_pin]}]]
 }
 
+# Give the test inputs of the symbol and SPI clock muxes a branch of their own
+# In test mode the sym_clk and spi_clk registers take group 3's clock
+# through their mux and then the mux's own tree, so on a leaf of group 3's
+# tree they came a whole tree later than the group: the symbol input
+# registers, which are port registers, stood 1.38 ns after the mean
+# port-register arrival in capture and 1.24 ns in shift on run 013's
+# layout, over the limit of 1.2 ns. The mux input is fed from the group
+# gate by strong repeaters instead, and delay buffers in front of it bring
+# the registers behind the mux up to the group's mean arrival. The timing
+# here is func mode's, where the mux passes the pad clock, so the test
+# arrival of a register behind the mux is taken as the arrival at the
+# mux's test input plus the tree's latency from its pad input.
+set mux_lag_max 0.2
+proc mux_registers {mux} {
+  set registers {}
+  foreach sink [tree_sinks [output_net $mux]] {
+    if {[[[$sink getInst] getMaster] isSequential]} {
+      lappend registers $sink
+    }
+  }
+  return $registers
+}
+proc group_registers_mean {gate} {
+  set registers {}
+  foreach sink [tree_sinks [output_net $gate]] {
+    if {[[[$sink getInst] getMaster] isSequential]} {
+      lappend registers $sink
+    }
+  }
+  return [mean_arrival $registers]
+}
+foreach mux [list $sym_mux $spi_mux] {
+  set test_pin [$mux findITerm A1]
+  set gate [group_gate_of $test_pin]
+  set mux_sinks [mux_registers $mux]
+  set tree_latency [expr {[mean_arrival $mux_sinks] - [arrival [$mux findITerm A0]]}]
+  set group_mean_arrival [group_registers_mean $gate]
+  set before [expr {[arrival $test_pin] + $tree_latency - $group_mean_arrival}]
+  $test_pin disconnect
+  $test_pin connect [output_net $gate]
+  set location [$gate getLocation]
+  set mux_location [$mux getLocation]
+  set distance [expr {abs([lindex $mux_location 0] - [lindex $location 0]) + abs([lindex $mux_location 1] - [lindex $location 1])}]
+  set stages [expr {max(2, 1 + int(ceil([ord::dbu_to_microns $distance] / $forward_repeat_distance)))}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set fraction [expr {double($stage) / ($stages - 1)}]
+    set x [expr {round([lindex $location 0] + $fraction * ([lindex $mux_location 0] - [lindex $location 0]))}]
+    set y [expr {round([lindex $location 1] + $fraction * ([lindex $mux_location 1] - [lindex $location 1]))}]
+    insert_buffer -buffer_cell $forward_buffer_cell -load_pins [list [pin_name $test_pin]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name mux_clock -net_name mux_clock
+  }
+  estimate_parasitics -placement
+  set delays 0
+  while {$group_mean_arrival - [arrival $test_pin] - $tree_latency > $mux_lag_max} {
+    insert_buffer -buffer_cell $clock_delay_cell -load_pins [list [pin_name $test_pin]] \
+      -location [list [ord::dbu_to_microns [lindex $mux_location 0]] [ord::dbu_to_microns [lindex $mux_location 1]]] \
+      -buffer_name mux_delay -net_name mux_delay
+    estimate_parasitics -placement
+    incr delays
+    if {$delays > 20} {
+      stop_stage "the test clock of [$mux getName] does not reach its group's mean arrival"
+    }
+  }
+  set after [expr {[arrival $test_pin] + $tree_latency - $group_mean_arrival}]
+  puts [format "%s: %d registers, test clock %+.3f ns from the group mean, was %+.3f ns; tree %.3f ns, gate %.3f ns, test pin %.3f ns over %.0f um; %d repeaters, %d delay buffers" \
+    [$mux getName] [llength $mux_sinks] $after $before $tree_latency [arrival [$gate findITerm GCLK]] [arrival $test_pin] \
+    [ord::dbu_to_microns $distance] $stages $delays]
+}
+
 # Sharpen the forwarded clock paths
 # The pad of a forwarded clock must see as sharp an edge as the pads of
 # its data. With the weak cells that repair left on the way, its pad
