@@ -105,9 +105,9 @@ puts "Router violations left: [detailed_route_num_drvs]"
 # Metal patches from the sign-off routing check
 # flow/eco_patches.txt lists rectangles of metal, each joining wires of
 # one net where the sign-off command's routing check marks a gap that the
-# router's own check passes (see that file). A patch must overlap at
-# least two shapes of its net on its layer; otherwise the layout has
-# changed under it and the stage stops.
+# router's own check passes (see that file). A patch must overlap two
+# shapes of its net on its layer that stand apart; otherwise the layout
+# has changed under it and the stage stops.
 proc net_layer_boxes {net layer} {
   set boxes {}
   set shape [odb::dbShape]
@@ -137,15 +137,27 @@ proc apply_metal_patches {file} {
     if {$layer eq "NULL"} {
       stop_stage "metal patch: no layer $layer_name"
     }
-    set joined 0
+    set overlapped {}
     foreach box [net_layer_boxes $net $layer_name] {
       lassign $box bx0 by0 bx1 by1
       if {$bx0 < $x1 && $x0 < $bx1 && $by0 < $y1 && $y0 < $by1} {
-        incr joined
+        lappend overlapped $box
       }
     }
-    if {$joined < 2} {
-      stop_stage "metal patch on $name overlaps $joined of its $layer_name shapes, not two: the layout has changed"
+    # two of the shapes it overlaps must stand apart, with a gap between them
+    set apart 0
+    foreach a $overlapped {
+      foreach b $overlapped {
+        lassign $a ax0 ay0 ax1 ay1
+        lassign $b bx0 by0 bx1 by1
+        if {$ax1 < $bx0 || $ay1 < $by0} {
+          set apart 1
+        }
+      }
+    }
+    set joined [llength $overlapped]
+    if {!$apart} {
+      stop_stage "metal patch on $name joins no two separate $layer_name shapes of its net ($joined overlapped): the layout has changed"
     }
     set encoder [odb::dbWireEncoder]
     $encoder append [$net getWire]
