@@ -311,8 +311,9 @@ of one net, 45 nm apart beside a pin's access via and joined only by a
 small router patch; a patch of 0.345 x 0.445 um makes one shape of them,
 and the routing check then marks no spacing. Rerouting the net gave the
 same access and the same gap. A patch fits one layout: the stage stops
-when a patch no longer overlaps two shapes of its net, so a changed layout
-cannot carry a stale one.
+unless a patch joins two shapes of its net that stand apart, so a changed
+layout cannot carry a stale one. Run 014's clock tree changed the routing
+there, its routing check marks no such gap, and its list is empty.
 
 Finish
 ------

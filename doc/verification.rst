@@ -43,7 +43,11 @@ before the first symbol of a run.
 Inputs change a random 1 to 14.9 ns after the clock edge that they follow.
 
 Every run opens with ``rst_n`` low for 100 ns, the minimum length, and no
-output is judged before that reset has acted.
+output is judged before that reset has acted. The reset begins 1 ns into the
+run, and ``ext_sram`` judges and stores nothing before it: a gate netlist
+starts from a random state, in which ``sram_clk`` can rise at time 0 with the
+chip driving the bus. Before run 014 the model judged that edge, and all ten
+gate runs on run 013's netlist with seeds 2 and 3 failed on it.
 
 Checks in every run
 -------------------
