@@ -473,9 +473,9 @@ no longer has the four lines that it rewrites.
 Results
 -------
 
-The figures below are from run 010, the whole sign-off on the layout of
-run 009 (``runs/010-signoff.rst``): 61,978 cells after repair and 14
-macros, extracted at the slow, typical and fast corners.
+The figures below are from run 014, the whole sign-off on its own layout
+(``runs/013-exit-metal.rst``): 61,638 cells after repair and 14 macros,
+extracted at the slow, typical and fast corners.
 
 .. list-table::
    :header-rows: 1
@@ -486,20 +486,20 @@ macros, extracted at the slow, typical and fast corners.
      - Hold, slow (ns)
      - Hold, fast (ns)
    * - ``func`` and ``mbist``
-     - -17.225
-     - -1.976
-     - 0.384
-     - 0.116
+     - -17.351
+     - -2.036
+     - 0.342
+     - 0.095
    * - ``capture``
-     - 11.896
-     - 22.687
-     - 0.384
-     - 0.102
+     - 11.928
+     - 22.713
+     - 0.342
+     - 0.095
    * - ``shift``
-     - 3.234
-     - 7.343
-     - 0.384
-     - 0.102
+     - 3.923
+     - 7.486
+     - 0.364
+     - 0.095
 
 .. list-table::
    :header-rows: 1
@@ -511,30 +511,30 @@ macros, extracted at the slow, typical and fast corners.
      - 0, 0
      - 0
    * - Macro clock offset, slow and fast
-     - 1.078 ns, 0.468 ns
+     - 1.031 ns, 0.454 ns
      - 0.8 ns, 0.35 ns at least
    * - Utilization
-     - 56.37%
+     - 56.43%
      - 56% +/- 3 points
    * - Standard-cell area
-     - 1.322 mm2
+     - 1.325 mm2
      -
    * - Hold cells
-     - 0.55% of cell area
+     - 0.53% of cell area
      - 10%
    * - Static drop at the workload
-     - 0.63% on VDD and VSS
+     - 0.62% on VDD, 0.63% on VSS
      - 1.6%
    * - LVS
-     - clean: 210,202 instances, 62,978 nets, 79 ports
+     - clean: 208,424 instances, 62,645 nets, 79 ports
      - clean
    * - DRC
-     - only the bond pads' Pad.fR and Pad.kR markers
+     - no marker in any deck, the density deck included
      - no marker
 
 The only setup misses are the 14 SRAM read-data endpoints (``sram_dq`` to
 ``u_xsram_if.capture_q``) in ``func`` and ``mbist``. The limits' board
 driver needs 10.6 ns to charge the 10 pF board load, and the pad's input
-stage is then slow, so the path misses by 17.2 ns at the slow corner.
+stage is then slow, so the path misses by 17.35 ns at the slow corner.
 Every register-to-register path meets setup, and hold is met in every mode
 at every corner.

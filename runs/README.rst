@@ -141,3 +141,23 @@ table.
      - 106 Pad.fR on TopMetal2; density clean
      - 1,322,020
      - ``011-bond-pads.rst``
+   * - 013
+     - ``b067486`` (layout), ``fb731ca`` (sign-off)
+     - bond pads on 7 um exit metal; whole sign-off with ``--record``
+     - -17.40
+     - -242.8
+     - +0.093
+     - none
+     - sign-off ``drc`` and ``lvs`` pass; clocks and gate simulation fail
+     - 1,326,738
+     - ``013-exit-metal.rst``, ``signoff.csv``
+   * - 014
+     - ``21baffe``
+     - mux test clocks from the group gate; whole sign-off with ``--record``
+     - -17.35
+     - -242.2
+     - +0.095
+     - none
+     - sign-off ``drc`` and ``lvs`` pass; verdict OPEN
+     - 1,325,477
+     - ``013-exit-metal.rst``, ``signoff.csv``
