@@ -298,7 +298,8 @@ Equivalence results
 ~~~~~~~~~~~~~~~~~~~
 
 No proof of the whole chip has finished. Every run below is on the
-synthesized netlist at ``POST_WIDTH`` 7 with six threads, and each ended
+synthesized netlist at ``POST_WIDTH`` 7 with six threads unless the row
+says otherwise, and each ended
 undecided, so each is a failure. The placed netlist has not been run with
 these settings.
 
@@ -317,6 +318,12 @@ these settings.
    * - As above, RTL x as any value, unreset registers chosen after reset
      - Undecided
      - 754 s
+   * - ``make equivalence`` as committed (mode replace, hints from the twin,
+       RTL x as any value), three threads and a budget of 5,400 s, beside
+       run 015
+     - Undecided, ended by the checker: no relation between the registers
+       was found; 26 data points of about 4,700 gates not decided
+     - 1,521 s
 
 The open points lie in the decoder control. The data of
 ``u_ldpc.u_ctrl.rom_read_column_q`` (about 4,700 gates over 29 inputs and

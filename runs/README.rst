@@ -161,3 +161,13 @@ table.
      - sign-off ``drc`` and ``lvs`` pass; verdict OPEN
      - 1,325,477
      - ``013-exit-metal.rst``, ``signoff.csv``
+   * - 015
+     - ``2d80347``
+     - clean clone, ``make -j2 signoff`` with ``--record``
+     - -17.35
+     - -242.2
+     - +0.095
+     - none
+     - as run 014, same final DEF; verdict OPEN
+     - 1,325,477
+     - ``015-clean-checkout.rst``, ``signoff.csv``
