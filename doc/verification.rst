@@ -216,8 +216,11 @@ what is seen at the pins, and the RTL is frozen, so they stay as they are.
   unused ``llr`` reads ``metric_q[6]`` of a six-entry array. The value is
   never written, because ``llr_valid`` is low, but simulators give it as
   unknown and synthesis may choose any value.
-* The testbench runs take 46 s one after another (run 010), over the 40 s
-  that keeps the sign-off command's gate simulation and mutant runs short.
+* The testbench runs take close to the 40 s that keeps the sign-off
+  command's gate simulation and mutant runs short. The command measured all
+  runs together at 46 s in run 010, over that time, and at 30.1 s, 35.1 s
+  and 33.7 s in runs 013, 014 and 015 on the present machine
+  (``rtl_simulation_s``), under it with little margin.
 
 Mutant survivors
 ----------------
