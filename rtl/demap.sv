@@ -75,6 +75,7 @@ module demap
   logic             busy_q;
   logic [2:0]       index_q;
   logic [2:0]       last_index_q;
+  logic [2:0]       read_index;
 
   logic             llr_valid;
   logic [4:0]       llr;
@@ -174,8 +175,13 @@ module demap
     end
   end
 
+  // Hold the read inside the metrics
+  // index_q stops one past the last 64QAM metric while the demapper is idle,
+  // and an out-of-range read would be an unknown in every netlist simulation.
+  assign read_index = (index_q > 3'd5) ? 3'd5 : index_q;
+
   assign llr_valid = busy_q;
-  assign llr = scale(metric_q[index_q], csi_q);
+  assign llr = scale(metric_q[read_index], csi_q);
   assign frame_start = mark_q && (index_q == 3'd0);
 
   // Pack 25 LLRs a word, each block from a fresh word
