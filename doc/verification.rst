@@ -209,13 +209,12 @@ Known weaknesses
 ----------------
 
 These were found by reading the RTL and the run logs. None of them changes
-what is seen at the pins, and the RTL is frozen, so they stay as they are.
+what is seen at the pins.
 
-* The demapper's send counter ``index_q`` (``rtl/demap.sv``) stops one past
-  the last metric of a 64QAM symbol, so while the demapper is idle the
-  unused ``llr`` reads ``metric_q[6]`` of a six-entry array. The value is
-  never written, because ``llr_valid`` is low, but simulators give it as
-  unknown and synthesis may choose any value.
+The demapper's out-of-range read of ``metric_q`` while idle, listed here
+until run 015, was fixed after the freeze: the read index is clamped to the
+last metric.
+
 * The testbench runs take close to the 40 s that keeps the sign-off
   command's gate simulation and mutant runs short. The command measured all
   runs together at 46 s in run 010, over that time, and at 30.1 s, 35.1 s
