@@ -126,6 +126,50 @@ Timing at the pins
 Outputs on a forwarded clock change just after the rising edge of that clock
 at its pin, and the receiver samples them at the next rising edge.
 
+Board drivers and loads
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every output and bidirectional pin drives a 10 pF board load. Each input is
+driven by a board buffer modelled as ``sg13g2_buf_4``, except ``sram_dq``.
+
+The SRAM's 8.7 ns is taken at the pin, so it already contains the SRAM's own
+drive into the 10 pF on the bus. A driving cell on ``sram_dq``, which carries
+that load as well, would charge it a second time (10.6 ns at the slow corner)
+and hand the pad a 20 ns edge. The constraints therefore give the ``sram_dq``
+pins the SRAM's edge at the pin with ``set_input_transition``, in every mode.
+No SRAM data sheet is part of this design, so the SRAM's output stage is
+taken to be the kit's own bidirectional pad of the same strength
+(``sg13g2_IOPadInOut16mA``) driving 10 pF. Its Liberty tables give the edge
+at the pad, the slower of rise and fall, for any input slew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Rise at 10 pF
+     - Fall at 10 pF
+     - Edge used
+   * - slow (1.08 V, 125 C)
+     - 3.760 ns
+     - 3.548 ns
+     - 3.76 ns
+   * - typical (1.2 V, 25 C)
+     - 2.455 ns
+     - 2.266 ns
+     - 2.46 ns
+   * - fast (1.32 V, -40 C)
+     - 1.736 ns
+     - 1.615 ns
+     - 1.74 ns
+
+The sign-off timer loads one corner at a time and takes that corner's edge
+for early and late paths alike. The layout tool holds the slow and fast
+corners in one session, so it takes the slow edge for late paths and the fast
+edge for early ones.
+
+In scan capture and shift the tester drives ``sram_dq``, and the same edges
+stand for its driver into the same 10 pF.
+
 Symbol input
 ------------
 

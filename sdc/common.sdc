@@ -10,9 +10,33 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Board drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+# Board loads
 set_load 10.0 [all_outputs]
+
+# Board drivers
+# A timing view is written without them, so that its arcs carry only the
+# chip's own delays (timing_view set by the view script).
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell sg13g2_buf_4 [get_ports -filter "direction == input"]
+
+  # Drive the SRAM data pins by their edge at the pin
+  # A bidirectional pin carries the board load itself, so a driving cell
+  # would charge that load a second time. The edge is the kit's 16 mA
+  # bidirectional pad driving 10 pF, as doc/interface.rst derives it, taken
+  # at the corner being timed, or slow for setup and fast for hold when the
+  # session holds both.
+  set dq_edge_ns {slow 3.76 typical 2.46 fast 1.74}
+  set dq_corner ""
+  if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set dq_corner $::env(SIGNOFF_ROLE)
+  }
+  if {[dict exists $dq_edge_ns $dq_corner]} {
+    set_input_transition [dict get $dq_edge_ns $dq_corner] [get_ports {sram_dq[*]}]
+  } else {
+    set_input_transition -max [dict get $dq_edge_ns slow] [get_ports {sram_dq[*]}]
+    set_input_transition -min [dict get $dq_edge_ns fast] [get_ports {sram_dq[*]}]
+  }
+}
 
 # Propagate clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
