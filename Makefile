@@ -69,22 +69,32 @@ $(LAYOUT_DIR)/detail_place.v $(LAYOUT_DIR)/detail_place.def: $(LAYOUT_DIR)/detai
 LISTED := scripts/listed_miss.sh
 
 # Continuous integration
+# Every step notes its result, and the summary names what passed and what
+# failed as listed.
+CI_RESULTS := build/ci-results.txt
+
 ci:
-	$(MAKE) model-test
-	signoff run signoff/chepstow.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff-ci
-	$(MAKE) synth
-	$(MAKE) layout-ci
-	$(MAKE) early
-	$(LISTED) floorplan_rules python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/detail_place.def --chains $(LAYOUT_DIR)/chains.txt
-	$(LISTED) equivalence $(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/detail_place.v EQ_CONSTANTS='{test_mode: 0}' EQ_BUDGET=900
-	@echo "ci: 7 passed, 0 failed"
+	@mkdir -p build && rm -f $(CI_RESULTS)
+	export CHECK_RESULTS=$(abspath $(CI_RESULTS)); \
+	$(LISTED) model_test $(MAKE) model-test && \
+	$(LISTED) signoff_sources signoff run signoff/chepstow.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff-ci && \
+	$(LISTED) synthesis $(MAKE) synth && \
+	$(LISTED) placement $(MAKE) layout-ci && \
+	$(LISTED) placed_constraints $(MAKE) early && \
+	$(LISTED) floorplan_rules python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/detail_place.def --chains $(LAYOUT_DIR)/chains.txt && \
+	$(LISTED) equivalence $(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/detail_place.v EQ_CONSTANTS='{test_mode: 0}' EQ_BUDGET=900; \
+	status=$$?; scripts/check_summary.sh $(CI_RESULTS) ci && exit $$status
 
 # Whole flow to GDS, the sign-off command and the project's own checks
 # The two halves are independent: make -j2 signoff runs them side by side.
 signoff: signoff-checks signoff-command
 
+CHECK_RESULTS_FILE := build/signoff-check-results.txt
+signoff-checks: export CHECK_RESULTS := $(abspath $(CHECK_RESULTS_FILE))
+
 signoff-checks: $(LAYOUT_DIR)/final.gds
-	$(MAKE) backend-check
+	@rm -f $(CHECK_RESULTS_FILE)
+	$(LISTED) backend_check $(MAKE) backend-check
 	$(LISTED) scan_shift $(MAKE) scan-sim LAYOUT_STAGE=final
 	$(LISTED) reset_4state $(MAKE) reset-sim RESET_NETLISTS='build/synth/chepstow.v $(LAYOUT_DIR)/final.v'
 	$(LISTED) mbist_netlist $(MAKE) mbist-sim MBIST_NETLIST=$(LAYOUT_DIR)/final.v
@@ -93,6 +103,7 @@ signoff-checks: $(LAYOUT_DIR)/final.gds
 	$(LISTED) floorplan_rules python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/chains.txt
 	$(LISTED) fill_rules klayout -b -r scripts/fill_check.py -rd gds=$(LAYOUT_DIR)/final.gds
 	$(LISTED) antenna_strict $(MAKE) antenna-check
+	@scripts/check_summary.sh $(CHECK_RESULTS_FILE) signoff-checks
 
 signoff-command: $(LAYOUT_DIR)/final.gds
 	signoff run signoff/chepstow.toml -j $(SIGNOFF_CORES) -D synth_dir=build/synth -D layout_dir=$(LAYOUT_DIR) $(SIGNOFF_FLAGS) --out build/signoff/chepstow
@@ -108,3 +119,4 @@ include tools/tools.mk
 include tools/layout.mk
 include tools/backend.mk
 include tools/netlist.mk
+include tools/handoff.mk

@@ -10,20 +10,28 @@ if grep -qE "^${key}[[:space:]]" signoff/pending 2>/dev/null; then
   listed=1
 fi
 
+# Note each result for a summary, where the caller asks for one
+record() {
+  echo "check $key: $1"
+  if [ -n "${CHECK_RESULTS:-}" ]; then
+    echo "$2 $key" >> "$CHECK_RESULTS"
+  fi
+}
+
 echo "check $key: $*"
 "$@"
 status=$?
 
 if [ "$status" -eq 0 ] && [ "$listed" -eq 1 ]; then
-  echo "check $key: PASS, but signoff/pending still lists it: remove the row"
+  record "PASS, but signoff/pending still lists it: remove the row" failed
   exit 1
 fi
 if [ "$status" -ne 0 ] && [ "$listed" -eq 1 ]; then
-  echo "check $key: FAIL, listed in signoff/pending"
+  record "FAIL, listed in signoff/pending" listed
   exit 0
 fi
 if [ "$status" -ne 0 ]; then
-  echo "check $key: FAIL"
+  record FAIL failed
   exit 1
 fi
-echo "check $key: PASS"
+record PASS passed
