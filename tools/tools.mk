@@ -9,7 +9,7 @@ SDC_FILES := $(wildcard sdc/*.sdc)
 SYNTH_DIR := build/synth
 SYNTH := gatesyn tools/synth.tcl
 
-.PHONY: synth synth-widths eq-twin equivalence
+.PHONY: synth synth-widths eq-core-synth equivalence
 
 # Synthesis at the chosen width
 synth: $(SYNTH_DIR)/chepstow.v
@@ -34,93 +34,71 @@ $(SYNTH_DIR)/width%/chepstow.v: $(STAMP_DIR)/synth.sum
 	$(SYNTH) $* $(SYNTH_DIR)/width$* $(RTL_FILES) > $(SYNTH_DIR)/width$*/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/width$*/synth.log; exit 1; }
 
 # Equivalence of a netlist with the RTL
-# The checker refuses paths through links and inputs in its own folder, so it
-# runs in the real build folder with its inputs in in/ below it. Both designs
-# read the pads from tools/pad_boxes.v: signal pads as buffers, so that held
-# inputs such as test_mode reach the core, and bidirectional pads as boxes
-# whose pad pin drives sram_dq, turned into an output in copies of the RTL top
-# and of the netlist. Supply pads are taken out of the netlist copy. The pads'
-# own function is left to LVS.
+# The chip is proved in two units, the core against chepstow_core and the
+# pad ring against the RTL top with the core as a box. tools/eq_cut.py cuts
+# the flat netlist at the core ports. The checker refuses paths through links
+# and inputs in its own folder, so each unit runs in a real folder with its
+# inputs in in/ below it.
 EQ_NETLIST ?= $(SYNTH_DIR)/chepstow.v
 EQ_CONSTANTS ?= {}
-EQ_BUDGET ?= 900
+EQ_CORE_BUDGET ?= 600
+EQ_RING_BUDGET ?= 120
 EQ_THREADS ?= 6
-
-# The demapper reads metric_q past its last entry (rtl/demap.sv, SV-276), which
-# the reference shows as x, so an x of the RTL may take any value until that
-# read is bounded.
-EQ_GOLDEN_X ?= dont_care
+EQ_CUT_OPTIONS ?=
 EQ_DIR ?= $(shell readlink -f build)/equivalence
 EQ_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,RM_IHPSG13_2P_512x32 RM_IHPSG13_2P_256x32 RM_IHPSG13_1P_512x64 RM_IHPSG13_1P_256x64,$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
 EQ_INOUT_PADS := sg13g2_IOPadInOut4mA sg13g2_IOPadInOut16mA sg13g2_IOPadInOut30mA
-EQ_SUPPLY_PADS := sg13g2_IOPad\(Vdd\|Vss\|IOVdd\|IOVss\)
+EQ_CORE_FILES := $(filter-out rtl/chepstow.sv,$(RTL_FILES))
 
-# Twin synthesis for the hints
-# Synthesis writes no stages while a pad drives an inout port, so a twin of
-# the chip with sram_dq as an output and the bidirectional pads as boxes
-# (twin_IOPadInOut*) is synthesized with the same script. Its stages guide the
-# search only, so the small differences from the real netlist do no harm.
-EQ_TWIN_DIR := $(SYNTH_DIR)/twin
+# Core outputs that the chip leaves open
+# The scan outputs are replaced by the chain ends in the layout, and scan
+# enable is read only inside the core.
+EQ_OPEN_PORTS := scan_en scan_out
 
-$(EQ_TWIN_DIR)/stages/ladder.txt: $(STAMP_DIR)/synth.sum tools/pad_boxes.v
-	@echo "synthesis twin: POST_WIDTH $(POST_WIDTH), log in $(EQ_TWIN_DIR)/synth.log"
-	@rm -rf $(EQ_TWIN_DIR)
-	@mkdir -p $(EQ_TWIN_DIR)
-	sed -e 's/\binout\b/output/' -e 's/\bsg13g2_IOPadInOut/twin_IOPadInOut/' rtl/chepstow.sv > $(EQ_TWIN_DIR)/chepstow.sv
-	sed -n '/^(\* blackbox \*)$$/,/^endmodule/p' tools/pad_boxes.v | sed 's/\bsg13g2_IOPadInOut/twin_IOPadInOut/' > $(EQ_TWIN_DIR)/pad_boxes.v
-	$(SYNTH) $(POST_WIDTH) $(EQ_TWIN_DIR) $(EQ_TWIN_DIR)/pad_boxes.v $(filter-out rtl/chepstow.sv,$(RTL_FILES)) $(EQ_TWIN_DIR)/chepstow.sv \
-	  > $(EQ_TWIN_DIR)/synth.log 2>&1 || { tail -30 $(EQ_TWIN_DIR)/synth.log; exit 1; }
-	@test -f $@ || { echo "synthesis twin: no stages written"; grep FLOW-008 $(EQ_TWIN_DIR)/synth.log; exit 1; }
+# Core synthesis for the hints
+# Synthesis writes no stages while a pad drives an inout port, so the stages
+# come from the core alone, synthesized with the settings of tools/synth.tcl.
+# The cut reads its netlist to find the register behind each core output.
+EQ_CORE_SYNTH_DIR := $(SYNTH_DIR)/core
 
-eq-twin: $(EQ_TWIN_DIR)/stages/ladder.txt
+$(EQ_CORE_SYNTH_DIR)/stages/ladder.txt: $(STAMP_DIR)/synth.sum tools/eq_core_synth.tcl
+	@echo "core synthesis: POST_WIDTH $(POST_WIDTH), log in $(EQ_CORE_SYNTH_DIR)/synth.log"
+	@rm -rf $(EQ_CORE_SYNTH_DIR)
+	@mkdir -p $(EQ_CORE_SYNTH_DIR)
+	gatesyn tools/eq_core_synth.tcl $(POST_WIDTH) $(EQ_CORE_SYNTH_DIR) $(EQ_CORE_FILES) \
+	  > $(EQ_CORE_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(EQ_CORE_SYNTH_DIR)/synth.log; exit 1; }
+	@test -f $@ || { echo "core synthesis: no stages written"; tail -30 $(EQ_CORE_SYNTH_DIR)/synth.log; exit 1; }
 
-equivalence: $(EQ_NETLIST) $(EQ_TWIN_DIR)/stages/ladder.txt
+eq-core-synth: $(EQ_CORE_SYNTH_DIR)/stages/ladder.txt
+
+equivalence: $(EQ_NETLIST) $(EQ_CORE_SYNTH_DIR)/stages/ladder.txt
 	@echo "equivalence: $(EQ_NETLIST) against the RTL at POST_WIDTH $(POST_WIDTH), constants $(EQ_CONSTANTS)"
 	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in/stages
-	cp tools/pad_boxes.v $(EQ_DIR)/in/pad_boxes.v
-	sed -e 's/\binout\b/output/' -e '/^ *$(EQ_SUPPLY_PADS) [^ ]* ();/d' -e '/^ *$(EQ_SUPPLY_PADS) [^ ]* ($$/,/);/d' $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
-	sed 's/\binout\b/output/' rtl/chepstow.sv > $(EQ_DIR)/in/chepstow.sv
+	mkdir -p $(EQ_DIR)/core/in $(EQ_DIR)/ring/in
 
-	@echo "equivalence: reference"
-	gatesyn ref --top chepstow $(foreach lib,$(EQ_LIBS),--lib $(lib)) $(foreach cell,$(EQ_INOUT_PADS),--blackbox $(cell)) \
-	  -G POST_WIDTH=$(POST_WIDTH) -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt \
-	  $(EQ_DIR)/in/pad_boxes.v $(filter-out rtl/chepstow.sv,$(RTL_FILES)) $(EQ_DIR)/in/chepstow.sv > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	@echo "equivalence: cutting the netlist into core and pad ring"
+	python3 tools/eq_cut.py --netlist $(EQ_NETLIST) --core-netlist $(EQ_CORE_SYNTH_DIR)/chepstow_core.v \
+	  $(foreach port,$(EQ_OPEN_PORTS),--remove-port $(port)) --core $(EQ_DIR)/core/in/net.v --ring $(EQ_DIR)/ring/in/net.v $(EQ_CUT_OPTIONS)
 
-	@echo "equivalence: hints from $(EQ_TWIN_DIR)/stages"
-	for stage in $(EQ_TWIN_DIR)/stages/*; do \
-	  case $$stage in \
-	    *.v) sed -e '/^(\* blackbox \*)$$/d' -e '/^module twin_IOPadInOut/,/^endmodule/d' -e 's/\btwin_IOPadInOut/sg13g2_IOPadInOut/g' \
-	           -e '/^ *$(EQ_SUPPLY_PADS) [^ ]* ();/d' -e '/^ *$(EQ_SUPPLY_PADS) [^ ]* ($$/,/);/d' $$stage > $(EQ_DIR)/in/stages/$$(basename $$stage); \
-	         cat tools/pad_boxes.v >> $(EQ_DIR)/in/stages/$$(basename $$stage) ;; \
-	    *) cp $$stage $(EQ_DIR)/in/stages/ ;; \
-	  esac; \
-	done
+	@echo "equivalence: core reference and hints"
+	gatesyn ref --top chepstow_core $(foreach lib,$(EQ_LIBS),--lib $(lib)) $(foreach port,$(EQ_OPEN_PORTS),--remove-port $(port)) \
+	  -G POST_WIDTH=$(POST_WIDTH) -o $(EQ_DIR)/core/in/ref.v --findings $(EQ_DIR)/core/in/findings.txt \
+	  $(EQ_CORE_FILES) > $(EQ_DIR)/core/ref.log 2>&1 || { tail -20 $(EQ_DIR)/core/ref.log; exit 1; }
+	cp -r $(EQ_CORE_SYNTH_DIR)/stages $(EQ_DIR)/core/in/stages
 
-	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/net.v', 'in/pad_boxes.v']"; \
-	  echo "verilog_design1_top: 'chepstow'"; \
-	  echo "verilog_design2_top: 'chepstow'"; \
-	  echo "liberty_files: [$$(printf "'%s', " $(EQ_LIBS) | sed 's/, $$//')]"; \
-	  echo "mode: replace"; \
-	  echo "registers: free"; \
-	  echo "golden_x: $(EQ_GOLDEN_X)"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: ['core_clk', 'sym_clk', 'spi_sclk']"; \
-	  echo "reset: {rst_n: 0}"; \
-	  echo "reset_cycles: 8"; \
-	  echo "control_rule: off"; \
-	  echo "constants: $(EQ_CONSTANTS)"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(EQ_THREADS)"; \
-	  echo "budget_wall_s: $(EQ_BUDGET)"; \
-	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; } > $(EQ_DIR)/job.yaml
+	@echo "equivalence: pad ring reference"
+	sed 's/\binout\b/output/' rtl/chepstow.sv > $(EQ_DIR)/ring/in/chepstow.sv
+	sed '/^(\* blackbox \*)$$/,/^endmodule/d' tools/pad_boxes.v > $(EQ_DIR)/ring/in/pad_cells.v
+	gatesyn ref --top chepstow $(foreach lib,$(EQ_LIBS),--lib $(lib)) --blackbox chepstow_core $(foreach cell,$(EQ_INOUT_PADS),--blackbox $(cell)) \
+	  -G POST_WIDTH=$(POST_WIDTH) -o $(EQ_DIR)/ring/in/ref.v --findings $(EQ_DIR)/ring/in/findings.txt \
+	  tools/pad_boxes.v $(EQ_CORE_FILES) $(EQ_DIR)/ring/in/chepstow.sv > $(EQ_DIR)/ring/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ring/ref.log; exit 1; }
 
-	@echo "equivalence: proof, budget $(EQ_BUDGET) s on $(EQ_THREADS) threads"
-	cd $(EQ_DIR) && eqcheck --config job.yaml
+	@status=0; \
+	tools/eq_unit.sh core $(EQ_DIR)/core chepstow_core '$(EQ_CONSTANTS)' $(EQ_CORE_BUDGET) $(EQ_THREADS) $(EQ_LIBS) || status=1; \
+	tools/eq_unit.sh pad_ring $(EQ_DIR)/ring chepstow '{}' $(EQ_RING_BUDGET) $(EQ_THREADS) $(EQ_LIBS) || status=1; \
+	if [ $$status -eq 0 ]; then echo "equivalence: PASS, core and pad ring proved"; else echo "equivalence: FAIL, see the units above"; fi; \
+	exit $$status
 
 # Four-state simulation
 SIM_4STATE := poppy sim
