@@ -233,41 +233,73 @@ them. Run 008 is the sign-off run of ``runs/008-signoff.rst``, made by
 Equivalence
 -----------
 
-The equivalence check compares a gate netlist of ``chepstow`` with the RTL
-at the chosen ``POST_WIDTH``. The RTL is read as a flat reference of word
-cells, and the checker looks for a relation between the registers of the two
-designs that holds after eight cycles of ``rst_n`` low and is kept by every
-clock cycle (``core_clk``, ``sym_clk`` and ``spi_sclk``). The macros are
-compared at their pins. Only exit code 0 is a pass, and a run that is
-undecided fails. The commands are in ``tools/tools.mk``, and the tool notes
-and log excerpts in ``tools/``.
+The equivalence check proves a gate netlist of ``chepstow`` equal to the RTL
+at the chosen ``POST_WIDTH``. In CI the netlist is the placed one, with scan
+stitched. The chip is proved in two units, so that the larger one is guided
+by the stage netlists of synthesis. Synthesis writes none for the chip,
+because its bidirectional pads drive an inout port, and every earlier proof
+of the whole chip ended undecided. The core has no inout port, so a
+synthesis of ``chepstow_core`` alone gives the stages for the core unit.
 
-Both designs read the pads from ``tools/pad_boxes.v``. The input and output
-pads are buffers, so a held input such as ``test_mode`` reaches the core.
-The ``sram_dq`` pads are boxes whose ``c2p`` and ``c2p_en`` pins are
-compared and whose ``p2c`` pins are free inputs, and ``sram_dq`` is made an
-output in copies of the RTL top and of the netlist, because a reference
-cannot show a cell that drives an inout port. The supply pads are taken out
-of the netlist copy. The pads' own function is left to LVS.
+.. list-table::
+   :header-rows: 1
 
-Synthesis writes no stage netlists for the chip itself, because its
-bidirectional pads drive an inout port. A twin of the chip, in which
-``sram_dq`` is an output and the bidirectional pads are boxes, is therefore
-synthesized with the same script into ``build/synth/twin``. Its stages and
-register record guide the search. Nothing in them is believed, so the small
-differences between the twin and the real netlist cannot make a false pass.
+   * - Unit
+     - Netlist part
+     - Reference
+     - Guided by
+     - Inputs held
+   * - Core
+     - every cell but the pads, the top's own cells and the buffers that
+       feed only those
+     - ``chepstow_core``, without the ports ``scan_out`` and ``scan_en``
+     - the stages of the core synthesis (``build/synth/core``)
+     - ``EQ_CONSTANTS``
+   * - Pad ring
+     - the pads, the logic of the top itself and the buffers in front of
+       them, with the core as a box
+     - the RTL top, with the core and the bidirectional pads as boxes
+     - nothing
+     - none
+
+Each unit is run from eight cycles of ``rst_n`` low. The checker then looks
+for a relation between the registers that every clock (``core_clk``,
+``sym_clk`` and ``spi_sclk``) keeps, and compares the macros and boxes at
+their pins. An unknown of the RTL must be matched as it stands, so it is no
+longer taken as any value. Only exit code 0 is a pass, and a unit that ends
+undecided fails the check.
+
+How the netlist is cut
+~~~~~~~~~~~~~~~~~~~~~~
+
+``tools/eq_cut.py`` reads the flat netlist and the RTL top, and writes the
+netlist of each unit. A core input is the net of the pad or top cell that
+drives it. A core output is found at the register or kept cell that drives
+it in the core synthesis, because registers keep their RTL names. The
+registers behind ``sram_ce_n``, ``sram_we_n`` and ``sram_oe_n`` reset to 1
+and store the complement, so the script adds an inverter at each of these
+core outputs and another at the same box pin in the ring, and the two
+cancel. A buffer that feeds both units is copied into both, which changes
+the value of no net.
+
+The cut itself is not proved. It places every cell of the netlist in at
+least one unit and adds only the inverter pairs, so the two proofs together
+cover the chip. The script stops with a ``FAIL`` line when the top reads a
+core net that is no core output, when a core port is found at more than one
+net, or when a line of the netlist cannot be read.
 
 Running the check
 ~~~~~~~~~~~~~~~~~
 
 You run the check from the repository root. Its work folder is
-``build/equivalence``, which the target resolves to the real folder behind the
-``build`` link.
+``build/equivalence``, with ``core`` and ``ring`` below it, and the target
+resolves it to the real folder behind the ``build`` link. The first run
+also synthesizes the core into ``build/synth/core``.
 
 .. code-block:: sh
 
    make equivalence
-   make equivalence EQ_NETLIST=build/layout-r2/detail_place.v EQ_CONSTANTS='{test_mode: 0}'
+   make equivalence EQ_NETLIST=build/layout/detail_place.v EQ_CONSTANTS='{test_mode: 0}'
 
 .. list-table::
    :header-rows: 1
@@ -280,54 +312,139 @@ You run the check from the repository root. Its work folder is
      - the netlist under test
    * - ``EQ_CONSTANTS``
      - ``{}``
-     - inputs held during the proof
-   * - ``EQ_BUDGET``
-     - 900
-     - wall-clock budget of the proof in seconds
+     - inputs held in the core unit
+   * - ``EQ_CORE_BUDGET``
+     - 600
+     - wall-clock budget of the core unit in seconds
+   * - ``EQ_RING_BUDGET``
+     - 120
+     - wall-clock budget of the pad ring unit in seconds
    * - ``EQ_THREADS``
      - 6
-     - threads of the proof
+     - threads of each unit
+   * - ``EQ_CUT_OPTIONS``
+     - empty
+     - changes to a copy of the netlist, to see the check fail
+
+Each unit prints a ``PASS`` or ``FAIL`` line with its exit code and time,
+and the target ends with a summary line. Both units run even when the first
+fails.
 
 A netlist with scan stitched must be checked with ``test_mode`` held at 0.
 Scan enable is then 0, the scan multiplexers pass their functional inputs,
 and the ``ts_data`` multiplexers select the stream data, so the scan paths
-are not covered. With three clocks the glitch and crossing rules are off,
-which leaves crossings to the sign-off crossing check.
+are not covered. The pad ring unit holds no input, so the logic of the top
+is proved for both values of ``test_mode``. With three clocks the glitch and
+crossing rules are off, which leaves crossings to the sign-off crossing
+check. The pads' own function is left to LVS.
 
 Equivalence results
 ~~~~~~~~~~~~~~~~~~~
 
-No proof of the whole chip has finished. Every run below is on the
-synthesized netlist at ``POST_WIDTH`` 7 with six threads unless the row
-says otherwise, and each ended
-undecided, so each is a failure. The placed netlist has not been run with
-these settings.
+The runs below were made at ``POST_WIDTH`` 7 with six threads, on netlists
+of the current RTL. The placed netlist came from the layout stages through
+detailed placement, as CI makes it, and its core unit holds 58,603 cells.
+In the routed netlist the core unit holds 61,548 cells, and the pad ring
+181 buffers and delay cells of its own. CI checks the placed netlist only.
 
 .. list-table::
    :header-rows: 1
 
-   * - Setting
-     - Verdict
+   * - Netlist
+     - Unit
+     - Result
+     - Exit code
      - Wall time
-   * - Registers paired by name, complement allowed
-     - Refused, because the SPI clock passes a clock multiplexer
+   * - synthesized
+     - core
+     - Pass
+     - 0
+     - 27 s
+   * - synthesized
+     - pad ring
+     - Pass
+     - 0
+     - under 1 s
+   * - placed, ``test_mode`` held at 0
+     - core
+     - Pass
+     - 0
+     - 24 s
+   * - placed
+     - pad ring
+     - Pass
+     - 0
+     - under 1 s
+   * - after the clock tree and repair, ``test_mode`` held at 0
+     - core
+     - Pass
+     - 0
+     - 31 s
+   * - after the clock tree and repair
+     - pad ring
+     - Pass
+     - 0
      - 1 s
-   * - Hints from the twin, RTL x taken as free
-     - Undecided, 3,750 points open
-     - 810 s
-   * - As above, RTL x as any value, unreset registers chosen after reset
-     - Undecided
-     - 754 s
-   * - ``make equivalence`` as committed (mode replace, hints from the twin,
-       RTL x as any value), three threads and a budget of 5,400 s, beside
-       run 015
-     - Undecided, ended by the checker: no relation between the registers
-       was found; 26 data points of about 4,700 gates not decided
-     - 1,521 s
+   * - routed (``final.v``), ``test_mode`` held at 0
+     - core
+     - Pass
+     - 0
+     - 26 s
+   * - routed (``final.v``)
+     - pad ring
+     - Pass
+     - 0
+     - under 1 s
+   * - placed netlist of run 014, made before the demapper's metric read
+       was bounded
+     - core
+     - Undecided, with the suspected points in the demapper's
+       ``slots_q``
+     - 2
+     - 811 s of a 900 s budget
 
-The open points lie in the decoder control. The data of
-``u_ldpc.u_ctrl.rom_read_column_q`` (about 4,700 gates over 29 inputs and
-registers, through the schedule ROM) is not decided, and
-``u_ldpc.u_ctrl.iterations_q``, which resets to 1, has no partner. Registers
-cannot be paired one to one, because the cell library has no plain flop
-with a set pin, so the 44 registers that reset to 1 store their complement.
+The whole ``make equivalence`` on the placed netlist, core synthesis
+included, took 36 s. With the budgets above, the two units take at most 12
+minutes even when neither is decided, and a time-out stops a checker that
+overruns its budget by two minutes.
+
+Seeing the check fail
+~~~~~~~~~~~~~~~~~~~~~
+
+You can change a copy of the netlist through ``EQ_CUT_OPTIONS``. The first
+command turns the scan enable gate, an AND gate placed by the scan
+stitching, into an OR gate, so that scan enable follows ``sym_valid`` in
+functional mode. The second exchanges the pad wires of ``sram_addr[0]`` and
+``sram_addr[1]``.
+
+.. code-block:: sh
+
+   make equivalence EQ_NETLIST=build/layout/detail_place.v EQ_CONSTANTS='{test_mode: 0}' \
+     EQ_CUT_OPTIONS='--swap-cell scan_enable_gate=sg13g2_or2_1'
+   make equivalence EQ_NETLIST=build/layout/detail_place.v EQ_CONSTANTS='{test_mode: 0}' \
+     EQ_CUT_OPTIONS="--swap-nets 'sram_addr[0],sram_addr[1]'"
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Unit that fails
+     - Exit code
+     - Wall time
+   * - scan enable gate made an OR gate
+     - core, not equal at a data pin of a decoder SRAM
+     - 1
+     - 30 s
+   * - ``sram_addr[0]`` and ``sram_addr[1]`` exchanged at the pads
+     - pad ring, not equal at those two outputs
+     - 1
+     - under 1 s
+   * - one NAND gate of the core made a NOR gate (``_034980_`` of an
+       earlier placed netlist)
+     - core, undecided when its 900 s budget ran out
+     - 2
+     - 732 s
+
+In each case the other unit passed and the target failed. A real fault can
+end undecided, as the third row shows, and it then fails the check just as
+a difference does.
