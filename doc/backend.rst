@@ -130,7 +130,7 @@ Macro input hold is 1.00 to 1.07 ns at the slow corner and about 0.42 ns at
 the fast one. Rather than padding about 3,000 macro inputs, every macro
 clock pin arrives early. The macro branches are shallow, but they span both
 macro columns, so they come out about as late as the register trees. The
-stage therefore delays the register side: a chain of ``sg13g2_buf_2`` cells
+stage therefore delays the register side. A chain of ``sg13g2_buf_2`` cells
 is put in front of the four group gates and the stagger counter together,
 one cell at a time, until the latest group is 1.25 ns behind the latest
 macro pin at the slow corner. The counter moves with the gates, so its
@@ -159,19 +159,19 @@ Forwarded clocks
 
 ``sram_clk`` and ``ts_clk`` come from flops of group 1 and leave through
 the same 16 mA pads as their data. Hold at the pins needs the data to reach
-the pad later than the clock, and the stage arranges this in three steps:
+the pad later than the clock, and the stage arranges this in four steps:
 
 * Each forwarded clock flop is fed from its group gate by a chain of
   ``sg13g2_buf_8`` cells, one at the gate, one beside the flop and one at
   most every 1,100 um between, so it is clocked ahead of the pin registers
   with a sharp edge at its pin. ``sram_clk_q`` sits 2,132 um from its gate
-  near the east pads and gets three, and leads its group by 0.65 ns;
+  near the east pads and gets three, and leads its group by 0.65 ns.
   ``ts_clk_q`` sits 681 um away and gets two. With one buffer at the gate
   alone the ``sram_clk_q`` clock pin saw 300 ps of slew at the typical
   corner, against the limit of 150 ps (run 004).
 * A flop that still leads its group by more than 0.8 ns gets
   ``sg13g2_buf_2`` cells beside it. It is a port register, and must stay
-  within 1.2 ns of the mean port-register arrival: ``ts_clk_q`` led the
+  within 1.2 ns of the mean port-register arrival. ``ts_clk_q`` led the
   port registers of ``shift_clk1`` by 1.20 ns (run 004) and now leads its
   group by 0.70 ns.
 * The flop is given its ``_2`` size and every buffer between it and its pad
@@ -204,7 +204,7 @@ set behind a mux that would still come more than 0.2 ns early gets
 where the mux passes the pad clock, so the test arrival of a register
 behind a mux is taken as the arrival at the mux's test input plus the
 tree's latency from its pad input. In run 014 the symbol registers came
-1.19 ns after group 3's mean instead of 1.77 ns: their tree alone takes
+1.19 ns after group 3's mean instead of 1.77 ns. Their tree alone takes
 1.77 ns, deeper than the group trees, because its 285 registers are spread
 over 10 mm of wire. The SPI registers came 0.30 ns after (0.89 before).
 
@@ -297,21 +297,22 @@ what the wires broke and routes the changed nets again. It repairs slew and
 load, then hold with a margin of 0.03 ns, then puts delay cells in front of
 pad inputs whose hold is under 0.1 ns, as the repair stage does. In run 006
 the repair of load had sharpened the ``sram_dq`` output-enable net and
-taken 0.32 ns of hold from sixteen pins, which hold repair leaves alone. Setup is not repaired here,
-because it is closed at placement and moves little on the wires. The cells
-it adds are listed in ``eco_hold_cells.txt``. A change asked for as an ECO
+taken 0.32 ns of hold from sixteen pins, which hold repair leaves alone.
+Setup is not repaired here, because it is closed at placement and moves
+little on the wires. The cells it adds are listed in
+``eco_hold_cells.txt``. A change asked for as an ECO
 on a frozen design is scripted in the same way on that design's routed
 database.
 
 Last, the stage adds the metal patches listed in ``flow/eco_patches.txt``.
 Each joins two wires of one net that stand closer than the layer's spacing
 where the router's own check passes them and the sign-off command's routing
-check marks Metal Spacing. In run 013 that was one place: two Metal2 wires
-of one net, 45 nm apart beside a pin's access via and joined only by a
-small router patch; a patch of 0.345 x 0.445 um makes one shape of them,
-and the routing check then marks no spacing. Rerouting the net gave the
-same access and the same gap. A patch fits one layout: the stage stops
-unless a patch joins two shapes of its net that stand apart, so a changed
+check marks Metal Spacing. In run 013 there was one such place, two Metal2
+wires of one net, 45 nm apart beside a pin's access via and joined only by a
+small router patch. A patch of 0.345 x 0.445 um makes one shape of them, and
+the routing check then marks no spacing. Rerouting the net gave the same
+access and the same gap. A patch fits one layout only, so the stage stops
+unless a patch joins two shapes of its net that stand apart, and a changed
 layout cannot carry a stale one. Run 014's clock tree changed the routing
 there, its routing check marks no such gap, and its list is empty.
 
@@ -320,14 +321,15 @@ Finish
 
 The finish stage fills the rows with ``sg13g2_fill_8``, ``sg13g2_fill_4``,
 ``sg13g2_fill_2`` and ``sg13g2_fill_1``, the widest first, since the dummy
-gates of the wide ones carry GatPoly and Activ: with ``fill_2`` and
+gates of the wide ones carry GatPoly and Activ. With ``fill_2`` and
 ``fill_1`` alone the chip's GatPoly density was 9.9% against the kit's 15%
-(run 004). Decap cells are not used, because they break the kit's rule M1.b. It then
-runs the router's own checker (``final_drc.rpt``) and the antenna check, and
-writes ``final.odb``, ``final.def`` and ``final.v`` before any extraction,
-which would drop the router's patches. The netlist leaves out the fill cells
-and the pad ring's physical cells. Last, it extracts the parasitics and
-writes the slack of every scene to ``final_timing.rpt``.
+(run 004). Decap cells are not used, because they break the kit's rule M1.b.
+The stage then runs the router's own checker (``final_drc.rpt``) and the
+antenna check, and writes ``final.odb``, ``final.def`` and ``final.v``
+before any extraction, which would drop the router's patches. The netlist
+leaves out the fill cells and the pad ring's physical cells. Last, it
+extracts the parasitics and writes the slack of every scene to
+``final_timing.rpt``.
 
 GDS
 ---
@@ -350,8 +352,8 @@ cuts under the opening, which the kit's rule Pad.kR advises against
 that the platform pad's plates gave (36.46% in run 012, 32.59% without
 them). Between the opening and the I/O cell a TopMetal2 strip of 7 um,
 as wide as the cell's pad pin, gives the exit metal that the kit's rule
-Pad.fR recommends: the pad pin alone is 3 um deep, with another net on
-TopMetal2 5.5 um behind it (106 Pad.fR markers in run 012, where the pad
+Pad.fR recommends, because the pad pin alone is 3 um deep, with another net
+on TopMetal2 5.5 um behind it (106 Pad.fR markers in run 012, where the pad
 abutted the cell). The bond pads therefore stand 7 um further out, and the
 die is 14 um wider and taller. The script stops unless every strip meets
 an I/O cell across its whole width.
@@ -359,33 +361,33 @@ an I/O cell across its whole width.
 Fill is drawn in tiles of 200 um on the kit's filler datatype (22). On
 every layer the squares keep clear of the drawn shapes of the layer by the
 keep-out below, and of every macro, pad, corner and bond pad by the same
-keep-out, because their own shapes reach their outlines. The front-end keep-outs
-are drawn 0.2 um wider than the rule.
-Fill stays 75 um inside the die edge.
+keep-out, because their own shapes reach their outlines. The front-end
+keep-outs are drawn 0.2 um wider than the rule. Fill stays 75 um inside the
+die edge.
 
-Metal1 to Metal5 squares are fitted to each gap between the wires: a
-first pass places squares of the layer's size on a grid of its own in
-every free polygon, 0.5 um apart (the kit's least fill spacing is
-0.42 um), and two more passes fill what is left, at least 0.5 um from
-them, with 2 x 2 um and then 1 x 1 um squares (the kit's least fill width
-is 1 um). The metal keep-out is drawn only 0.01 um wider than the rule,
-since a grown rectangle keeps its corners: the 0.2 um margin of run 007
-left the gaps between wires in the routed core mostly unfilled, and the
-window of 800 um at the middle of the core had 18.0% on Metal2. The squares lie along the
-layer's routing direction. Each tile keeps 0.25 um from its edges, so
-squares of neighbouring tiles keep the spacing too. With the kit's own
-pattern (1.2 um apart, on one grid) the chip missed the global Metal1 and
-Metal2 densities and the 800 um windows over the routed core on Metal2 to
-Metal5 (run 004).
+Metal1 to Metal5 squares are fitted to each gap between the wires. A first
+pass places squares of the layer's size on a grid of its own in every free
+polygon, 0.5 um apart (the kit's least fill spacing is 0.42 um), and two
+more passes fill what is left, at least 0.5 um from them, with 2 x 2 um and
+then 1 x 1 um squares (the kit's least fill width is 1 um). The metal
+keep-out is drawn only 0.01 um wider than the rule, since a grown rectangle
+keeps its corners. The 0.2 um margin of run 007 left the gaps between wires
+in the routed core mostly unfilled, and the window of 800 um at the middle
+of the core had 18.0% on Metal2. The squares lie along the layer's routing
+direction. Each tile keeps 0.25 um from its edges, so squares of
+neighbouring tiles keep the spacing too. With the kit's own pattern (1.2 um
+apart, on one grid) the chip missed the global Metal1 and Metal2 densities
+and the 800 um windows over the routed core on Metal2 to Metal5 (run 004).
 
 TopMetal1, TopMetal2, Activ and GatPoly squares stand on one grid across
 all tiles. Activ and GatPoly fill keep out of the standard-cell rows, whose
 outlines hold all of their front-end layers and NWell. Outside them they
-share the ground in bands 9.6 um high: a row of Activ squares 0.5 um
-apart, then a row of GatPoly bars 1.3 um clear of it, which gives about
-42% Activ and 22% GatPoly there. With 3.4 um squares in 8 um bands the
-chip's Activ density was 33.9% against the kit's 35% (run 007). GatPoly fill keeps clear of the Activ fill, which it would
-otherwise cross as a gate.
+share the ground in bands 9.6 um high. Each band holds a row of Activ
+squares 0.5 um apart and a row of GatPoly bars 1.3 um clear of it, which
+gives about 42% Activ and 22% GatPoly there. With 3.4 um squares in 8 um
+bands the chip's Activ density was 33.9% against the kit's 35% (run 007).
+GatPoly fill keeps clear of the Activ fill, which it would otherwise cross
+as a gate.
 
 .. list-table::
    :header-rows: 1
@@ -455,14 +457,15 @@ no longer has the four lines that it rewrites.
      - Result
    * - Fill on the grid and apart
      - run 008 GDS
-     - Fail, as it must: off-grid squares and squares 0.42 um apart or less
+     - Fail, as it must, with off-grid squares and squares 0.42 um apart or
+       less
    * - Fill on the grid and apart
      - run 009 GDS
      - Pass
    * - Antenna rules
      - ``tests/cases/antenna/make_gds.py``, one gate under a 50 um Metal1
        plate
-     - Fail, as it must: Ant.b on Metal1 to TopMetal2
+     - Fail, as it must, with Ant.b on Metal1 to TopMetal2
    * - Antenna rules
      - the same gate under a 2 um plate
      - Pass
@@ -474,8 +477,11 @@ Results
 -------
 
 The figures below are from run 014, the whole sign-off on its own layout
-(``runs/013-exit-metal.rst``): 61,638 cells after repair and 14 macros,
-extracted at the slow, typical and fast corners.
+(the run record "Runs 013 and 014: exit metal at the bond pads, on a new
+machine"), with 61,638 cells after repair and 14 macros, extracted at the
+slow, typical and fast corners. Run 015 rebuilt the same final DEF from a
+clean checkout and gave the same figures (the run record "Run 015: the
+whole sign-off from a clean checkout").
 
 .. list-table::
    :header-rows: 1

@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by
-readers who had no part in it and who worked concrete cases through it. A
-second set of cases was raised later against the plan and the requirements.
-Each finding below was shown with a failing case. The table gives the fix
-that was made, or the reason for none, and the test or run that covers it.
-A run named "pending" has not been made yet and is listed in
+The plan of Chepstow-FEC was reviewed against the requirements before any
+design work, independently of its writing, by working concrete cases through
+it. A second set of cases was raised later against the plan and the
+requirements. Each finding below comes with the case that fails. The table
+gives the fix, or the reason for none, and the test or run that covers it. A
+run named "pending" has not been made yet and is listed in
 ``signoff/pending``.
 
 .. list-table::
@@ -109,8 +109,8 @@ A run named "pending" has not been made yet and is listed in
        (slow) and 0.35 ns (fast) early. Forwarded-clock outputs carry about
        0.7 ns of data delay. The budget is recounted
      - The flow's report of the macro clock offset at both corners (1.00 ns
-       slow, 0.44 ns fast), sign-off hold in every mode (met), and the
-       hold-buffer share script (0.60%)
+       slow, 0.44 ns fast, run 003), sign-off hold in every mode (met), and
+       the hold-buffer share script (0.60%, run 003)
    * - 10
      - The decoder keeps about 5,700 flip-flops of row state, so cells need
        about 1.0 mm2 rather than 0.78. The first floorplan put the decoder
@@ -120,8 +120,8 @@ A run named "pending" has not been made yet and is listed in
      - Core about 2.25 mm. Macros in two columns along the west and east
        edges, every channel opening into a central band that holds the
        decoder
-     - Cell and area count at the first synthesis. Global-route congestion
-       map and layout picture of the first placed design
+     - Cell and area count at the first synthesis (run 001). Global-route
+       congestion map and layout picture of the first placed design
    * - 11
      - At 64QAM the demodulator loses lock after 1,000 data symbols of a
        frame and marks a new frame. If only the deinterleaver's commutator
@@ -144,7 +144,7 @@ A run named "pending" has not been made yet and is listed in
      - High
      - The SRAM, stream and SPI outputs use 16 mA pads where their budgets
        hold into 10 pF, and one of the three IOVDD pads becomes an IOVSS pad
-     - ``scripts/ssn_estimate.py`` on the pad list: 0.90 V for the plan and
-       0.24 V for the design at the typical corner, but 0.51 V at the fast
-       corner, over its 0.4 V limit, so the case stays open. The sign-off
-       output budgets with the weaker pads
+     - ``scripts/ssn_estimate.py`` on the pad list (runs 014 and 015):
+       0.90 V for the plan and 0.24 V for the design at the typical corner,
+       but 0.51 V at the fast corner, over its 0.4 V limit, so the case
+       stays open. The sign-off output budgets with the weaker pads

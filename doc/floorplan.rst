@@ -16,7 +16,7 @@ The core is sized so that standard cells and macros fill 56% of it. The
 floorplan stage adds up the synthesized cell area, multiplies it by 1.30 for
 the scan flops, the clock tree and timing repair, adds the macro area and
 divides by 0.56. The side is rounded up to whole sites (0.48 um) and rows
-(3.78 um). The table gives the figures of the current netlist at
+(3.78 um). The table gives the figures of the netlist at RTL freeze, at
 ``POST_WIDTH`` 7.
 
 .. list-table::
@@ -42,14 +42,14 @@ divides by 0.56. The side is rounded up to whole sites (0.48 um) and rows
 Outside the core you find, in order, 70.56 um for the core ring, the pad
 row (180 um), 7 um of exit metal on TopMetal2, the bond pads (70 um) and
 70 um to the die edge for the seal ring. The die is therefore about 0.8 mm
-wider than the core, 3160 x 3165 um at present. The exit metal is the kit's
-recommended 7 um from a pad opening (rule Pad.fR): the I/O cell's own pad
-pin is only 3 um deep, with another net on TopMetal2 5.5 um behind it. The
-bond pad's abstract, ``flow/bondpad_70x77.lef``, holds the opening and the
-exit metal, so that it abuts the I/O cell and the pad ring script joins it
-to the pad's net as before. The core's corner is snapped to the site and row grid, and the
-routing tracks of Metal1 to Metal5 lie on that grid (0.48 um in x, 0.42 um
-in y) from the die origin.
+wider than the core, 3160 x 3165 um since run 013. The exit metal is the
+kit's recommended 7 um from a pad opening (rule Pad.fR), because the I/O
+cell's own pad pin is only 3 um deep, with another net on TopMetal2 5.5 um
+behind it. The bond pad's abstract, ``flow/bondpad_70x77.lef``, holds the
+opening and the exit metal, so that it abuts the I/O cell and the pad ring
+script joins it to the pad's net as before. The core's corner is snapped to
+the site and row grid, and the routing tracks of Metal1 to Metal5 lie on
+that grid (0.48 um in x, 0.42 um in y) from the die origin.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -176,10 +176,13 @@ ring takes them.
 
 Pad instances are named ``u_pad_<port>`` or ``u_pad_<port>_<bit>``, and the
 supply pads ``u_pad_vdd_<side>``, ``u_pad_vss_<side>``,
-``u_pad_iovdd_<side>`` and ``u_pad_iovss_<side>``. On the present die the
+``u_pad_iovdd_<side>`` and ``u_pad_iovss_<side>``. On the die of run 015 the
 pad pitch is about 105 um on the north and east sides, 120 um on the west
-and 132 um on the south. The address pads meet the SRAM control and clock pads
-at the north-east corner, next to ``xsram_if``.
+and 132 um on the south. The address pads meet the SRAM control and clock
+pads at the north-east corner, next to ``xsram_if``. The order above is the
+plan that the pad ring stage follows. You find the placed order with the
+bond pad coordinates in the Chepstow-FEC integration notes (Pinout and bond
+pads), which are generated from the layout.
 
 Power grid
 ~~~~~~~~~~
@@ -208,9 +211,9 @@ The grid generator joins the ring to the core-side supply pins of the east
 and west pad rows with TopMetal2 stubs. On the north and south sides both
 ring wires are on TopMetal2 and the pads' vss bus lies between the core
 and their vdd bus on TopMetal1, so the generator draws no stub there, and
-the power grid stage adds them: a TopMetal2 stub from the outer (VDD) ring
-wire into the TopMetal2 vdd bus of each Vdd pad, and two TopMetal1 stubs
-from the inner (VSS) ring wire into the vss bus of each Vss pad, clear of
+the power grid stage adds them. Each Vdd pad gets a TopMetal2 stub from the
+outer (VDD) ring wire into its TopMetal2 vdd bus. Each Vss pad gets two
+TopMetal1 stubs from the inner (VSS) ring wire into its vss bus, clear of
 the mesh straps, with TopVia2 cuts where they cross the VSS wire. The VDD
 and VSS pads that feed the ring sit at the middle of each side, and all
 eight now reach it. The macros' ``VDD!`` and ``VDDARRAY!`` pins are on
@@ -291,9 +294,10 @@ You run the layout with ``make layout``. Each stage reads the database of
 the stage before it from ``build/layout`` and writes its own. Stages whose
 result other tools read also write a DEF and a netlist without the pad
 ring's filler, corner and bond pad cells. ``place.v`` is the netlist that
-equivalence checking takes in CI. The commands
-are in the ``tools/`` folder, whose README says which tool runs each step. You can run one stage with ``make layout-<stage>``, and
-``make layout-ci`` runs the stages through global placement, as CI does.
+equivalence checking takes in CI. The commands are in the ``tools/``
+folder, whose README says which tool runs each step. You can run one stage
+with ``make layout-<stage>``, and ``make layout-ci`` runs the stages
+through global placement, as CI does.
 
 .. list-table::
    :header-rows: 1

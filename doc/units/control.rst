@@ -136,17 +136,18 @@ because a scan flop must not reset other flops while it shifts.
      - SPI shift logic
 
 A register request reaches its reset one cycle after the register changes,
-through the request flop. When a write clears ``CTRL.sym_reset``, ``sym_hold_q``
-falls in the fourth core cycle after the ``spi_sclk`` edge that samples the
-last bit of the write, and the write side of the symbol FIFO leaves reset at
-the second rising ``sym_clk`` edge after that. This takes at most 4 of the 8
-``sym_clk`` edges that the interface description allows, and ``sym_in`` has the
-rest for its own handshake. The SPI clock runs only during transfers, so the SPI shift
-logic cannot have a synchronizer. It is cleared while ``spi_cs_n`` is high and
-released when ``spi_cs_n`` falls while ``spi_sclk`` is low, so the first bit of
-every transfer counts. The request toggles and their data registers in the SPI
-domain are reset by ``rst_n`` alone, because a toggle that returned to 0 with
-``spi_cs_n`` would look like a new request.
+through the request flop. When a write clears ``CTRL.sym_reset``,
+``sym_hold_q`` falls in the fourth core cycle after the ``spi_sclk`` edge
+that samples the last bit of the write, and the write side of the symbol
+FIFO leaves reset at the second rising ``sym_clk`` edge after that. This
+takes at most 4 of the 8 ``sym_clk`` edges that the interface description
+allows, and ``sym_in`` has the rest for its own handshake. The SPI clock
+runs only during transfers, so the SPI shift logic cannot have a
+synchronizer. It is cleared while ``spi_cs_n`` is high and released when
+``spi_cs_n`` falls while ``spi_sclk`` is low, so the first bit of every
+transfer counts. The request toggles and their data registers in the SPI
+domain are reset by ``rst_n`` alone, because a toggle that returned to 0
+with ``spi_cs_n`` would look like a new request.
 
 SPI target
 ~~~~~~~~~~

@@ -119,7 +119,7 @@ Memories
        advances with each lane cycle. The write phase reads it in the same
        order
    * - Check messages, records
-     - A layer's records are bit-planes of 16 rows: planes 0 to 4 hold n1,
+     - A layer's records are bit-planes of 16 rows. Planes 0 to 4 hold n1,
        5 to 9 n2 and 10 upwards idx, 10 + ceil(log2 d) planes in all. Plane
        b is in macro b mod 3. Word 2i + h of the layer holds plane
        3i + (macro number) of groups 4h to 4h + 3, 16 bits a group, one bit a
@@ -175,7 +175,7 @@ The generator models the decoder in slots:
   the previous layer's write phase ends. A fall of n in the row degree
   costs 8n stall cycles.
 
-It orders each layer greedily: at each slot it takes a column that is ready
+It orders each layer greedily. At each slot it takes a column that is ready
 and that a later layer needs soonest, so such columns are written back
 early. It runs the pass three times round the layers so that the wrap from
 the last layer to the first is seen, tries 50 random tie-breaks, and then
@@ -211,25 +211,24 @@ raises stalls until the fixed order meets every rule over 15 iterations.
 
 The generator's figure is 7 x (8E + S) plus 496 cycles of copy, the last
 layer's write-back (8d + 12) and 32 cycles of control, and is meant as an
-upper bound. The measured figure is
-the decoder's own ``block_cycles`` in the unit testbench. At rate 0.8 the ten
-columns in every layer cost two stall slots a layer, which is the least any
-order can give under this model.
+upper bound. The measured figure is the decoder's own ``block_cycles`` in
+the unit testbench. At rate 0.8 the ten columns in every layer cost two
+stall slots a layer, which is the least any order can give under this model.
 
 Copy and readout
 ~~~~~~~~~~~~~~~~
 
 The copy writes the 472 posterior words in address order, one a cycle. Word
-(c, w) takes the LLRs of codeword bits 127c + 16w onwards. LLR k of the block
-belongs to bit k below K and to bit k + 5 from K on. Slots 0 to 4 of column
-K / 127, word 0 (the punctured bits) and slot 127 of every column are written
-as 0. The LLRs of a word span at most two ring words, so the copy keeps the
-last two ring words in a window, with two more in a queue for reads that
-were granted early. It asks for a ring word whenever fewer than two are
-owed, counting words in flight and in the queue less the one the window takes
-in that cycle. A read refused by the ring's writer only delays it. The copy
-takes 475 cycles, and 477 with one read in 16 refused. After the last ring word has
-arrived, ``blk_release`` is pulsed.
+(c, w) takes the LLRs of codeword bits 127c + 16w onwards. LLR k of the
+block belongs to bit k below K and to bit k + 5 from K on. Slots 0 to 4 of
+column K / 127, word 0 (the punctured bits) and slot 127 of every column are
+written as 0. The LLRs of a word span at most two ring words, so the copy
+keeps the last two ring words in a window, with two more in a queue for
+reads that were granted early. It asks for a ring word whenever fewer than
+two are owed, counting words in flight and in the queue less the one the
+window takes in that cycle. A read refused by the ring's writer only delays
+it. The copy takes 475 cycles, and 477 with one read in 16 refused. After
+the last ring word has arrived, ``blk_release`` is pulsed.
 
 The readout reads the 8K / 127 systematic posterior words in order, one a
 cycle, and writes the sign bits of column c to words 2c and 2c + 1 of the
