@@ -25,19 +25,19 @@ A clock gate (``clock_gate``) is an ``sg13g2_lgcp_1``, and a clock mux
    * - ``u_group_gate0``
      - ``group_clk[0]``
      - not shifting, or stagger phase 0
-     - ``ldpc`` control, rotators and memory registers, lanes 0 to 3
+     - ``ldpc`` control, rotators and memory registers, lanes 0 and 1
    * - ``u_group_gate1``
      - ``group_clk[1]``
      - not shifting, or stagger phase 1
-     - lanes 4 to 7, ``tdi``, ``xsram_if``, ``sym_in`` read side, the dividers
+     - lanes 2 to 5, ``tdi``, ``xsram_if``, ``sym_in`` read side, the dividers
    * - ``u_group_gate2``
      - ``group_clk[2]``
      - not shifting, or stagger phase 2
-     - lanes 8 to 11, ``demap``, ``llr_ring``, ``dec_buf``, ``bch``, ``ts_out``
+     - lanes 6 to 10, ``demap``, ``llr_ring``, ``dec_buf``, ``bch``, ``ts_out``
    * - ``u_group_gate3``
      - ``group_clk[3]``
      - not shifting, or stagger phase 3
-     - lanes 12 to 15, ``spi_regs``, ``mbist``, the reset synchronizers
+     - lanes 11 to 15, ``spi_regs``, ``mbist``, the reset synchronizers
    * - ``u_mem_gate``
      - ``mem_clk``
      - not shifting

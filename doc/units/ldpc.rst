@@ -73,7 +73,7 @@ Row state
 ~~~~~~~~~
 
 Each lane holds four rings of 8 entries, one entry for each of its rows. All
-rings rotate every cycle. Lane j's rings are clocked by ``lane_clk[j/4]``.
+rings rotate every cycle. Lane j's rings are clocked by ``lane_clk[j]``, which is group clock 0 for lanes 0 and 1, 1 for lanes 2 to 5, 2 for lanes 6 to 10 and 3 for lanes 11 to 15.
 
 .. list-table::
    :header-rows: 1
