@@ -77,7 +77,7 @@ foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
   set area [get_property $cell area]
 
-  # The equivalence twin reads the bidirectional pads as boxes, which have no area.
+  # A cell read as a box, without area, counts as none.
   if {$area eq ""} {
     set area 0.0
   }
