@@ -293,11 +293,11 @@ Running the flow
 You run the layout with ``make layout``. Each stage reads the database of
 the stage before it from ``build/layout`` and writes its own. Stages whose
 result other tools read also write a DEF and a netlist without the pad
-ring's filler, corner and bond pad cells. ``place.v`` is the netlist that
+ring's filler, corner and bond pad cells. ``detail_place.v`` is the netlist that
 equivalence checking takes in CI. The commands are in the ``tools/``
 folder, whose README says which tool runs each step. You can run one stage
 with ``make layout-<stage>``, and ``make layout-ci`` runs the stages
-through global placement, as CI does.
+through detailed placement, as CI does.
 
 .. list-table::
    :header-rows: 1
