@@ -155,6 +155,7 @@ module chepstow_core
     .clk         (group_clk[1]),
     .rst_n       (dp_rst_n),
     .sram_phase  (sram_phase),
+    .test_mode   (test_mode),
     .req_valid   (sram_req_valid),
     .req_addr    (sram_req_addr),
     .req_wdata   (sram_req_wdata),

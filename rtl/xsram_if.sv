@@ -3,6 +3,7 @@ module xsram_if (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        sram_phase,
+  input  logic        test_mode,
 
   input  logic        req_valid,
   input  logic [19:0] req_addr,
@@ -106,7 +107,10 @@ module xsram_if (
   end
 
   // Capture read data at the sram_clk edge after the SRAM sampled the read
-  assign capture = sram_phase && (bus_q == BUS_TURN);
+  // Never in test mode: there the tester may change sram_dq at the core_clk
+  // edge, which reaches these registers only after the clock tree, and the
+  // functional read has no time to spare for the hold delay that would need.
+  assign capture = sram_phase && (bus_q == BUS_TURN) && !test_mode;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

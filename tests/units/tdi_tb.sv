@@ -84,6 +84,7 @@ module tdi_tb;
     .clk         (clk),
     .rst_n       (rst_n),
     .sram_phase  (sram_phase),
+    .test_mode   (1'b0),
     .req_valid   (req_valid),
     .req_addr    (req_addr),
     .req_wdata   (req_wdata),
