@@ -140,35 +140,36 @@ pins the SRAM's edge at the pin with ``set_input_transition``, in every mode.
 No SRAM data sheet is part of this design, so the SRAM's output stage is
 taken to be the kit's own bidirectional pad of the same strength
 (``sg13g2_IOPadInOut16mA``) driving 10 pF. Its Liberty tables give the edge
-at the pad, the slower of rise and fall, for any input slew:
+at the pad for each direction, the slowest over the table's input slews, and
+the constraints use these values:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Rise at 10 pF
-     - Fall at 10 pF
-     - Edge used
+     - Rising edge at 10 pF
+     - Falling edge at 10 pF
    * - slow (1.08 V, 125 C)
-     - 3.760 ns
-     - 3.548 ns
      - 3.76 ns
+     - 3.55 ns
    * - typical (1.2 V, 25 C)
-     - 2.455 ns
-     - 2.266 ns
      - 2.46 ns
+     - 2.27 ns
    * - fast (1.32 V, -40 C)
-     - 1.736 ns
-     - 1.615 ns
      - 1.74 ns
+     - 1.62 ns
 
 The sign-off timer loads one corner at a time and takes that corner's edge
 for early and late paths alike. The layout tool holds the slow and fast
 corners in one session, so it takes the slow edge for late paths and the fast
 edge for early ones.
 
-In scan capture and shift the tester drives ``sram_dq``, and the same edges
-stand for its driver into the same 10 pF.
+In scan capture and shift the tester drives ``sram_dq`` with the same edges.
+The read-data capture registers never load in test mode, so ``sram_dq``
+reaches no register there: the tester may change it at the ``core_clk``
+edge, which the capture registers see only after the clock tree, and the
+functional read has no time to spare for the delay that this hold would
+need.
 
 Symbol input
 ------------

@@ -21,20 +21,25 @@ if {![info exists ::timing_view] || !$::timing_view} {
 
   # Drive the SRAM data pins by their edge at the pin
   # A bidirectional pin carries the board load itself, so a driving cell
-  # would charge that load a second time. The edge is the kit's 16 mA
-  # bidirectional pad driving 10 pF, as doc/interface.rst derives it, taken
+  # would charge that load a second time. The edges are the kit's 16 mA
+  # bidirectional pad driving 10 pF, as doc/interface.rst derives them, taken
   # at the corner being timed, or slow for setup and fast for hold when the
   # session holds both.
-  set dq_edge_ns {slow 3.76 typical 2.46 fast 1.74}
+  set dq_rise_ns {slow 3.76 typical 2.46 fast 1.74}
+  set dq_fall_ns {slow 3.55 typical 2.27 fast 1.62}
+  set dq_pins [get_ports {sram_dq[*]}]
   set dq_corner ""
   if {[info exists ::env(SIGNOFF_ROLE)]} {
     set dq_corner $::env(SIGNOFF_ROLE)
   }
-  if {[dict exists $dq_edge_ns $dq_corner]} {
-    set_input_transition [dict get $dq_edge_ns $dq_corner] [get_ports {sram_dq[*]}]
+  if {[dict exists $dq_rise_ns $dq_corner]} {
+    set_input_transition -rise [dict get $dq_rise_ns $dq_corner] $dq_pins
+    set_input_transition -fall [dict get $dq_fall_ns $dq_corner] $dq_pins
   } else {
-    set_input_transition -max [dict get $dq_edge_ns slow] [get_ports {sram_dq[*]}]
-    set_input_transition -min [dict get $dq_edge_ns fast] [get_ports {sram_dq[*]}]
+    set_input_transition -rise -max [dict get $dq_rise_ns slow] $dq_pins
+    set_input_transition -fall -max [dict get $dq_fall_ns slow] $dq_pins
+    set_input_transition -rise -min [dict get $dq_rise_ns fast] $dq_pins
+    set_input_transition -fall -min [dict get $dq_fall_ns fast] $dq_pins
   }
 }
 
