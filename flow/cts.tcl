@@ -251,6 +251,50 @@ foreach mux [list $sym_mux $spi_mux] {
     [ord::dbu_to_microns $distance] $stages $delays]
 }
 
+# Delay the SRAM and stream port registers
+# The SRAM read data is captured two core edges after the sram_clk edge
+# that asked for it, and the forwarded clock, the SRAM's 8.7 ns and the pad
+# input take all of that time at the slow corner. Clocking every port
+# register of core_clk later gives the read that time and takes it from the
+# output budgets, which have several ns to spare. The port registers must
+# stay within 0.5 ns of the mean arrival of all core_clk registers, so the
+# delay is 0.4 ns at the slow corner: 0.625 ns put them 0.63 ns late.
+set port_register_pattern {^u_core\.u_(xsram_if\.(sram_addr|sram_ce_n|sram_we_n|sram_oe_n|sram_dq_out|sram_dq_oe|capture_q)|ts_out\.(ts_data|ts_valid|ts_sync))}
+set port_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp $port_register_pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend port_clock_pins [$inst findITerm CLK]
+  }
+}
+if {[llength $port_clock_pins] == 0} {
+  stop_stage "no port registers match $port_register_pattern"
+}
+set port_delay_target 0.4
+set port_start [mean_arrival $port_clock_pins]
+foreach iterm $port_clock_pins {
+  dict lappend port_leaves [[$iterm getNet] getName] [pin_name $iterm]
+}
+set port_delay 0.0
+set port_stages 0
+while {$port_delay < $port_delay_target} {
+  dict for {net pins} $port_leaves {
+    insert_buffer -buffer_cell $clock_delay_cell -load_pins $pins \
+      -buffer_name port_delay -net_name port_delay
+  }
+  set port_leaves {}
+  foreach iterm $port_clock_pins {
+    dict lappend port_leaves [[$iterm getNet] getName] [pin_name $iterm]
+  }
+  estimate_parasitics -placement
+  set port_delay [expr {[mean_arrival $port_clock_pins] - $port_start}]
+  incr port_stages
+  if {$port_stages > 12} {
+    stop_stage "the port registers do not reach $port_delay_target ns of delay"
+  }
+}
+puts [format "Port registers: %d on %d leaf nets, delayed %.3f ns by %d stages" \
+  [llength $port_clock_pins] [dict size $port_leaves] $port_delay $port_stages]
+
 # Sharpen the forwarded clock paths
 # The pad of a forwarded clock must see as sharp an edge as the pads of
 # its data. With the weak cells that repair left on the way, its pad

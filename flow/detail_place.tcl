@@ -6,6 +6,66 @@ check_constraint_coverage
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Place the read-data capture beside its pads
+# Global placement gathers the capture registers in one spot, up to 1.2 mm
+# from their pads, and the SRAM read has no time for that wire. Each
+# register and the cell in front of its D input move to the core edge facing
+# their pad, and detailed placement legalizes them.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set capture_margin [ord::microns_to_dbu 15.0]
+proc capture_register {bit} {
+  set found {}
+  set register "u_core.u_xsram_if.capture_q\[$bit\]"
+  foreach inst [$::block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string equal -length [string length $register] $register $name]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+proc input_driver {inst pin} {
+  foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Bits 14 and 15 are never read, so synthesis leaves them no register.
+set placed 0
+for {set bit 0} {$bit < 16} {incr bit} {
+  set pad [$block findInst u_pad_sram_dq_$bit]
+  set register [capture_register $bit]
+  if {$pad eq "NULL" || [llength $register] > 1} {
+    stop_stage "found [llength $register] capture registers for sram_dq\[$bit\]"
+  }
+  if {[llength $register] == 0} {
+    continue
+  }
+  set cells [list $register]
+  set driver [input_driver $register D]
+  if {$driver ne "NULL" && ![[$driver getMaster] isPad]} {
+    lappend cells $driver
+  }
+  set box [$pad getBBox]
+  set pad_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pad_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($pad_x, [$core xMin] + $capture_margin), [$core xMax] - $capture_margin)}]
+  set y [expr {min(max($pad_y, [$core yMin] + $capture_margin), [$core yMax] - $capture_margin)}]
+  foreach inst $cells {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  incr placed
+}
+if {$placed != 14} {
+  stop_stage "placed the capture of $placed read-data bits, not 14"
+}
+puts "Placed the capture of $placed read-data bits beside their pads"
+
 # Buffer the scan enable and the long nets
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
