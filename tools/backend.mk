@@ -48,10 +48,12 @@ backend-gds: $(LAYOUT_DIR)/final.gds
 # Whole back end
 backend: $(LAYOUT_DIR)/final.gds backend-check backend-picture
 
-# Clock offset, utilization and hold share of the final layout
+# Clock offset, output switching times, utilization and hold share of the final layout
 backend-check: $(LAYOUT_DIR)/final.odb
 	OFFSET_STAGE=final OFFSET_PARASITICS=extracted $(LAYPNR) scripts/macro_clock_offset.tcl > $(LAYOUT_DIR)/macro_clock_offset.log 2>&1; \
 	  status=$$?; grep -E '^(slow|fast)|PASSED|FAILED|Error' $(LAYOUT_DIR)/macro_clock_offset.log; test $$status -eq 0
+	TIMES_STAGE=final $(LAYPNR) scripts/output_times.tcl > $(LAYOUT_DIR)/output_times.log 2>&1 || { tail -20 $(LAYOUT_DIR)/output_times.log; exit 1; }
+	@tail -1 $(LAYOUT_DIR)/output_times.log
 	python3 scripts/utilization.py --def $(LAYOUT_DIR)/final.def
 	python3 scripts/hold_share.py --def $(LAYOUT_DIR)/final.def \
 	  --hold-list $(LAYOUT_DIR)/cts_hold_cells.txt \
