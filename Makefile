@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 12
 # --record for a run whose figures go into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: all tables vectors model-test units bench test signoff-quick mutants early ci signoff signoff-checks signoff-command antenna-check handoff clean FORCE
+.PHONY: all tables vectors model-test units bench test signoff-quick mutants early ci signoff signoff-checks signoff-command core-paths antenna-check handoff clean FORCE
 
 all: test
 
@@ -82,7 +82,7 @@ ci:
 	$(LISTED) placement $(MAKE) layout-ci && \
 	$(LISTED) placed_constraints $(MAKE) early && \
 	$(LISTED) floorplan_rules python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/detail_place.def --chains $(LAYOUT_DIR)/chains.txt && \
-	$(LISTED) equivalence $(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/detail_place.v EQ_CONSTANTS='{test_mode: 0}' EQ_BUDGET=900; \
+	$(LISTED) equivalence $(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/detail_place.v EQ_CONSTANTS='{test_mode: 0}'; \
 	status=$$?; scripts/check_summary.sh $(CI_RESULTS) ci && exit $$status
 
 # Whole flow to GDS, the sign-off command and the project's own checks
@@ -99,14 +99,33 @@ signoff-checks: $(LAYOUT_DIR)/final.gds
 	$(LISTED) reset_4state $(MAKE) reset-sim RESET_NETLISTS='build/synth/chepstow.v $(LAYOUT_DIR)/final.v'
 	$(LISTED) mbist_netlist $(MAKE) mbist-sim MBIST_NETLIST=$(LAYOUT_DIR)/final.v
 	$(LISTED) shift_ir_drop $(MAKE) shift-ir LAYOUT_STAGE=final
-	$(LISTED) ssn_estimate python3 scripts/ssn_estimate.py
+	$(LISTED) ssn_estimate python3 scripts/ssn_estimate.py --times $(LAYOUT_DIR)/output_times.txt
 	$(LISTED) floorplan_rules python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/chains.txt
 	$(LISTED) fill_rules klayout -b -r scripts/fill_check.py -rd gds=$(LAYOUT_DIR)/final.gds
 	$(LISTED) antenna_strict $(MAKE) antenna-check
 	@scripts/check_summary.sh $(CHECK_RESULTS_FILE) signoff-checks
 
 signoff-command: $(LAYOUT_DIR)/final.gds
-	signoff run signoff/chepstow.toml -j $(SIGNOFF_CORES) -D synth_dir=build/synth -D layout_dir=$(LAYOUT_DIR) $(SIGNOFF_FLAGS) --out build/signoff/chepstow
+	signoff run signoff/chepstow.toml -j $(SIGNOFF_CORES) -D synth_dir=build/synth -D layout_dir=$(LAYOUT_DIR) $(SIGNOFF_FLAGS) --out build/signoff/chepstow; \
+	  status=$$?; $(MAKE) --no-print-directory core-paths || status=1; exit $$status
+
+# Worst core setup path in each mode and corner
+# The sign-off command reports the worst path of each group, which the port
+# paths can hide, so the worst register-to-register path is read from its
+# own layout, parasitics and libraries, four sessions side by side.
+SIGNOFF_OUT ?= build/signoff/chepstow
+CORE_PATHS := $(SIGNOFF_OUT)/core_paths.txt
+CORE_CORNERS := slow_1p08V_125C:slow typ_1p20V_25C:typical fast_1p32V_m40C:fast
+
+core-paths:
+	@test -f $(SIGNOFF_OUT)/layout/final.odb || { echo "core-paths: no sign-off layout in $(SIGNOFF_OUT)"; exit 1; }
+	@rm -f $(CORE_PATHS) && mkdir -p $(SIGNOFF_OUT)/core_paths
+	@for mode in func mbist capture shift; do for entry in $(CORE_CORNERS); do echo $$mode $${entry%%:*} $${entry##*:}; done; done | \
+	  xargs -P 4 -n 3 sh -c 'SIGNOFF_OUT=$(SIGNOFF_OUT) CORE_MODE=$$0 CORE_CORNER=$$1 CORE_ROLE=$$2 CORE_RESULT=$(abspath $(CORE_PATHS)) \
+	    openroad -no_init -threads 2 -exit scripts/core_paths.tcl > $(SIGNOFF_OUT)/core_paths/$$0_$$1.log 2>&1 \
+	    || { echo "core-paths: $$0 $$1 failed, log in $(SIGNOFF_OUT)/core_paths/$$0_$$1.log"; exit 255; }'
+	@test $$(wc -l < $(CORE_PATHS)) -eq 12 || { echo "core-paths: $$(wc -l < $(CORE_PATHS)) of 12 results"; exit 1; }
+	@sort $(CORE_PATHS) | awk '{ printf "core setup %-8s %-16s %8.3f ns  %s -> %s\n", $$1, $$2, $$3, $$4, $$5 }'
 
 # Antenna rules on the GDS, diodes counted from the layer that joins them
 antenna-check: $(LAYOUT_DIR)/final.gds

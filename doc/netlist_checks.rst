@@ -170,6 +170,33 @@ the drop at 1.25 times the simulated shift power. The check fails above
 strap of its rail, and when the VCD gives the activity of fewer than 90% of
 the cell pins, which happens when the netlist and the layout do not match.
 
+I/O bounce
+----------
+
+``scripts/ssn_estimate.py`` estimates the bounce of the I/O ground and
+supply when the outputs switch into their 10 pF loads. Each output ramps
+its drive current (the kit's documented sink and source current at the
+corner) over its edge from the pad's Liberty tables, and the bond wires of
+the rail's pads (2 nH each) carry the sum. The limit is 0.4 V, the noise
+margin of 3.3 V LVCMOS.
+
+Without switching times every output is taken on one edge. With
+``--times`` the script reads each output's earliest and latest change at
+the fast corner from ``output_times.txt``, which ``scripts/output_times.tcl``
+writes from the final layout in a session that holds the fast corner alone,
+in ns from the forwarded clock's rising edge at its pad. An output then adds
+its ramp only from its earliest change to its latest change plus its edge,
+and the figure is the highest sum over time. ``spi_miso``, which is
+asynchronous, is counted at every time. ``make signoff`` runs it this way.
+
+The timed estimate was seen to tell the two cases apart on two layouts of
+``tests/cases/ssn_times``. On ``no_offsets.txt`` (trial layout 016a, every
+SRAM and stream output within 1.7 ns) it gives 0.51 V on IOVSS and 0.77 V
+on IOVDD and fails. On ``two_groups.txt`` (trial layout 016b, half of the
+SRAM outputs delayed by 2.6 ns and the stream outputs by 7 ns) it gives
+0.22 V and 0.35 V and passes, although that layout misses the SRAM output
+budget at the slow corner and was not kept.
+
 Results
 -------
 

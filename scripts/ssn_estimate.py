@@ -105,9 +105,68 @@ def bounce(switching, supply_pads, currents, edge, tables):
     return BOND_WIRE_NH / supply_pads * slope / 1000.0
 
 
+def read_times(path):
+    """Switching window of each output, in ns from the sram_clk edge at its pad.
+
+    The forwarded clocks' own rows, against sram_clk, place the other clocks'
+    outputs on that time line.
+    """
+    rows = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        try:
+            port, clock, earliest, latest = fields[0], fields[1], float(fields[2]), float(fields[3])
+        except (IndexError, ValueError):
+            raise SystemExit(f"ssn: {path}:{number}: unparsed line: {line}")
+        if len(fields) != 4 or latest < earliest:
+            raise SystemExit(f"ssn: {path}:{number}: unparsed line: {line}")
+        rows.append((port, clock, earliest, latest))
+    frames = {port: earliest for port, clock, earliest, _ in rows if port.endswith("_clk") and clock == "sram_clk"}
+    windows = {}
+    for port, clock, earliest, latest in rows:
+        if clock not in frames:
+            raise SystemExit(f"ssn: {path}: no time for {clock} against sram_clk")
+        windows[re.sub(r"\[(\d+)\]", r"_\1", port)] = (earliest + frames[clock], latest + frames[clock])
+    return windows
+
+
+def timed_bounce(switching, supply_pads, currents, edge, tables, windows):
+    """Rail bounce in V with each output ramping over its edge at some time in its window.
+
+    An output without a window (spi_miso, asynchronous) may ramp at any time.
+    """
+    events = []
+    always = 0.0
+    for master, port in switching:
+        slope = currents[strength(master)] / lookup(tables[master][edge], CORE_SLEW_NS, BOARD_LOAD_PF)
+        if port not in windows:
+            always += slope
+            continue
+        earliest, latest = windows[port]
+        ramp = lookup(tables[master][edge], CORE_SLEW_NS, BOARD_LOAD_PF)
+        events.append((earliest, slope))
+        events.append((latest + ramp, -slope))
+    peak = total = 0.0
+    for _, step in sorted(events, key=lambda event: (event[0], event[1])):
+        total += step
+        peak = max(peak, total)
+    return BOND_WIRE_NH / supply_pads * (peak + always) / 1000.0
+
+
 def main():
     failed = False
-    pad_file = Path(sys.argv[1]) if len(sys.argv) > 1 else ROOT / "rtl" / "chepstow.sv"
+    arguments = sys.argv[1:]
+    times_file = None
+    if "--times" in arguments:
+        index = arguments.index("--times")
+        if index + 1 >= len(arguments):
+            print("ssn: --times needs a file")
+            return 1
+        times_file = Path(arguments[index + 1])
+        del arguments[index:index + 2]
+    pad_file = Path(arguments[0]) if arguments else ROOT / "rtl" / "chepstow.sv"
     pads = read_pads(pad_file)
     if not pads:
         print(f"ssn: no pads found in {pad_file}")
@@ -150,8 +209,37 @@ def main():
             verdict = ""
             if name == "design" and max(ground, supply) > LIMIT_V:
                 verdict = f"over {LIMIT_V} V"
-                failed = True
+                if corner == "fast" and times_file is not None:
+                    verdict += ", if every output switched at once"
+                else:
+                    failed = True
             print(f"{name:8s} {corner:8s} {ground:9.2f} {supply:9.2f} {verdict}")
+
+    # Bounce with each output at its own time
+    # The layout's switching times at the fast corner replace the worst edge
+    # there, so outputs that switch at least one pad edge apart no longer add.
+    if times_file is not None:
+        if not times_file.is_file():
+            print(f"ssn: no switching times in {times_file}")
+            return 1
+        windows = read_times(times_file)
+        timed = [(master, port) for master, port, _ in outputs if port in windows or port == "spi_miso"]
+        missing = [port for master, port, _ in outputs if port not in windows and port != "spi_miso"]
+        if missing:
+            print(f"ssn: {times_file} has no time for {', '.join(missing)}")
+            return 1
+        currents_sink = {key: value["fast"] for key, value in SINK_MA.items()}
+        currents_source = {key: value["fast"] for key, value in SOURCE_MA.items()}
+        falling_timed = [(master, port) for master, port in timed if port not in clocks]
+        ground = timed_bounce(falling_timed, iovss, currents_sink, "fall_transition", tables["fast"], windows)
+        supply = timed_bounce(timed, iovdd, currents_source, "rise_transition", tables["fast"], windows)
+        spread = max(window[1] for window in windows.values()) - min(window[0] for window in windows.values())
+        print(f"ssn: switching times from {times_file}, {len(windows)} outputs over {spread:.2f} ns")
+        verdict = ""
+        if max(ground, supply) > LIMIT_V:
+            verdict = f"over {LIMIT_V} V"
+            failed = True
+        print(f"{'timed':8s} {'fast':8s} {ground:9.2f} {supply:9.2f} {verdict}")
 
     # Output budgets at the slow corner
     print(f"ssn: pad delay into {BOARD_LOAD_PF:g} pF at the slow corner against the output budgets")
