@@ -147,4 +147,31 @@ run named "pending" has not been made yet and is listed in
      - ``scripts/ssn_estimate.py`` on the pad list (runs 014 and 015):
        0.90 V for the plan and 0.24 V for the design at the typical corner,
        but 0.51 V at the fast corner, over its 0.4 V limit, so the case
-       stays open. The sign-off output budgets with the weaker pads
+       stays open. The sign-off output budgets hold with the weaker pads.
+       Since trial layouts 016 the estimate also takes each output at its
+       own switching time from the layout: the outputs switch within 1.8 ns
+       at the fast corner, less than one pad edge, so the figure stays.
+       Launch groups 2.6 ns apart met 0.35 V but broke the SRAM output
+       budget at the slow corner (trial layout 016b, ``runs/016-closure.rst``)
+   * - 13
+     - Once the SRAM data pins take the SRAM's own edge in place of a
+       driving cell, the tester's ``sram_dq`` in scan capture reaches the
+       read-data capture registers 3.05 ns inside their hold window at the
+       slow corner, because they see the ``core_clk`` edge 3.3 ns later,
+       after the clock tree. The functional read leaves no room for the
+       delay that would mend it
+     - Medium
+     - The capture registers never load in test mode, so ``sram_dq`` reaches
+       no register there. A mux with a delayed test branch (trial layout
+       016a) mended the hold but cost the functional read 0.24 ns
+     - Sign-off ``slack`` and ``constrained`` in capture and shift (trial
+       layout 016e and the closing run)
+   * - 14
+     - While the demapper is idle, its send counter stands one past the
+       last 64QAM metric, and ``llr`` reads ``metric_q[6]`` of a six-entry
+       array: an unknown in every netlist simulation and a lint fault,
+       which also left the equivalence check undecided
+     - Low
+     - The read index is clamped to the last metric
+     - Unit and chip testbenches, and the equivalence check, which proves
+       the placed netlist equal to the RTL unit by unit
