@@ -171,3 +171,13 @@ table.
      - as run 014, same final DEF; verdict OPEN
      - 1,325,477
      - ``015-clean-checkout.rst``, ``signoff.csv``
+   * - 016a to 016e
+     - working tree between ``a0ed4ca`` and ``e733037``
+     - trial layouts to the final database, judged with ``signoff run --only``
+     - -0.338 to +0.150 (016e kept)
+     - not read
+     - +0.085 (016e)
+     - none
+     - not run
+     - not read
+     - ``016-closure.rst``
