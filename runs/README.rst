@@ -181,3 +181,13 @@ table.
      - not run
      - not read
      - ``016-closure.rst``
+   * - 017
+     - ``e733037``
+     - release 1.0: ``make -j2 signoff`` with ``--record`` and ``make handoff`` in the project's checkout, empty build
+     - +0.150
+     - 0
+     - +0.085
+     - none
+     - sign-off ``drc`` and ``lvs`` pass; verdict OPEN (routing, electrical)
+     - 1,315,959
+     - ``017-release.rst``, ``signoff.csv``
