@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 12
 # --record for a run whose figures go into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: all tables vectors model-test units bench test signoff-quick mutants early ci signoff signoff-checks signoff-command core-paths antenna-check handoff clean FORCE
+.PHONY: all tables vectors model-test units bench test signoff-quick mutants early ci signoff signoff-checks signoff-command core-paths antenna-check handoff integration-docs clean FORCE
 
 all: test
 
@@ -130,6 +130,16 @@ core-paths:
 # Antenna rules on the GDS, diodes counted from the layer that joins them
 antenna-check: $(LAYOUT_DIR)/final.gds
 	scripts/antenna_check.sh $(LAYOUT_DIR)/final.gds chepstow build/antenna 4
+
+# Generated pages of a recorded run
+# RUN names the run, and CHECKS_LOG is the saved output of its make signoff.
+RUN ?= unrecorded
+CHECKS_LOG ?= build/signoff.log
+
+integration-docs:
+	python3 scripts/bond_pads.py --def $(LAYOUT_DIR)/final_pads.def --run $(RUN) --out doc/bond_pads.rst
+	python3 scripts/handover_report.py --report build/signoff/chepstow/report.json --checks $(CHECKS_LOG) \
+	  --run $(RUN) --commit $$(git rev-parse --short HEAD) --out doc/handover.rst
 
 clean:
 	rm -rf build/*

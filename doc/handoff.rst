@@ -15,10 +15,10 @@ You build the views from the layout in ``build/layout`` with:
 
 .. code-block:: sh
 
-   make handoff HANDOFF_RUN=016
+   make handoff HANDOFF_RUN=017
 
 ``LAYOUT_DIR`` names another layout folder (for example
-``LAYOUT_DIR=build/run014``), ``HANDOFF_DIR`` another output folder, and
+``LAYOUT_DIR=build/run017``), ``HANDOFF_DIR`` another output folder, and
 ``HANDOFF_RUN`` the run name that goes into the manifest (``unrecorded``
 by default). The target never starts the layout flow: it stops if
 ``final.odb`` or ``final.gds`` is missing from the layout folder, so a
@@ -36,7 +36,7 @@ commands are in ``tools/handoff.mk``, and the logs go to
      - The layout's GDS (filled, sealed, bond pads in), copied from
        ``final.gds``.
    * - ``chepstow.lef``
-     - Abstract of the chip, 3160 x 3165 um, with a pin on TopMetal2 over
+     - Abstract of the chip, 3159 x 3165 um, with a pin on TopMetal2 over
        each bond pad and the metal of Metal1 to TopMetal2 as merged
        obstructions (``flow/handoff_views.tcl``).
    * - ``chepstow_<corner>.lib``
@@ -50,9 +50,9 @@ commands are in ``tools/handoff.mk``, and the logs go to
        with.
    * - ``chepstow_<mode>.sdc``
      - Constraints of the ``func``, ``mbist``, ``capture`` and ``shift``
-       modes, board drivers included, with propagated clocks. The SRAM
-       data edge is given at its slow value for setup and its fast value
-       for hold.
+       modes, board drivers included, with propagated clocks. The rising
+       and falling SRAM data edges are given at their slow values for
+       setup and their fast values for hold.
    * - ``manifest.json``
      - Every file above with its size and SHA-256, the layout folder, the
        run name and the commit (``git rev-parse HEAD``, with ``-dirty``
@@ -69,7 +69,7 @@ Timing models
 Each model is written in a session of its own, with only its corner's
 libraries loaded. The constraints are ``sdc/func.sdc`` with
 ``::timing_view`` set, which leaves out the board drivers
-(``set_driving_cell`` and the SRAM data edge), because a driving cell on
+(``set_driving_cell`` and the SRAM data edges), because a driving cell on
 a clock port would be counted into every arc of the model. The session
 extracts the routed wires with the flow's rules
 (``IHP_rcx_patterns.rules``), writes them as the corner's SPEF, reads that
@@ -89,8 +89,10 @@ lower than flat by that credit (see the table below).
 
 The flow's extraction rules hold one model, so the three SPEF files carry
 the same resistance and capacitance. The sign-off command extracts its own
-parasitics, with the capacitance raised at the slow corner and lowered at
-the fast one, and those are not part of the hand-off.
+parasitics, with the capacitance raised by 12% at the slow corner and
+lowered by 12% at the fast one, and those are not part of the hand-off.
+This remains an open point. The slow and fast models and their SPEF leave
+out that spread of the wires.
 
 Read-back check
 ---------------
@@ -133,21 +135,23 @@ Tolerance
 ~~~~~~~~~
 
 Every arc of the model must be within 50 ps of flat timing. The model is
-written from the same netlist and parasitics that the flat timing reads,
-so what remains is the interpolation of its tables: its load axis has points
-at 7 and 12 pF, and the 10 pF board load lies between them. The largest
-difference seen is 11 ps. The bound of 50 ps is the hold uncertainty that
-every clock carries in ``sdc/common.sdc``, so an arc that passes adds less
-error than the margin that each hold check at the next level already holds.
-It also lies far below the spread between corners: the smallest difference
-between the slow and the fast value of any compared arc is 699 ps
-(``sram_dq[13]`` setup), so a model of the wrong corner fails every arc.
+written from the same netlist and parasitics that the flat timing reads, so
+what remains is the interpolation of its tables: the load axis of the
+compared output arcs has points at 7 and 12 pF, and the 10 pF board load
+lies between them. The largest
+difference in run 017 is 10.1 ps (``sram_addr[0]`` setup, slow corner). The
+bound of 50 ps is the hold uncertainty that every clock carries in
+``sdc/common.sdc``, so an arc that passes adds less error than the margin
+that each hold check at the next level already holds. It also lies far
+below the spread between corners: the smallest difference between the slow
+and the fast value of any compared arc is 696 ps (``sym_valid`` hold, run
+017), so a model of the wrong corner fails every arc.
 
 The difference in slack is printed beside each arc and is not judged. On
 the SRAM and stream ports it is the clock path credit that the model
 cannot give.
 
-.. list-table:: Arc comparison, run 014 layout
+.. list-table:: Arc comparison, run 017
    :header-rows: 1
 
    * - Corner
@@ -157,36 +161,40 @@ cannot give.
      - Largest slack difference, symbol and SPI ports (ps)
    * - slow_1p08V_125C
      - 38
-     - 11.2 (``sram_addr[19]`` setup)
-     - -283.5 (``sram_addr[19]`` setup)
-     - 2.9
+     - 10.1 (``sram_addr[0]`` setup)
+     - -289.4 (``sram_addr[0]`` setup)
+     - -2.8 (``spi_miso`` setup)
    * - typ_1p20V_25C
      - 38
-     - -4.3 (``ts_data[0]`` setup)
-     - -191.6 (``sram_addr[0]`` hold)
-     - 1.5
+     - -5.8 (``ts_data[0]`` setup)
+     - -199.3 (``sram_we_n`` setup)
+     - 1.1 (``sym_valid`` setup)
    * - fast_1p32V_m40C
      - 38
-     - 1.7 (``ts_data[0]`` hold)
-     - -141.4 (``sram_addr[19]`` setup)
-     - 1.4
+     - -2.3 (``ts_data[0]`` setup)
+     - -151.1 (``sram_addr[0]`` hold)
+     - 1.7 (``sym_valid`` setup)
 
-.. list-table:: Other figures of the check, run 014 layout
+.. list-table:: Other figures of the check, run 017
    :header-rows: 1
 
    * - Item
      - Value
+   * - Views in the manifest
+     - 14, run 017, commit ``704deea`` (layout built at ``e733037``)
    * - Cells in the netlist and in the GDS
-     - 61,740 of 67 kinds, equal
+     - 61,536 of 65 kinds, equal
    * - Other instances in the GDS (fill, vias, pad ring)
-     - 736,901
+     - 735,211
    * - Abstract
-     - 3160 x 3165 um, 75 signal pins, 4 supply pins
+     - 3159 x 3165 um, 75 signal pins, 4 supply pins
    * - Worst slack in the model's session (setup, hold)
-     - slow 0.911 and 0.214 ns, typical 3.535 and 0.103 ns, fast 5.026
-       and 0.032 ns
+     - slow 0.655 and 0.228 ns, typical 3.510 and 0.111 ns, fast 5.019
+       and 0.043 ns
+   * - Result
+     - PASSED, 114 arcs within 50 ps
    * - Run time of ``make handoff`` (views, manifest, check)
-     - about 90 s on 4 threads, of which the check takes about 65 s
+     - about 85 s on 4 threads, of which the check takes about 60 s
 
 A bad hand-off
 ~~~~~~~~~~~~~~
@@ -195,14 +203,14 @@ A bad hand-off
 an existing hand-off into ``build/handoff/bad``, replaces those that
 ``tests/cases/handoff_slow_as_fast/swap.txt`` names, writes a new manifest
 so that the hashes agree, and runs the check, which must fail. The case
-passes the slow model off as the fast one. On the run 014 layout the check
-found 40 faults in about 65 s, among them these lines::
+passes the slow model off as the fast one. On the views of run 017 the
+check found 40 faults in about 66 s, among them these lines::
 
    fast_1p32V_m40C: chepstow_fast_1p32V_m40C.lib holds the library chepstow_slow_1p08V_125C
    fast_1p32V_m40C: chepstow_fast_1p32V_m40C.lib is characterized at 1.08 V and 125.0 C
-   fast_1p32V_m40C: sram_dq[13] setup arc -1.421 ns in the model, -0.723 ns flat
-   fast_1p32V_m40C: sram_addr[0] setup arc 10.756 ns in the model, 4.673 ns flat
-   fast_1p32V_m40C: sram_clk at sram_addr[0] setup arc 6.921 ns in the model, 3.019 ns flat
+   fast_1p32V_m40C: sram_dq[13] setup arc -1.908 ns in the model, -0.924 ns flat
+   fast_1p32V_m40C: sram_addr[0] setup arc 11.324 ns in the model, 4.937 ns flat
+   fast_1p32V_m40C: sram_clk at sram_addr[0] setup arc 6.920 ns in the model, 3.008 ns flat
    check_handoff: FAILED, 40 faults
 
 All 38 fast arcs failed, and the 76 slow and typical ones passed.

@@ -1,7 +1,7 @@
 Chepstow-FEC integration notes
 ==============================
 
-Chepstow-FEC is a single die of 3160 x 3165 um in IHP SG13G2 with a ring of
+Chepstow-FEC is a single die of 3159 x 3165 um in IHP SG13G2 with a ring of
 88 pads, 75 for signals and 13 for supplies. The demodulator drives its
 symbol input on the west side, the external 1M x 16 synchronous SRAM hangs
 on the north and east sides, and the transport stream, the SPI host and the
@@ -11,8 +11,8 @@ or if you put the chip into a system. The behaviour at the pins and the
 registers is specified in the Chepstow-FEC interface description, and this
 note repeats only what you need to connect and start the chip.
 
-The figures in this note come from run 015, the last full ``make signoff``
-(commit ``2d80347``). The chip is not signed off. The open items are listed
+The figures in this note come from run 017, the last full ``make signoff``
+(commit ``e733037``). The chip is not signed off. The open items are listed
 at the end, each with its figure.
 
 Pinout and bond pads
@@ -42,6 +42,10 @@ The tables below are generated from the layout, so a pad that moves in
 the layout moves in them too. Order numbers run along each side in the
 direction given in the first table, and the bond pad coordinates are
 those of the opening's centre. Use them for the bond diagram.
+
+The core is sized from the synthesized cell area, which fell slightly with
+the RTL changes after run 015. The die of run 017 is therefore 1 um
+narrower than that of run 015, and no bond pad has moved by more than 1 um.
 
 .. include:: bond_pads.rst
 
@@ -82,10 +86,10 @@ No order of applying the supplies is specified by the project. Follow the
 kit's I/O documentation for the power-up sequence.
 
 Power at the sustained workload (continuous 64QAM blocks near threshold at
-seven iterations) is 213.3 mW at the typical corner, of which 60.2 mW is
-in the pads (run 015). The sign-off command takes the activity from a
+seven iterations) is 217.7 mW at the typical corner, of which 65.0 mW is
+in the pads (run 017). The sign-off command takes the activity from a
 simulation without cell delays, so glitch power is left out. Scan shift
-takes 46.1 mW without the pads (run 015).
+takes 45.9 mW without the pads (run 017).
 
 Clocks
 ------
@@ -126,7 +130,7 @@ Clocks
 
 The constraints give every input clock a 50% duty cycle, and no other duty
 cycle has been timed. At 115 MHz the least pulse-width slack of the core
-clock is 3.35 ns at the slow corner (run 015). Timing allows 260 ps of
+clock is 3.30 ns at the slow corner (run 017). Timing allows 260 ps of
 clock uncertainty for setup and 50 ps for hold on every clock, and the
 jitter of your clock sources must fit in it.
 
@@ -229,21 +233,45 @@ times are not modelled, so they must fit in the figures below.
      - Held at the chip's pins until the next rising ``sram_clk`` edge at
        the chip's pin, at which the chip captures it.
    * - Edge of the read data
-     - The constraints describe the SRAM's edge at the ``sram_dq`` pins as
-       a transition of 3.76 ns at the slow corner, 2.46 ns at typical and
-       1.74 ns at fast, the edge of the kit's 16 mA bidirectional pad into
-       10 pF. Check that your SRAM's output edge into the board load is no
-       slower than 3.76 ns.
+     - The constraints give the SRAM's edge at the ``sram_dq`` pins, rising
+       and falling, as in the table below. Your SRAM's output edge into the
+       board load must be no slower than these.
    * - Load
      - At most 10 pF on each pin, the SRAM's input included.
 
-In run 015 the chip's SRAM outputs were valid at the pins at most 5.84 ns
-after the rising ``sram_clk`` edge (3.754 ns of output setup slack on
-``sram_addr[19]``, slow corner), and changed at least 0.23 ns after it
-(0.231 ns of output hold slack on ``sram_dq[0]``, fast corner). If the
-``sram_clk`` trace is longer than the address, control and data traces,
-the difference is taken from the 0.23 ns of hold margin. If it is shorter,
-the difference is taken from the 3.75 ns of setup margin.
+No SRAM data sheet is part of this design, so the edge is that of the kit's
+16 mA bidirectional pad (``sg13g2_IOPadInOut16mA``) driving 10 pF, taken as
+a stand-in for the SRAM's output stage.
+
+.. list-table:: Edge of the read data at the ``sram_dq`` pins
+   :header-rows: 1
+
+   * - Corner
+     - Rising (ns)
+     - Falling (ns)
+   * - slow (1.08 V, 125 C)
+     - 3.76
+     - 3.55
+   * - typical (1.2 V, 25 C)
+     - 2.46
+     - 2.27
+   * - fast (1.32 V, -40 C)
+     - 1.74
+     - 1.62
+
+In run 017 the read data meets setup with 0.150 ns of slack at the slow
+corner (``sram_dq[3]``, in func and mbist). The chip keeps no more margin
+than that beyond the 8.7 ns and the edges above, so they must hold as
+given.
+
+In run 017 the chip's SRAM outputs were valid at the pins at most 5.82 ns
+after the rising ``sram_clk`` edge (3.770 ns of output setup slack on
+``sram_dq[10]``, slow corner), and changed at least 0.22 ns after it
+(0.219 ns of output hold slack on ``sram_dq[3]``, fast corner). Both
+figures come from the enable of the data drivers. If the ``sram_clk``
+trace is longer than the address, control and data traces, the difference
+is taken from the 0.22 ns of hold margin. If it is shorter, the difference
+is taken from the 3.77 ns of setup margin.
 
 Bus cycles and turnaround
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,7 +321,7 @@ Note that ``sram_oe_n`` rises, and the chip turns its data drivers on,
 after the same ``sram_clk`` edge that ends the turnaround cycle. The
 SRAM must therefore stop driving at that edge. Any output turn-off time of
 the SRAM after ``sram_oe_n`` rises overlaps the start of the chip's write
-data, because the chip's outputs may change 0.23 ns after the edge. This
+data, because the chip's outputs may change 0.22 ns after the edge. This
 overlap has not been analysed.
 
 While the datapath is in reset, ``sram_ce_n``, ``sram_we_n`` and
@@ -333,7 +361,9 @@ Every output is timed into 10 pF, and every input is driven by a board
 driver (modelled as the kit's ``sg13g2_buf_4``), except ``sram_dq``, whose
 edge is given in the SRAM section. Keep each load at or below 10 pF,
 trace and receiver included. The delay tables of the bidirectional pad
-end at 10 pF, and the pad adds 0.29 pF of its own.
+end at 10 pF. With the pad's own input capacitance (0.27 pF at the slow
+corner) each ``sram_dq`` pin sees 10.28 to 10.29 pF, so the pad's delay at
+the board load is extrapolated by up to 0.29 pF (run 017).
 
 The I/O bounce is an estimate made by ``scripts/ssn_estimate.py``. It
 takes the worst core edge, the one that raises ``sram_clk`` and
@@ -357,9 +387,18 @@ outputs, three IOVDD and two IOVSS pads), kept for comparison.
    :start-after: .. start of the bounce table
    :end-before: .. end of the bounce table
 
-The estimate is over its limit at the fast corner, so the SRAM outputs or
-the I/O supply pads may still change. Take the pad order and coordinates
-from the bond pad table of the layout that you receive.
+The table takes every output as switching at once. Taken at the switching
+times of the run 017 layout instead, 51 outputs switch within 1.82 ns of
+each other at the fast corner, and the estimate stays at 0.51 V on
+``IOVSS`` and 0.77 V on ``IOVDD``. Three attempts have not brought it under
+0.4 V: 16 mA pads in place of 30 mA, a third ``IOVSS`` pad, and outputs
+launched in groups 2.6 ns apart by delay cells (trial layout 016b). The
+last one reached 0.22 V and 0.35 V but missed the SRAM output budget by
+3.56 ns at the slow corner, because delay cells are 2.3 times slower there
+while the budget is fixed. The estimate is over its limit at the fast
+corner, so the SRAM outputs or the I/O supply pads may still change. Take
+the pad order and coordinates from the bond pad table of the layout that
+you receive.
 
 Test mode
 ---------
@@ -408,8 +447,8 @@ shifts at 25 MHz and the groups take their edges 10 ns apart. Group 0 takes
 the first ``core_clk`` edge after the one at which scan enable was sampled
 high, then groups 1, 2 and 3 the next three edges, and so on. One shift
 cycle is therefore 40 ns, and loading the longest chain (1,775 flip-flops
-in run 015) takes 71 us. Each chain runs from group 3 at its scan input to group 0 at
-its scan output.
+in run 017) takes 71 us. Each chain runs from group 3 at its scan input to
+group 0 at its scan output.
 
 Every pin is timed with a tester budget of 0 to 10 ns against the group
 that launches or captures it. Change the scan inputs within 10 ns after
@@ -425,6 +464,13 @@ You capture with scan enable low and ``core_clk`` at 40 ns (25 MHz). All
 four group gates are open, so every register takes the same edge. Every
 pin is timed with a budget of 0 to 10 ns against ``core_clk``. No capture
 patterns have been generated, and only the shift has been simulated.
+
+The tester may drive ``sram_dq`` in shift and in capture, within the same
+budget of 0 to 10 ns. The read-data capture registers never load in test
+mode, so ``sram_dq`` reaches no register there, and scan patterns cannot
+test the paths from the ``sram_dq`` pads to those registers. A delayed test
+path would have fixed the hold of these registers in capture, but it cost
+the functional read 0.24 ns (Design review, finding 13).
 
 MBIST
 -----
@@ -466,7 +512,7 @@ ignored.
      - [4] ``mbist_busy``, [3] ``dp_in_reset``, which is also high during
        MBIST
 
-The MBIST simulation on the final netlist of run 015 passes, and its
+The MBIST simulation on the final netlist of run 017 passes, and its
 result is given in the hand-over results.
 
 Open items and estimates
@@ -481,42 +527,34 @@ Open items and estimates
      - Run
      - What it means for you
    * - Sign-off verdict
-     - OPEN: 25 checks pass, ``slack``, ``electrical`` and ``routing``
-       are open
-     - 015
+     - OPEN: 27 checks pass, ``routing`` and ``electrical`` are open.
+       Every setup and hold check passes in every mode and corner (worst
+       setup 0.150 ns, worst hold 0.085 ns)
+     - 017
      - the chip is not signed off
-   * - SRAM read data setup
-     - -17.351 ns at slow, -7.272 ns at typical, -2.036 ns at fast, on 14
-       ``sram_dq`` endpoints, in func and mbist
-     - 015
-     - the constraints of run 015 still drove ``sram_dq`` by a board
-       driver cell (``sg13g2_buf_4``) into the 10 pF load, which counts
-       that load a second time. The edge in the SRAM section replaces that
-       description, and the next run gives the figure for it
    * - Load on ``sram_dq``
-     - 10.29 pF on each pin against the limits' 1.2 pF, the board's 10 pF
-       and the pad's own 0.29 pF
-     - 015
-     - no bidirectional pad of the kit is characterized beyond 10 pF.
-       Keep the board load at or below 10 pF
+     - 10.28 to 10.29 pF on each of the 16 pins, the board's 10 pF and the
+       pad's own 0.27 pF, against the bidirectional pads' tables, which end
+       at 10 pF
+     - 017
+     - the pad's delay at the board load is extrapolated by up to 0.29 pF,
+       because no bidirectional pad of the kit is characterized beyond
+       10 pF. Keep the board load at or below 10 pF
    * - I/O ground bounce
-     - over 0.4 V at the fast corner on both I/O rails (estimate), as the
-       table in Board loads and I/O bounce gives
-     - 015
+     - 0.51 V on ``IOVSS`` and 0.77 V on ``IOVDD`` at the fast corner
+       against 0.4 V, after three attempts (estimate)
+     - 017
      - see Board loads and I/O bounce. The pad ring may still change
-   * - Equivalence of the whole chip
-     - undecided after 1,521 s. The sign-off command's own comparisons of
-       the final netlist with the synthesized netlist and with the RTL
-       pass, with 17 of 46,854 compare points resting on 20,000 random
-       cycles
-     - 015
-     - none at the pins
    * - Routing layers
      - the sign-off command counts the 75 signal pins on the bond pads'
-       TopMetal2 openings as wiring above Metal5. No signal wire lies on
-       TopMetal1 or TopMetal2
-     - 015
+       TopMetal2 openings as wiring above Metal5. No signal wire lies
+       above Metal5
+     - 017
      - none
+   * - ``sram_dq`` in test mode
+     - the read-data capture registers never load in test mode
+     - 017
+     - scan patterns cannot test the ``sram_dq`` input paths
    * - LDPC code tables
      - the decoder runs codes of the standard's dimensions and degree
        profile (rates 0.4, 0.6 and 0.8 with 275, 296 and 294 circulants),
@@ -528,7 +566,7 @@ Open items and estimates
        the netlist and the layout
    * - Power
      - the figure in Supplies leaves out glitch power (estimate)
-     - 015
+     - 017
      - allow for glitch power when you size the supplies
    * - Not analysed
      - the SRAM's turn-off time against the chip's write drive, the skew

@@ -218,7 +218,7 @@ last metric.
 * The testbench runs take close to the 40 s that keeps the sign-off
   command's gate simulation and mutant runs short. The command measured all
   runs together at 46 s in run 010, over that time, and at 30.1 s, 35.1 s
-  and 33.7 s in runs 013, 014 and 015 on the present machine
+  and 33.7 s in runs 013, 014 and 015 and 30.6 s in run 017 on the present machine
   (``rtl_simulation_s``), under it with little margin.
 
 Mutant survivors
