@@ -16,15 +16,21 @@ TECH_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 MACROS = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist",
           "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 
-# Kit views of each corner, with the voltage and temperature the model must carry
+# Kit views of each corner, with the voltage and temperature the model must
+# carry and the wire capacitance of its SPEF against the typical one
 CORNERS = {
     "slow_1p08V_125C": {"cells": "slow_1p08V_125C", "pads": "slow_1p08V_3p0V_125C",
-                        "memories": "slow_1p08V_125C", "voltage": 1.08, "temperature": 125.0},
+                        "memories": "slow_1p08V_125C", "voltage": 1.08, "temperature": 125.0,
+                        "capacitance": 1.12},
     "typ_1p20V_25C": {"cells": "typ_1p20V_25C", "pads": "typ_1p2V_3p3V_25C",
-                      "memories": "typ_1p20V_25C", "voltage": 1.20, "temperature": 25.0},
+                      "memories": "typ_1p20V_25C", "voltage": 1.20, "temperature": 25.0,
+                      "capacitance": 1.00},
     "fast_1p32V_m40C": {"cells": "fast_1p32V_m40C", "pads": "fast_1p32V_3p6V_m40C",
-                        "memories": "fast_1p32V_m55C", "voltage": 1.32, "temperature": -40.0},
+                        "memories": "fast_1p32V_m55C", "voltage": 1.32, "temperature": -40.0,
+                        "capacitance": 0.88},
 }
+TYPICAL = "typ_1p20V_25C"
+CAPACITANCE_TOLERANCE = 0.01
 MODES = ["func", "mbist", "capture", "shift"]
 
 # Ports compared, each with the side the model's arcs are on
@@ -232,6 +238,83 @@ def check_constraints(files, work_dir):
             report(f"constraints: chepstow_{mode}.sdc reads cleanly")
 
 
+def read_spef_capacitance(path):
+    """Return the total capacitance of each net of a SPEF file, in pF."""
+    units = {"PF": 1.0, "FF": 1e-3}
+    unit = None
+    names = {}
+    totals = {}
+    in_name_map = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*C_UNIT"):
+                fields = line.split()
+                if len(fields) < 3 or fields[2].upper() not in units:
+                    return None, f"unreadable line {line.strip()}"
+                unit = float(fields[1]) * units[fields[2].upper()]
+            elif line.startswith("*NAME_MAP"):
+                in_name_map = True
+            elif line.startswith("*D_NET"):
+                in_name_map = False
+                fields = line.split()
+                if len(fields) < 3:
+                    return None, f"unreadable line {line.strip()}"
+                totals[names.get(fields[1], fields[1])] = float(fields[2])
+            elif in_name_map and line.startswith("*"):
+                fields = line.split()
+                if len(fields) == 2 and fields[0][1:].isdigit():
+                    names[fields[0]] = fields[1]
+                elif fields:
+                    in_name_map = False
+    if unit is None:
+        return None, "no *C_UNIT line"
+    if not totals:
+        return None, "no *D_NET line"
+    return {name: value * unit for name, value in totals.items()}, None
+
+
+def check_parasitics(files):
+    """Compare the wire capacitance of the corners' SPEF files."""
+    names = {corner: f"chepstow_{corner}.spef" for corner in CORNERS}
+    missing = [name for name in names.values() if name not in files]
+    if missing:
+        fail(f"parasitics missing ({' '.join(missing)}), so the corners' RC is not compared")
+        return
+    hashes = {}
+    for name in names.values():
+        digest = sha256(files[name])
+        if digest in hashes:
+            fail(f"{name} and {hashes[digest]} are the same file")
+        hashes[digest] = name
+
+    capacitance = {}
+    for corner, name in names.items():
+        totals, problem = read_spef_capacitance(files[name])
+        if totals is None:
+            fail(f"{name}: {problem}")
+            return
+        capacitance[corner] = totals
+    nets = set(capacitance[TYPICAL])
+    for corner, totals in capacitance.items():
+        if set(totals) != nets:
+            fail(f"{names[corner]} has {len(totals)} nets and {names[TYPICAL]} {len(nets)}, "
+                 f"{len(set(totals) ^ nets)} of them not in both")
+    common = nets.intersection(*capacitance.values())
+    typical_sum = sum(capacitance[TYPICAL][net] for net in common)
+    for corner, totals in capacitance.items():
+        total = sum(totals[net] for net in common)
+        ratio = total / typical_sum if typical_sum else 0.0
+        expected = CORNERS[corner]["capacitance"] / CORNERS[TYPICAL]["capacitance"]
+        report(f"parasitics: {names[corner]}, {len(totals)} nets, {total:.3f} pF in all, "
+               f"{ratio:.4f} of typical")
+        if abs(ratio - expected) > CAPACITANCE_TOLERANCE:
+            fail(f"{names[corner]} holds {ratio:.4f} of the typical wire capacitance, not {expected:.2f}")
+    if common:
+        net = max(common, key=lambda name: capacitance[TYPICAL][name])
+        values = ", ".join(f"{corner} {capacitance[corner][net]:.4f}" for corner in CORNERS)
+        report(f"parasitics: net {net} has {values} pF")
+
+
 def corner_libs(corner):
     views = CORNERS[corner]
     libs = [os.path.join(KIT_DIR, "sg13g2_stdcell", "lib", f"sg13g2_stdcell_{views['cells']}.lib"),
@@ -370,6 +453,7 @@ def main():
     gds_size = check_gds(files, counts)
     check_abstract(files, work_dir, ports, gds_size)
     check_constraints(files, work_dir)
+    check_parasitics(files)
 
     # Port arcs of each corner's model against flat timing
     rows = []
