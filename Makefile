@@ -149,3 +149,4 @@ include tools/layout.mk
 include tools/backend.mk
 include tools/netlist.mk
 include tools/handoff.mk
+include tools/eco.mk
