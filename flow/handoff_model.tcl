@@ -34,7 +34,7 @@ read_db $layout_dir/final.odb
 # on the clock port would be counted into every arc.
 set ::timing_view 1
 set ::clock_tree_built 1
-read_sdc $project_dir/sdc/func.sdc
+read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 
 # Scale the extraction rules to the corner

@@ -25,7 +25,7 @@ puts "Saved $handoff_dir/chepstow.v and chepstow_pg.v"
 # clocks propagated through the built tree.
 set ::clock_tree_built 1
 foreach mode {func mbist capture shift} {
-  read_sdc -mode $mode $project_dir/sdc/$mode.sdc
+  read_sdc -mode $mode [file dirname $sdc_file]/$mode.sdc
 }
 foreach mode {func mbist capture shift} {
   write_sdc -mode $mode $handoff_dir/chepstow_$mode.sdc

@@ -27,7 +27,8 @@ read_spef $out/parasitics/$corner.spef
 set ::env(SIGNOFF_ROLE) $role
 set ::SIGNOFF_ROLE $role
 set ::clock_tree_built 1
-source sdc/$mode.sdc
+set sdc_dir [expr {[info exists ::env(CORE_SDC_DIR)] ? $::env(CORE_SDC_DIR) : "sdc"}]
+source $sdc_dir/$mode.sdc
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
     set_propagated_clock $clock

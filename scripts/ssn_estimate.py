@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 # Output switching noise estimate
 import bisect
+import fnmatch
 import os
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -155,10 +157,148 @@ def timed_bounce(switching, supply_pads, currents, edge, tables, windows):
     return BOND_WIRE_NH / supply_pads * (peak + always) / 1000.0
 
 
+def read_edge_times(path):
+    """Launching clock and switching window of each output in one mode.
+
+    Times count from the launching edge at core_clk, as scripts/edge_times.tcl
+    writes them.
+    """
+    rows = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        try:
+            port, clock, earliest, latest = fields[0], fields[1], float(fields[2]), float(fields[3])
+        except (IndexError, ValueError):
+            raise SystemExit(f"ssn: {path}:{number}: unparsed line: {line}")
+        if len(fields) != 4 or latest < earliest or port in rows:
+            raise SystemExit(f"ssn: {path}:{number}: unparsed line: {line}")
+        rows[port] = (clock, earliest, latest)
+    return rows
+
+
+def read_classes(path):
+    """Modes and edge classes of one release."""
+    try:
+        table = tomllib.loads(path.read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise SystemExit(f"ssn: {path}: {error}")
+    modes = table.get("mode", {})
+    classes = table.get("class", [])
+    if not modes or not classes:
+        raise SystemExit(f"ssn: {path}: no modes or no classes")
+    for name, mode in modes.items():
+        for key in ("every", "asynchronous", "quiet"):
+            if not isinstance(mode.get(key), list):
+                raise SystemExit(f"ssn: {path}: mode {name} has no list {key}")
+    for edge_class in classes:
+        if not edge_class.get("name") or not edge_class.get("outputs") or not edge_class.get("modes"):
+            raise SystemExit(f"ssn: {path}: a class needs a name, modes and outputs")
+        unknown = [mode for mode in edge_class["modes"] if mode not in modes]
+        if unknown:
+            raise SystemExit(f"ssn: {path}: class {edge_class['name']} names unknown modes {', '.join(unknown)}")
+    return modes, classes
+
+
+def match_ports(patterns, ports, where):
+    """Ports that a list of names or patterns selects, each pattern matching one at least."""
+    selected = []
+    for pattern in patterns:
+        found = [port for port in ports if fnmatch.fnmatchcase(port, pattern.replace("[*]", "[[]*[]]"))]
+        if not found:
+            raise SystemExit(f"ssn: {where}: {pattern} matches no output")
+        selected += [port for port in found if port not in selected]
+    return selected
+
+
+def class_estimate(class_file, times_dir, outputs, iovss, iovdd):
+    """Bounce at each class of core edge in each mode, at the fast corner."""
+    modes, classes = read_classes(class_file)
+    tables = read_tables(IO_LIBS / CORNER_LIBS["fast"])
+    sink = {key: value["fast"] for key, value in SINK_MA.items()}
+    source = {key: value["fast"] for key, value in SOURCE_MA.items()}
+    masters = {re.sub(r"_(\d+)$", r"[\1]", port): master for master, port, _ in outputs}
+    ports = sorted(masters)
+    print(f"ssn: classes from {class_file}, switching times from {times_dir}")
+
+    failed = False
+    print(f"{'mode':8s} {'class':14s} {'outputs':>7s} {'IOVSS V':>8s} {'IOVDD V':>8s}")
+    for mode, settings in modes.items():
+        times_file = times_dir / f"edge_times_{mode}.txt"
+        if not times_file.is_file():
+            print(f"ssn: no switching times for {mode} mode in {times_file}")
+            return True
+        rows = read_edge_times(times_file)
+        where = f"{class_file} mode {mode}"
+        every = match_ports(settings["every"], ports, where)
+        asynchronous = match_ports(settings["asynchronous"], ports, where)
+        quiet = match_ports(settings["quiet"], ports, where)
+
+        # Hold the table to every output of the mode
+        mode_classes = [edge_class for edge_class in classes if mode in edge_class["modes"]]
+        covered = set(every) | set(quiet)
+        for edge_class in mode_classes:
+            covered |= set(match_ports(edge_class["outputs"], ports, f"{class_file} class {edge_class['name']}"))
+        left_out = [port for port in ports if port not in covered]
+        if left_out:
+            print(f"ssn: {mode} mode: no class switches {', '.join(left_out)}")
+            return True
+        timed_quiet = [port for port in quiet if port in rows]
+        if timed_quiet:
+            print(f"ssn: {mode} mode: the layout times {len(timed_quiet)} outputs that the table takes as quiet "
+                  f"({timed_quiet[0]} and others), and they are left out")
+
+        for edge_class in mode_classes:
+            switching = match_ports(edge_class["outputs"], ports, f"{class_file} class {edge_class['name']}")
+            switching += [port for port in every if port not in switching]
+            switching = [port for port in switching if port not in quiet]
+
+            # Check that one edge launches the class
+            windows = {}
+            clocks = set()
+            for port in switching:
+                if port in asynchronous:
+                    continue
+                if port not in rows:
+                    print(f"ssn: {times_file} has no time for {port}")
+                    return True
+                clock, earliest, latest = rows[port]
+                clocks.add(clock)
+                windows[re.sub(r"\[(\d+)\]", r"_\1", port)] = (earliest, latest)
+            if len(clocks) > 1:
+                print(f"ssn: {mode} {edge_class['name']}: launched by {', '.join(sorted(clocks))}, not one edge")
+                return True
+
+            timed = [(masters[port], re.sub(r"\[(\d+)\]", r"_\1", port)) for port in switching]
+            ground = timed_bounce(timed, iovss, sink, "fall_transition", tables, windows)
+            supply = timed_bounce(timed, iovdd, source, "rise_transition", tables, windows)
+            verdict = ""
+            if max(ground, supply) > LIMIT_V:
+                verdict = f"over {LIMIT_V} V"
+                failed = True
+            print(f"{mode:8s} {edge_class['name']:14s} {len(switching):7d} {ground:8.2f} {supply:8.2f} {verdict}")
+    return failed
+
+
 def main():
     failed = False
     arguments = sys.argv[1:]
     times_file = None
+    class_file = times_dir = None
+    if "--classes" in arguments:
+        index = arguments.index("--classes")
+        if index + 1 >= len(arguments) or "--edge-times" not in arguments:
+            print("ssn: --classes needs a class table and --edge-times a folder")
+            return 1
+        class_file = Path(arguments[index + 1])
+        del arguments[index:index + 2]
+        index = arguments.index("--edge-times")
+        if index + 1 >= len(arguments):
+            print("ssn: --edge-times needs a folder")
+            return 1
+        times_dir = Path(arguments[index + 1])
+        del arguments[index:index + 2]
     if "--times" in arguments:
         index = arguments.index("--times")
         if index + 1 >= len(arguments):
@@ -175,6 +315,15 @@ def main():
     iovdd = sum(1 for master, _, _ in pads if master == "sg13g2_IOPadIOVdd")
     outputs = [(master, port, group) for master, port, group in pads if re.match(r"sg13g2_IOPad(Out|InOut)", master)]
     print(f"ssn: {len(pads)} pads, {len(outputs)} outputs, {iovdd} IOVDD, {iovss} IOVSS")
+
+    # Bounce by edge class
+    if class_file is not None:
+        if not class_file.is_file() or not times_dir.is_dir():
+            print(f"ssn: no class table {class_file} or no folder {times_dir}")
+            return 1
+        failed = class_estimate(class_file, times_dir, outputs, iovss, iovdd)
+        print("ssn: FAIL" if failed else "ssn: PASS")
+        return 1 if failed else 0
 
     tables = {corner: read_tables(IO_LIBS / name) for corner, name in CORNER_LIBS.items()}
     for master, cell in tables["typical"].items():
