@@ -1,10 +1,13 @@
 # Hand-off views from the final layout
 
 HANDOFF_DIR ?= build/handoff
+# Views come from release 1.1, the ECO of release 1.0; set both for 1.0's
+HANDOFF_LAYOUT_DIR ?= build/eco/layout
+HANDOFF_SDC ?= build/eco/src/sdc/func.sdc
 HANDOFF_RUN ?= unrecorded
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_PNR := LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) laypnr -threads $(HANDOFF_THREADS) -exit
+HANDOFF_PNR := SDC_FILE=$(HANDOFF_SDC) LAYOUT_DIR=$(HANDOFF_LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) laypnr -threads $(HANDOFF_THREADS) -exit
 HANDOFF_BAD_CASES ?= $(sort $(wildcard tests/cases/handoff_*))
 
 .PHONY: handoff-views handoff-check handoff-check-bad
@@ -17,7 +20,7 @@ handoff:
 	$(MAKE) handoff-check
 
 handoff-views:
-	@test -f $(LAYOUT_DIR)/final.odb -a -f $(LAYOUT_DIR)/final.gds || { echo "handoff: no final.odb and final.gds in $(LAYOUT_DIR)"; exit 1; }
+	@test -f $(HANDOFF_LAYOUT_DIR)/final.odb -a -f $(HANDOFF_LAYOUT_DIR)/final.gds || { echo "handoff: no final.odb and final.gds in $(HANDOFF_LAYOUT_DIR)"; exit 1; }
 	@rm -rf $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/rules $(HANDOFF_DIR)/check $(HANDOFF_DIR)/bad
 	@rm -f $(HANDOFF_DIR)/chepstow.* $(HANDOFF_DIR)/chepstow_*.* $(HANDOFF_DIR)/manifest.json
 	@mkdir -p $(HANDOFF_DIR)/logs
@@ -34,8 +37,8 @@ handoff-views:
 	done
 
 	@echo "handoff: GDS"
-	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/chepstow.gds
-	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --layout-dir $(LAYOUT_DIR) --run $(HANDOFF_RUN)
+	cp $(HANDOFF_LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/chepstow.gds
+	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --layout-dir $(HANDOFF_LAYOUT_DIR) --run $(HANDOFF_RUN)
 
 handoff-check:
 	python3 scripts/check_handoff.py --dir $(HANDOFF_DIR)
@@ -61,7 +64,7 @@ handoff-check-bad:
 	    echo "handoff: $$source stands in for $$target"; \
 	    rm $$bad_dir/$$target && ln $(HANDOFF_DIR)/$$source $$bad_dir/$$target || exit 1; \
 	  done || exit 1; \
-	  python3 scripts/handoff_manifest.py --dir $$bad_dir --layout-dir $(LAYOUT_DIR) --run $(HANDOFF_RUN)-$$name > $$bad_dir.log 2>&1 || { cat $$bad_dir.log; exit 1; }; \
+	  python3 scripts/handoff_manifest.py --dir $$bad_dir --layout-dir $(HANDOFF_LAYOUT_DIR) --run $(HANDOFF_RUN)-$$name > $$bad_dir.log 2>&1 || { cat $$bad_dir.log; exit 1; }; \
 	  if python3 scripts/check_handoff.py --dir $$bad_dir >> $$bad_dir.log 2>&1; then \
 	    tail -5 $$bad_dir.log; echo "handoff-check-bad: the check passed the bad hand-off $$name"; exit 1; \
 	  fi; \
