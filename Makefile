@@ -4,7 +4,8 @@ SHELL := /bin/bash
 POST_WIDTH ?= 7
 export POST_WIDTH
 LAYOUT_DIR ?= build/layout
-SIGNOFF_CORES ?= 12
+SIGNOFF_CORES ?= 6
+CI_CORES ?= 12
 # --record for a run whose figures go into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
@@ -77,17 +78,23 @@ ci:
 	@mkdir -p build && rm -f $(CI_RESULTS)
 	export CHECK_RESULTS=$(abspath $(CI_RESULTS)); \
 	$(LISTED) model_test $(MAKE) model-test && \
-	$(LISTED) signoff_sources signoff run signoff/chepstow.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff-ci && \
+	$(LISTED) signoff_sources signoff run signoff/chepstow.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out build/signoff-ci && \
 	$(LISTED) synthesis $(MAKE) synth && \
 	$(LISTED) placement $(MAKE) layout-ci && \
 	$(LISTED) placed_constraints $(MAKE) early && \
 	$(LISTED) floorplan_rules python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/detail_place.def --chains $(LAYOUT_DIR)/chains.txt && \
-	$(LISTED) equivalence $(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/detail_place.v EQ_CONSTANTS='{test_mode: 0}'; \
+	$(LISTED) equivalence $(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/detail_place.v EQ_CONSTANTS='{test_mode: 0}' && \
+	$(LISTED) eco_sources $(MAKE) eco-src && \
+	$(LISTED) eco_units $(MAKE) -C $(ECO_SRC) --no-print-directory units && \
+	$(LISTED) eco_signoff_sources signoff run signoff/chepstow_eco.toml --only lock,design,bench -j $(CI_CORES) --out build/signoff-eco-ci; \
 	status=$$?; scripts/check_summary.sh $(CI_RESULTS) ci && exit $$status
 
 # Whole flow to GDS, the sign-off command and the project's own checks
-# The two halves are independent: make -j2 signoff runs them side by side.
-signoff: signoff-checks signoff-command
+# Release 1.0 and its ECO, release 1.1, are judged alike. The four parts
+# are independent once the layouts exist: make -j4 --output-sync=target
+# signoff runs them side by side, each sign-off command on SIGNOFF_CORES
+# cores, and keeps each part's output together in the log.
+signoff: signoff-checks signoff-command eco-signoff-checks eco-signoff-command
 
 CHECK_RESULTS_FILE := build/signoff-check-results.txt
 signoff-checks: export CHECK_RESULTS := $(abspath $(CHECK_RESULTS_FILE))
@@ -132,14 +139,16 @@ antenna-check: $(LAYOUT_DIR)/final.gds
 	scripts/antenna_check.sh $(LAYOUT_DIR)/final.gds chepstow build/antenna 4
 
 # Generated pages of a recorded run
-# RUN names the run, and CHECKS_LOG is the saved output of its make signoff.
+# RUN names the run, and CHECKS_LOG is the saved output of its make signoff,
+# with each target's output kept together (make --output-sync=target). The
+# pages describe release 1.1, the ECO's layout and its sign-off.
 RUN ?= unrecorded
 CHECKS_LOG ?= build/signoff.log
 
 integration-docs:
-	python3 scripts/bond_pads.py --def $(LAYOUT_DIR)/final_pads.def --run $(RUN) --out doc/bond_pads.rst
-	python3 scripts/handover_report.py --report build/signoff/chepstow/report.json --checks $(CHECKS_LOG) \
-	  --run $(RUN) --commit $$(git rev-parse --short HEAD) --out doc/handover.rst
+	python3 scripts/bond_pads.py --def $(ECO_LAYOUT_DIR)/final_pads.def --run $(RUN) --out doc/bond_pads.rst
+	python3 scripts/handover_report.py --release 1.1 --check-prefix eco_ --report build/signoff/chepstow_eco/report.json \
+	  --checks $(CHECKS_LOG) --run $(RUN) --commit $$(git rev-parse --short HEAD) --out doc/handover.rst
 
 clean:
 	rm -rf build/*

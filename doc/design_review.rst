@@ -175,3 +175,83 @@ run named "pending" has not been made yet and is listed in
      - The read index is clamped to the last metric
      - Unit and chip testbenches, and the equivalence check, which proves
        the placed netlist equal to the RTL unit by unit
+
+Release 1.1
+-----------
+
+Release 1.0's integration notes and bounce estimate showed two faults at
+the external SRAM interface, rows 15 and 16. Release 1.1 mends them as a
+functional ECO of release 1.0's routed layout (``eco/release-1.1.patch``,
+``runs/018-release-1.1.rst``), and a reading of that change raised rows 17
+and 18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - At the ``sram_clk`` edge that ends a turnaround cycle, ``sram_oe_n``
+       rises and the chip turns its 16 ``sram_dq`` drivers on, while the
+       SRAM stops driving only its turn-off time after that edge. Every read
+       followed by a write is a drive fight on 16 pins, for up to 5.38 ns
+       with a 5 ns turn-off time
+     - High
+     - A visit is read, turnaround, gap and write. In the gap cycle
+       ``sram_ce_n``, ``sram_we_n`` and ``sram_oe_n`` are high and nobody
+       drives, and the read timing and capture are unchanged. The SRAM's
+       turn-off and clock-to-low-impedance times are stated as requirements
+       in the interface description
+     - The chip testbench's SRAM model drives with those times and fails
+       the run on any overlap; it fails on release 1.0's RTL
+       (``make eco-faults``) and passes on release 1.1's. Dead time from
+       the timer (``make eco-dead-time``): -5.38 ns at both corners on
+       release 1.0, 12.28 ns (fast) and 12.72 ns (slow) on release 1.1
+   * - 16
+     - The bounce estimate took all SRAM, stream and SPI outputs as
+       switching at one core edge (0.51 V on IOVSS, 0.77 V on IOVDD at the
+       fast corner), although the bus rules let the address change only at
+       a read's first edge and the data drivers only at a write's. The
+       stream outputs change at the edge that raises ``ts_clk``, which
+       always raises ``sram_clk`` too, and the drive fight's own current is
+       in no estimate
+     - Medium
+     - The stream outputs launch one core edge after the edge that raises
+       ``ts_clk``, where ``sram_clk`` falls and no SRAM output changes, with
+       a seven-cycle multicycle path backed by assertions in ``ts_out``. The
+       estimate sums each class of core edge with its own outputs and
+       switching times from the layout (``scripts/ssn_classes_1.1.toml``)
+     - A bench monitor fails a run if the outputs that change at one core
+       edge leave their class. ``make eco-ssn``: every class of func, mbist
+       and shift is at 0.38 V or less, but the capture edge and the
+       datapath reset edge, at which the SRAM and stream registers all
+       change at once, reach 0.53 V, so the case stays open
+       (``signoff/pending``). Release 1.0 fails the same estimate at
+       0.77 V
+   * - 17
+     - In scan shift ``sram_dq_oe`` is a group 1 scan flip-flop that drives
+       the 16 pad enables directly, so a shifted 1 makes the chip drive
+       ``sram_dq`` for a whole shift cycle against the tester, and up to 41
+       outputs switch at the group 1 edge
+     - Medium
+     - The pad enable is ``sram_dq_oe`` gated with ``test_mode`` low. The
+       group 1 shift edge is a class of the bounce estimate
+     - The scan shift simulation on the final netlist fails when any
+       ``sram_dq`` pad drives in test mode: release 1.0's netlist drives on
+       4,279 tester cycles, release 1.1's on none. Group 1 shift edge:
+       25 outputs, 0.37 V
+   * - 18
+     - A write followed at once by a read: the chip's drivers release up to
+       about 4 ns after the edge that ends the write (slow corner, 16 mA
+       pad into 10 pF), so a write-to-read dead time of one whole period
+       fails against the timer
+     - Low
+     - The write-to-read dead time is one period less the chip's latest
+       driver release at the pin, plus the SRAM's clock-to-low-impedance
+       time
+     - ``make eco-dead-time`` on the ECO's layout: 14.16 ns (slow) and
+       16.91 ns (fast), at least 0.5 ns required

@@ -276,8 +276,8 @@ is taken from the 3.77 ns of setup margin.
 Bus cycles and turnaround
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each deinterleaver visit is a read of one cell, a turnaround cycle and a
-write of the same cell, one ``sram_clk`` period each.
+Each deinterleaver visit is a read of one cell, a turnaround cycle, a gap
+cycle and a write of the same cell, one ``sram_clk`` period each.
 
 .. list-table::
    :header-rows: 1
@@ -301,6 +301,12 @@ write of the same cell, one ``sram_clk`` period each.
      - no
      - the chip captures the read data, which the SRAM drove during the
        cycle
+   * - Gap
+     - 1
+     - 1
+     - 1
+     - no
+     - nobody drives ``sram_dq``
    * - Write
      - 0
      - 0
@@ -314,15 +320,70 @@ write of the same cell, one ``sram_clk`` period each.
      - no
      -
 
-A new read may follow a write at once. The chip never drives ``sram_dq``
-outside a write cycle, and a write never directly follows a read.
+A new read may follow a write at once. The chip drives ``sram_dq`` only
+from the edge that starts a write cycle to the edge that ends it, and never
+in scan capture or shift. A visit takes four cycles of 57.5 MHz, so the bus
+serves 14.375 million visits a second. The deinterleaver needs one visit
+for each data symbol that it delays, 6.74 million a second at 64QAM with
+the 420-symbol header. The sustained bench run measures 46.0% of the
+``sram_clk`` cycles busy (``FIGURE sram_bus_occupancy_pct``), a little
+under the 47% of one visit a data symbol, because one branch of the
+interleaver has no delay and needs no visit.
 
-Note that ``sram_oe_n`` rises, and the chip turns its data drivers on,
-after the same ``sram_clk`` edge that ends the turnaround cycle. The
-SRAM must therefore stop driving at that edge. Any output turn-off time of
-the SRAM after ``sram_oe_n`` rises overlaps the start of the chip's write
-data, because the chip's outputs may change 0.22 ns after the edge. This
-overlap has not been analysed.
+Release 1.0 had no gap cycle. Its drivers turned on at the edge that ended
+the turnaround, while the SRAM was still turning off, and the bus was
+driven from both sides for up to 5.38 ns at every read followed by a write.
+
+SRAM requirements and dead time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM must meet the requirements of the interface description: outputs
+at high impedance in the cycle after a write or a deselect, a turn-off time
+(tCHZ and tOHZ) of at most 5.0 ns, and a clock-to-low-impedance time
+(tCLZ) of at least 1.0 ns. The dead time is the time for which neither the
+chip nor the SRAM drives ``sram_dq``:
+
+* At a read followed by a write, from the moment the SRAM has let go of the
+  bus, its turn-off time after the later of ``sram_clk`` and ``sram_oe_n``
+  rising at their pins at the edge that ends the turnaround, to the first
+  data driver of the chip turning on, one period later at the edge that
+  ends the gap.
+* At a write followed at once by a read, one ``sram_clk`` period less the
+  chip's latest driver release at the pin after the edge that ends the
+  write, plus tCLZ, because the SRAM drives only in the cycle after it
+  samples the read.
+
+``make eco-dead-time`` takes both from the timer on the routed layout, one
+corner a run (``scripts/dead_time.tcl``), and ``scripts/dead_time.py``
+requires at least 0.5 ns at both corners.
+
+.. list-table:: Dead time on ``sram_dq`` (run 018)
+   :header-rows: 1
+
+   * - Layout
+     - Corner
+     - Read to write
+     - Write to read
+   * - Release 1.1
+     - slow
+     - 12.718 ns
+     - 14.163 ns
+   * - Release 1.1
+     - fast
+     - 12.284 ns
+     - 16.905 ns
+   * - Release 1.0 (no gap)
+     - slow
+     - -5.379 ns
+     - 14.343 ns
+   * - Release 1.0 (no gap)
+     - fast
+     - -5.380 ns
+     - 16.959 ns
+
+A negative dead time is the overlap. If the ``sram_clk`` trace to the SRAM
+is longer than the data traces, the SRAM's edge comes later and the read to
+write dead time is shorter by the difference.
 
 While the datapath is in reset, ``sram_ce_n``, ``sram_we_n`` and
 ``sram_oe_n`` are high, ``sram_dq`` is released and ``sram_addr`` is 0.

@@ -123,8 +123,11 @@ Timing at the pins
      - the test clock
      - 0 to 10 ns
 
-Outputs on a forwarded clock change just after the rising edge of that clock
-at its pin, and the receiver samples them at the next rising edge.
+The SRAM outputs change just after the rising edge of ``sram_clk`` at its
+pin. The stream outputs change one ``core_clk`` period (8.7 ns) after the
+rising edge of ``ts_clk``, at the edge where ``sram_clk`` falls, so that they
+never switch together with an SRAM output. Each receiver samples at the next
+rising edge of its clock.
 
 Board drivers and loads
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -164,7 +167,10 @@ for early and late paths alike. The layout tool holds the slow and fast
 corners in one session, so it takes the slow edge for late paths and the fast
 edge for early ones.
 
-In scan capture and shift the tester drives ``sram_dq`` with the same edges.
+In scan capture and shift the chip never drives ``sram_dq``: the pad enable
+is the drive register gated with ``test_mode`` low, since in shift that
+register takes scan data at every group 1 edge. The tester drives
+``sram_dq`` with the same edges.
 The read-data capture registers never load in test mode, so ``sram_dq``
 reaches no register there: the tester may change it at the ``core_clk``
 edge, which the capture registers see only after the clock tree, and the
@@ -202,10 +208,44 @@ with ``sram_ce_n`` low, the SRAM samples ``sram_addr`` and ``sram_we_n``:
   low, from up to 8.7 ns after that edge until the next edge. The chip
   captures it at that next edge.
 
-The chip drives ``sram_dq`` only in write cycles, and leaves at least one
-cycle with ``sram_ce_n`` high between a read cycle and a following write
-cycle. ``sram_oe_n`` is low in each read cycle and in the cycle after it,
-while the SRAM drives the data, and high otherwise.
+A visit takes four ``sram_clk`` cycles: read, turnaround, gap and write.
+``sram_oe_n`` is low in the read cycle and in the turnaround after it, while
+the SRAM drives the data. In the gap cycle ``sram_ce_n``, ``sram_we_n`` and
+``sram_oe_n`` are high and nobody drives ``sram_dq``. The chip drives
+``sram_dq`` only from the edge that starts a write cycle to the edge that
+ends it. A read may follow a write at once. Release 1.0 had no gap cycle:
+its drivers turned on at the edge that ended the turnaround, while the SRAM
+was still turning off (see "SRAM requirements" below).
+
+SRAM requirements
+~~~~~~~~~~~~~~~~~
+
+The chip needs these of the SRAM on the board. The dead times that follow
+from them are given in ``doc/integration.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Value
+   * - Outputs at high impedance in the cycle after a write, and in the
+       cycle after a deselect (``sram_ce_n`` high) or with ``sram_oe_n``
+       high
+     - always
+   * - Turn-off time: clock to high impedance after a deselect (tCHZ) and
+       ``sram_oe_n`` to high impedance (tOHZ)
+     - 5.0 ns at most
+   * - Clock to low impedance (tCLZ), from the edge that starts the cycle
+       in which the SRAM drives
+     - 1.0 ns at least
+   * - Clock to data valid, at the pin into 10 pF
+     - 8.7 ns at most
+
+At a read followed by a write, the SRAM must have let go of ``sram_dq``
+before the chip drives it, one ``sram_clk`` period after the edge that ends
+the turnaround. At a write followed at once by a read, the chip lets go of
+the bus at most about 4 ns after the edge that ends the write (slow corner),
+and the SRAM drives only from tCLZ after the following edge.
 
 Each deinterleaver visit of branch b reads cell v, then writes the incoming
 symbol into the same cell. The read is always sampled by the SRAM before the

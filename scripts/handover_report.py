@@ -5,6 +5,7 @@ import json
 import re
 import shlex
 import sys
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -12,11 +13,38 @@ MODES = ["func", "shift"]
 CORNER_KINDS = ["slow", "fast"]
 SHIFT_LIMIT_MV = 24.0
 ACTIVITY_SCALE = 1.25
+BOUNCE_LIMIT_V = 0.4
+
+# Releases
+# Release 1.1 judges bounce by class of core edge and adds the dead time on
+# the SRAM bus, so its page needs those two tables and no worst-edge table.
+RELEASES = {
+    "1.0": {
+        "design": "chepstow",
+        "about": "",
+        "checks": ["scan_shift", "mbist_netlist", "shift_ir_drop", "ssn_estimate"],
+        "bounce": "worst edge",
+    },
+    "1.1": {
+        "design": "chepstow_eco",
+        "about": ", a functional ECO of release 1.0 that was placed and routed on release 1.0's layout",
+        "checks": ["scan_shift", "mbist_netlist", "shift_ir_drop", "dead_time", "ssn_estimate"],
+        "bounce": "classes",
+    },
+}
 
 # Inputs that must be refused, shown in the page's last section
+# Each must be refused with the message given, so that a case that breaks
+# for some other reason is not taken as a pass.
 BAD_CASES = [
-    ("a figure missing from the report", ROOT / "tests/cases/handover_missing_figure"),
-    ("a summary line that does not parse", ROOT / "tests/cases/handover_unparsed_line"),
+    ("a figure missing from the report", ROOT / "tests/cases/handover_missing_figure", "1.0", "",
+     "report: no figure hold_slack_shift_fast_*_ns"),
+    ("a summary line that does not parse", ROOT / "tests/cases/handover_unparsed_line", "1.0", "",
+     "log: unparsed scan line: "),
+    ("a bounce class line that does not parse", ROOT / "tests/cases/handover_garbled_class", "1.1", "eco_",
+     "log: unparsed bounce class line: "),
+    ("a log without the dead time check", ROOT / "tests/cases/handover_missing_dead_time", "1.1", "eco_",
+     "log: no complete block for check eco_dead_time"),
 ]
 
 IR_ITEM = re.compile(r"^([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+) \((-?[\d.]+), (-?[\d.]+)\)$")
@@ -28,6 +56,11 @@ CHAIN_LINE = re.compile(r"^chain (\d+): length (\d+), pattern out after (\d+) sh
 MBIST_DONE = re.compile(r"^mbist: done in about (\d+) us, fail bit ([01]), MBIST_FAIL (0x[0-9a-fA-F]{4}), expected (0x[0-9a-fA-F]{4})$")
 RAIL_LINE = re.compile(r"^shift_ir: (\w+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+(\S+) \((-?\d+), (-?\d+)\) um$")
 SSN_LINE = re.compile(r"^(plan|design)\s+(typical|fast)\s+([\d.]+)\s+([\d.]+)\s*(.*)$")
+CLASS_HEADER = re.compile(r"^mode\s+class\s+outputs\s+IOVSS V\s+IOVDD V$")
+CLASS_LINE = re.compile(rf"^(\w+) +(\w+(?: \w+)*) +(\d+) +(\d+\.\d\d) +(\d+\.\d\d)\s*(over {re.escape(str(BOUNCE_LIMIT_V))} V)?\s*$")
+DEAD_HEADER = re.compile(r"^corner\s+read to write\s+write to read$")
+DEAD_LINE = re.compile(r"^(slow|fast) +(-?\d+\.\d+) ns +(-?\d+\.\d+) ns\s*(.*?)\s*$")
+DEAD_NOTES = {f"{way} {what}" for way in ("read to write", "write to read") for what in ("overlaps", "short")}
 
 
 class Inputs:
@@ -42,15 +75,21 @@ class Inputs:
         return value
 
 
-def read_report(path, inputs):
+def read_report(path, inputs, release):
     report = json.loads(Path(path).read_text())
     checks = report.get("checks", {})
     figures = report.get("figures", {})
     result = {
+        "name": inputs.need(report.get("name"), "report: no name"),
         "version": inputs.need(report.get("version"), "report: no version"),
         "verdict": inputs.need(report.get("verdict"), "report: no verdict"),
         "files": report.get("inputs", {}),
     }
+
+    # Refuse a report of the other release
+    design = RELEASES[release]["design"]
+    if result["name"] is not None and result["name"] != design:
+        inputs.problems.append(f"report: made for {result['name']}, but release {release} is signed off as {design}")
 
     # Read the static drop of every analysed rail
     rails = []
@@ -119,14 +158,18 @@ def read_report(path, inputs):
     return result
 
 
-def blocks_of(path, inputs):
-    """Lines of each project check, from its command line to its verdict."""
+def blocks_of(path, inputs, prefix, required):
+    """Lines of each project check, from its command line to its verdict.
+
+    Only checks whose names begin with the prefix are read, and they are kept
+    under the name without it.
+    """
     blocks = {}
     current = None
     for line in Path(path).read_text(errors="replace").splitlines():
         match = CHECK_LINE.match(line)
-        if match:
-            name, rest = match.groups()
+        if match and match.group(1).startswith(prefix):
+            name, rest = match.group(1)[len(prefix):], match.group(2)
             if rest.startswith(("PASS", "FAIL")):
                 if current and current[0] == name:
                     blocks[name] = {"command": current[1], "lines": current[2], "verdict": rest}
@@ -136,14 +179,32 @@ def blocks_of(path, inputs):
             continue
         if current:
             current[2].append(line)
-    for name in ("scan_shift", "mbist_netlist", "shift_ir_drop", "ssn_estimate"):
+    for name in required:
         if name not in blocks:
-            inputs.problems.append(f"log: no complete block for check {name}")
+            inputs.problems.append(f"log: no complete block for check {prefix}{name}")
     return blocks
 
 
-def read_checks(path, inputs):
-    blocks = blocks_of(path, inputs)
+def shown_path(text):
+    """Path as the page shows it, from the repository root where it lies inside."""
+    root = f"{ROOT}/"
+    return text[len(root):] if text.startswith(root) else text
+
+
+def read_classes(path, inputs):
+    """Mode and class of every row that the bounce table must have."""
+    where = Path(path) if Path(path).is_absolute() else ROOT / path
+    try:
+        table = tomllib.loads(where.read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        inputs.problems.append(f"log: bounce classes unreadable: {error}")
+        return None
+    return [(mode, entry.get("name")) for mode in table.get("mode", {})
+            for entry in table.get("class", []) if mode in entry.get("modes", [])]
+
+
+def read_checks(path, inputs, release, prefix):
+    blocks = blocks_of(path, inputs, prefix, RELEASES[release]["checks"])
     result = {"blocks": blocks}
 
     # Read the scan shift summary
@@ -167,8 +228,8 @@ def read_checks(path, inputs):
             inputs.problems.append(f"log: scan shift gives {len(chains)} chain lines, not chains 0 to 7")
         if not any(line.startswith("SCAN SHIFT ") for line in summary):
             inputs.problems.append("log: no SCAN SHIFT verdict")
-        result["scan"] = {"chains": chains, "summary": summary + [f"check scan_shift: {scan['verdict']}"],
-                          "netlist": inputs.need(netlist, "log: scan shift names no netlist")}
+        result["scan"] = {"chains": chains, "summary": summary + [f"check {prefix}scan_shift: {scan['verdict']}"],
+                          "netlist": inputs.need(netlist and shown_path(netlist), "log: scan shift names no netlist")}
 
     # Read the MBIST summary
     mbist = blocks.get("mbist_netlist")
@@ -197,8 +258,8 @@ def read_checks(path, inputs):
             inputs.problems.append("log: no MBIST NETLIST verdict")
         result["mbist"] = {"done": inputs.need(done, "log: no MBIST done line"),
                            "macros": inputs.need(macros, "log: no MBIST macro count"),
-                           "netlist": inputs.need(netlist, "log: MBIST names no netlist"),
-                           "summary": summary + [f"check mbist_netlist: {mbist['verdict']}"]}
+                           "netlist": inputs.need(netlist and shown_path(netlist), "log: MBIST names no netlist"),
+                           "summary": summary + [f"check {prefix}mbist_netlist: {mbist['verdict']}"]}
 
     # Read the shift IR drop
     shift = blocks.get("shift_ir_drop")
@@ -239,9 +300,95 @@ def read_checks(path, inputs):
                               "power_mw": inputs.need(power, "log: no shift power line"),
                               "verdict": inputs.need(verdict, "log: no SHIFT IR DROP verdict")}
 
+    # Read the SRAM bus dead time
+    dead = blocks.get("dead_time")
+    if dead:
+        corners = {}
+        layout = gap = None
+        verdict = None
+        in_table = False
+        for line in dead["lines"]:
+            match = re.match(r"^dead_time: (\S+), (\d+) gap cycles? between turnaround and write$", line)
+            if match:
+                layout, gap = shown_path(match.group(1)), int(match.group(2))
+                continue
+            if DEAD_HEADER.match(line):
+                in_table = True
+                continue
+            match = re.match(r"^dead_time: (PASS|FAIL) against ([\d.]+) ns$", line)
+            if match:
+                verdict = {"result": match.group(1), "limit": float(match.group(2))}
+                in_table = False
+                continue
+            if not in_table:
+                continue
+            match = DEAD_LINE.match(line)
+            notes = match.group(4).split(", ") if match and match.group(4) else []
+            if not match or any(note not in DEAD_NOTES for note in notes):
+                inputs.problems.append(f"log: unparsed dead time line: {line}")
+                continue
+            if match.group(1) in corners:
+                inputs.problems.append(f"log: dead time given twice for the {match.group(1)} corner")
+                continue
+            corners[match.group(1)] = {"read_to_write": float(match.group(2)), "write_to_read": float(match.group(3)),
+                                       "notes": notes}
+        for corner in CORNER_KINDS:
+            if corner not in corners:
+                inputs.problems.append(f"log: no dead time line for the {corner} corner")
+        result["dead_time"] = {"corners": corners, "block": dead["verdict"], "layout": layout,
+                               "gap": inputs.need(gap, "log: no dead time gap cycle line"),
+                               "verdict": inputs.need(verdict, "log: no dead_time verdict")}
+
     # Read the I/O ground bounce estimate
     ssn = blocks.get("ssn_estimate")
-    if ssn:
+    if ssn and RELEASES[release]["bounce"] == "classes":
+        rows = []
+        notes = []
+        named = classes = None
+        result_line = None
+        in_table = False
+        for line in ssn["lines"]:
+            match = re.match(r"^ssn: classes from (\S+), switching times from (\S+)$", line)
+            if match:
+                named = match.group(1)
+                classes = read_classes(named, inputs)
+                continue
+            if CLASS_HEADER.match(line):
+                in_table = True
+                continue
+            if re.match(r"^ssn: (PASS|FAIL)$", line):
+                result_line = line
+                in_table = False
+                continue
+            if not in_table:
+                continue
+            if re.match(r"^ssn: \w+ mode: the layout times \d+ outputs that the table takes as quiet ", line):
+                notes.append(line[len("ssn: "):])
+                continue
+            match = CLASS_LINE.match(line)
+            if not match:
+                inputs.problems.append(f"log: unparsed bounce class line: {line}")
+                continue
+            rows.append({"mode": match.group(1), "class": match.group(2), "outputs": int(match.group(3)),
+                         "ground": float(match.group(4)), "supply": float(match.group(5)),
+                         "over": bool(match.group(6))})
+
+        # Hold the rows to the class table, one row a class and mode
+        seen = [(row["mode"], row["class"]) for row in rows]
+        if named is None:
+            inputs.problems.append("log: no bounce class table named")
+        elif classes is not None:
+            for mode, name in classes:
+                if seen.count((mode, name)) != 1:
+                    inputs.problems.append(f"log: {seen.count((mode, name))} bounce lines for {mode} {name}, not one")
+            for mode, name in seen:
+                if (mode, name) not in classes:
+                    inputs.problems.append(f"log: bounce line for {mode} {name}, which the class table lacks")
+        pads = next((line for line in ssn["lines"] if re.match(r"^ssn: \d+ pads, ", line)), None)
+        result["ssn"] = {"rows": rows, "notes": notes, "verdict": ssn["verdict"], "classes": named,
+                         "result": inputs.need(result_line, "log: no ssn verdict"),
+                         "pads": inputs.need(pads, "log: no ssn pad count line")}
+    elif ssn:
         cases = []
         in_table = False
         for line in ssn["lines"]:
@@ -266,16 +413,16 @@ def read_checks(path, inputs):
     return result
 
 
-def read_run(report_path, checks_path):
+def read_run(report_path, checks_path, release, prefix):
     inputs = Inputs()
     report = None
     checks = None
     try:
-        report = read_report(report_path, inputs)
+        report = read_report(report_path, inputs, release)
     except (OSError, ValueError) as error:
         inputs.problems.append(f"report: {error}")
     try:
-        checks = read_checks(checks_path, inputs)
+        checks = read_checks(checks_path, inputs, release, prefix)
     except OSError as error:
         inputs.problems.append(f"log: {error}")
     return report, checks, inputs.problems
@@ -303,7 +450,7 @@ def table(lines, caption, header, rows, widths=None):
     lines.append("")
 
 
-def write_page(path, report, checks, run, commit, command, refusals):
+def write_page(path, report, checks, run, commit, command, refusals, release):
     lines = []
     lines.append(f".. Generated by {command}")
     lines.append(".. Do not edit it by hand. Run the command again for a newer run.")
@@ -315,6 +462,9 @@ def write_page(path, report, checks, run, commit, command, refusals):
                  f"belong to. Every figure below comes from that run, either from the sign-off "
                  f"command's report (version {report['version']}, verdict {report['verdict']}) or from "
                  f"the summary lines that the project's own checks printed in the same ``make signoff``.")
+    lines.append("")
+    lines.append(f"These are the results of release {release}{RELEASES[release]['about']}. "
+                 f"The sign-off command judged it with its configuration ``{report['name']}``.")
     lines.append("")
     files = [(name, digest) for name, digest in report["files"].items()
              if name.endswith(("final.gds", "final.def", "synth/chepstow.v"))]
@@ -420,23 +570,72 @@ def write_page(path, report, checks, run, commit, command, refusals):
         lines.append(f"    {text}")
     lines.append("")
 
+    # SRAM bus dead time
+    dead = checks.get("dead_time")
+    if dead:
+        limit = dead["verdict"]["limit"]
+        lines.append("SRAM bus dead time")
+        lines.append("------------------")
+        lines.append("")
+        lines.append(f"The dead time on ``sram_dq`` is timed on ``{dead['layout']}`` of run {run} with extracted "
+                     f"parasitics, at the slow and fast corners and with {dead['gap']} gap "
+                     f"cycle{'s' if dead['gap'] != 1 else ''} between turnaround and write. It must be at least "
+                     f"{limit:g} ns from a read to a write and from a write to a read. A negative figure is an overlap.")
+        lines.append("")
+        rows = [[corner, f"{dead['corners'][corner]['read_to_write']:.3f}",
+                 f"{dead['corners'][corner]['write_to_read']:.3f}",
+                 ", ".join(dead["corners"][corner]["notes"]) or f"at least {limit:g} ns"]
+                for corner in CORNER_KINDS]
+        table(lines, f"Dead time on sram_dq in ns, run {run}", ["Corner", "Read to write", "Write to read", "Result"], rows)
+        lines.append(f"The check's verdict in run {run} was ``{dead['block']}``.")
+        lines.append("")
+
     # Ground bounce
     ssn = checks["ssn"]
     lines.append("I/O ground bounce estimate")
     lines.append("--------------------------")
     lines.append("")
-    lines.append(".. start of the bounce table")
-    lines.append("")
-    rows = [[entry["case"], entry["corner"], f"{entry['ground']:.2f}", f"{entry['supply']:.2f}", entry["note"]]
-            for entry in ssn["cases"]]
-    table(lines, f"I/O ground and supply bounce in V, estimate, run {run}",
-          ["Case", "Corner", "IOVSS", "IOVDD", "Note"], rows)
-    lines.append(f"The estimate counts the pads of the design as the check printed them "
-                 f"(``{ssn['pads'][len('ssn: '):]}``). Its verdict in run {run} was "
-                 f"``{ssn['verdict']}``.")
-    lines.append("")
-    lines.append(".. end of the bounce table")
-    lines.append("")
+    if "rows" in ssn:
+        over = [row for row in ssn["rows"] if row["over"]]
+        lines.append(f"The estimate is made at the fast corner for each class of core edge in each mode, with every "
+                     f"output of the class switching at its own time from the layout's timing. The classes are "
+                     f"defined in ``{ssn['classes']}``. Both rails must stay within {BOUNCE_LIMIT_V:g} V.")
+        lines.append("")
+        lines.append(".. start of the bounce table")
+        lines.append("")
+        rows = [[row["mode"], row["class"], row["outputs"], f"{row['ground']:.2f}", f"{row['supply']:.2f}",
+                 f"over {BOUNCE_LIMIT_V:g} V" if row["over"] else ""] for row in ssn["rows"]]
+        table(lines, f"I/O ground and supply bounce in V by edge class, estimate, run {run}",
+              ["Mode", "Class", "Outputs", "IOVSS", "IOVDD", "Note"], rows)
+        if over:
+            names = [f"{row['class']} in {row['mode']}" for row in over]
+            listed = names[0] if len(names) == 1 else ", ".join(names[:-1]) + " and " + names[-1]
+            lines.append(f"The bounce exceeds {BOUNCE_LIMIT_V:g} V at {len(over)} of {len(ssn['rows'])} edges: {listed}.")
+        else:
+            lines.append(f"Every edge stays within {BOUNCE_LIMIT_V:g} V.")
+        lines.append("")
+        for note in ssn["notes"]:
+            lines.append(f"The check noted: {note}.")
+            lines.append("")
+        lines.append(f"The estimate counts the pads of the design as the check printed them "
+                     f"(``{ssn['pads'][len('ssn: '):]}``). Its verdict in run {run} was "
+                     f"``{ssn['verdict']}``.")
+        lines.append("")
+        lines.append(".. end of the bounce table")
+        lines.append("")
+    else:
+        lines.append(".. start of the bounce table")
+        lines.append("")
+        rows = [[entry["case"], entry["corner"], f"{entry['ground']:.2f}", f"{entry['supply']:.2f}", entry["note"]]
+                for entry in ssn["cases"]]
+        table(lines, f"I/O ground and supply bounce in V, estimate, run {run}",
+              ["Case", "Corner", "IOVSS", "IOVDD", "Note"], rows)
+        lines.append(f"The estimate counts the pads of the design as the check printed them "
+                     f"(``{ssn['pads'][len('ssn: '):]}``). Its verdict in run {run} was "
+                     f"``{ssn['verdict']}``.")
+        lines.append("")
+        lines.append(".. end of the bounce table")
+        lines.append("")
 
     # Regenerating and input checks
     lines.append("Regenerating this page")
@@ -451,11 +650,13 @@ def write_page(path, report, checks, run, commit, command, refusals):
     lines.append("-------------------")
     lines.append("")
     lines.append("The script writes nothing and exits with status 1 when a figure that this page needs "
-                 "is missing or when a summary line that it reads does not parse. Each time the page is "
-                 "written, the script first reads the two bad inputs below and stops unless it refuses "
-                 "both. These are the messages it gave:")
+                 "is missing, when a check's block is missing from the log or when a summary line that it "
+                 "reads does not parse. Each time the page is written, the script first reads the bad "
+                 "inputs below, each as the release that it names, and stops unless it refuses every one "
+                 "with its own message. These are the messages it gave:")
     lines.append("")
-    rows = [[description, f"``{case.relative_to(ROOT)}``", "; ".join(messages)] for description, case, messages in refusals]
+    rows = [[f"{description} (release {case_release})", f"``{case.relative_to(ROOT)}``", "; ".join(messages)]
+            for description, case, case_release, messages in refusals]
     table(lines, "Inputs that must be refused", ["Input", "Folder", "Message"], rows, [22, 30, 48])
     path.write_text("\n".join(lines).rstrip() + "\n")
 
@@ -467,24 +668,27 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--out", default="doc/handover.rst")
+    parser.add_argument("--release", choices=sorted(RELEASES), default="1.0")
+    parser.add_argument("--check-prefix", default="", help="prefix of the release's check names in the log, e.g. eco_")
     args = parser.parse_args()
 
     # Show that bad inputs are refused
     refusals = []
-    for description, case in BAD_CASES:
-        print(f"handover: reading bad input {case.relative_to(ROOT)}")
-        _, _, problems = read_run(case / "report.json", case / "checks.log")
-        if not problems:
-            print(f"handover: {case.relative_to(ROOT)} was accepted, but it holds {description}")
-            print("HANDOVER FAIL")
-            return 1
-        refusals.append((description, case, problems))
+    for description, case, case_release, case_prefix, expected in BAD_CASES:
+        print(f"handover: reading bad input {case.relative_to(ROOT)} as release {case_release}")
+        _, _, problems = read_run(case / "report.json", case / "checks.log", case_release, case_prefix)
         for problem in problems:
             print(f"handover:   refused: {problem}")
+        if not any(problem.startswith(expected) for problem in problems):
+            print(f"handover: {case.relative_to(ROOT)} holds {description}, but no message begins with: {expected}")
+            print("HANDOVER FAIL")
+            return 1
+        refusals.append((description, case, case_release, problems))
 
     # Read the run
-    print(f"handover: reading {args.report} and {args.checks}")
-    report, checks, problems = read_run(args.report, args.checks)
+    named = f", checks named {args.check_prefix}*" if args.check_prefix else ""
+    print(f"handover: reading {args.report} and {args.checks} as release {args.release}{named}")
+    report, checks, problems = read_run(args.report, args.checks, args.release, args.check_prefix)
     for problem in problems:
         print(f"handover: {problem}")
     if problems:
@@ -493,7 +697,7 @@ def main():
 
     # Write the page
     command = "python3 scripts/handover_report.py " + " ".join(shlex.quote(word) for word in sys.argv[1:])
-    write_page(Path(args.out), report, checks, args.run, args.commit, command, refusals)
+    write_page(Path(args.out), report, checks, args.run, args.commit, command, refusals, args.release)
     print(f"handover: wrote {args.out}")
     print("HANDOVER PASS")
     return 0
