@@ -30,7 +30,7 @@ $(ECO_SRC)/design.json: $(STAMP_DIR)/eco_src.sum
 	  design["files"] = [prefix + path for path in design["files"]]; \
 	  design["bench"]["files"] = [prefix + path for path in design["bench"]["files"]]; \
 	  design["flow"]["sdc"] = [prefix + path for path in design["flow"]["sdc"]]; \
-	  design["spec"] = prefix + design["spec"]; design["model"] = prefix + design["model"]; \
+	  design["model"] = prefix + design["model"]; \
 	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC) $(ECO_SRC)/design.json $(ECO_DIR)/design.json
 	@touch $@
 
@@ -154,6 +154,7 @@ eco-signoff-checks: $(ECO_LAYOUT_DIR)/final.gds
 	$(LISTED) eco_ssn_estimate $(MAKE) --no-print-directory eco-ssn
 	$(LISTED) eco_floorplan_rules python3 scripts/check_floorplan.py --def $(ECO_LAYOUT_DIR)/final.def --chains $(ECO_LAYOUT_DIR)/chains.txt
 	$(LISTED) eco_fill_rules klayout -b -r scripts/fill_check.py -rd gds=$(ECO_LAYOUT_DIR)/final.gds
+	$(LISTED) eco_faults_on_release_1_0 $(MAKE) --no-print-directory eco-faults
 	$(LISTED) eco_antenna_strict scripts/antenna_check.sh $(ECO_LAYOUT_DIR)/final.gds chepstow $(ECO_DIR)/antenna 4
 	@scripts/check_summary.sh $(ECO_CHECK_RESULTS) eco-signoff-checks
 
@@ -165,7 +166,29 @@ eco-signoff-command: $(ECO_LAYOUT_DIR)/final.gds
 	    CORE_SDC_DIR=$(ECO_SRC)/sdc || status=1; exit $$status
 
 # The faults of release 1.0 that the ECO removes, shown on release 1.0
-# The patched bench runs on the frozen RTL and the new checks on release
-# 1.0's layout, and each must fail.
+# The patched benches run on the frozen RTL and netlist, and the new layout
+# checks on release 1.0's layout with its own constraints and bus cycle, and
+# each must fail with its own message.
+ECO_FAULTS := $(ECO_DIR)/faults
+RELEASE_PNR := LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/chepstow.v SDC_FILE=sdc/func.sdc laypnr -threads $(LAYOUT_THREADS) -exit
+
 eco-faults: $(ECO_SRC)/design.json $(LAYOUT_DIR)/final.odb
-	scripts/eco_faults.sh
+	@mkdir -p $(ECO_FAULTS)
+	cd $(ECO_SRC) && BENCH_BUILD=$(abspath $(ECO_FAULTS))/bench tb/check_release_1_0.sh $(CURDIR) > $(abspath $(ECO_FAULTS))/bench.log 2>&1; \
+	  status=$$?; tail -1 $(abspath $(ECO_FAULTS))/bench.log; test $$status -eq 0
+	scripts/expect_failure.sh scan_drive "sram_dq: driven by the chip" $(ECO_FAULTS)/scan.log \
+	  $(MAKE) -C $(ECO_SRC) --no-print-directory scan-sim LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) LAYOUT_STAGE=final \
+	  NETLIST_BUILD=$(abspath $(ECO_FAULTS))/netlist
+	@for corner in slow fast; do \
+	  DEAD_TIME_CORNER=$$corner DEAD_TIME_GAP_CYCLES=0 DEAD_TIME_FILE=$(ECO_FAULTS)/dead_time_$$corner.txt $(RELEASE_PNR) scripts/dead_time.tcl \
+	    > $(ECO_FAULTS)/dead_time_$$corner.log 2>&1 || { tail -20 $(ECO_FAULTS)/dead_time_$$corner.log; exit 1; }; \
+	done
+	scripts/expect_failure.sh dead_time "dead_time: FAIL" $(ECO_FAULTS)/dead_time.log \
+	  python3 scripts/dead_time.py --gap-cycles 0 $(ECO_FAULTS)/dead_time_slow.txt $(ECO_FAULTS)/dead_time_fast.txt
+	@grep -E "^(corner|slow|fast) " $(ECO_FAULTS)/dead_time.log
+	@for mode in func mbist capture shift; do \
+	  EDGE_TIMES_MODE=$$mode EDGE_TIMES_FILE=$(ECO_FAULTS)/edge_times_$$mode.txt $(RELEASE_PNR) scripts/edge_times.tcl \
+	    > $(ECO_FAULTS)/edge_times_$$mode.log 2>&1 || { tail -20 $(ECO_FAULTS)/edge_times_$$mode.log; exit 1; }; \
+	done
+	scripts/expect_failure.sh bounce "ssn: FAIL" $(ECO_FAULTS)/ssn.log \
+	  python3 scripts/ssn_estimate.py --classes scripts/ssn_classes_1.0.toml --edge-times $(ECO_FAULTS)
