@@ -42,6 +42,10 @@ $(ECO_SYNTH): $(ECO_SRC)/design.json
 
 eco-synth: $(ECO_SYNTH)
 
+# Release 1.0's stages write these beside their databases
+$(LAYOUT_DIR)/eco.v: $(LAYOUT_DIR)/eco.odb
+$(LAYOUT_DIR)/chains.txt: $(LAYOUT_DIR)/scan_stitch.odb
+
 # Functional patch
 # The changed registers' cones come from the new netlist, matched to the
 # released layout's nets by simulation, and the gates that nothing reads
