@@ -36,6 +36,11 @@ its own. The GDS merge is a KLayout script, ``flow/gds.py``.
      - ``flow/eco.tcl``, ``flow/eco_patches.txt``
      - ``route.odb``
      - ``eco.odb``, ``eco_hold_cells.txt``
+   * - Functional ECO (release 1.1, in ``build/eco/layout``)
+     - ``flow/eco_patch.py``, ``flow/eco_function.tcl``
+     - release 1.0's ``eco.odb`` and ``chains.txt``
+     - ``eco_patch.txt``, ``eco.odb``, ``chains.txt``, ``eco_cells.txt``,
+       ``eco_hold_cells.txt``
    * - Finish
      - ``flow/finish.tcl``
      - ``eco.odb``
@@ -300,9 +305,8 @@ the repair of load had sharpened the ``sram_dq`` output-enable net and
 taken 0.32 ns of hold from sixteen pins, which hold repair leaves alone.
 Setup is not repaired here, because it is closed at placement and moves
 little on the wires. The cells it adds are listed in
-``eco_hold_cells.txt``. A change asked for as an ECO
-on a frozen design is scripted in the same way on that design's routed
-database.
+``eco_hold_cells.txt``. A change of function on the frozen design is made
+by the functional ECO below, on this stage's database.
 
 Last, the stage adds the metal patches listed in ``flow/eco_patches.txt``.
 Each joins two wires of one net that stand closer than the layer's spacing
@@ -315,6 +319,108 @@ access and the same gap. A patch fits one layout only, so the stage stops
 unless a patch joins two shapes of its net that stand apart, and a changed
 layout cannot carry a stale one. Run 014's clock tree changed the routing
 there, its routing check marks no such gap, and its list is empty.
+
+Functional ECO
+--------------
+
+Release 1.1 is a functional ECO of release 1.0's routed layout. Release
+1.0's sources and scripts stay as they are, so the stages above still
+rebuild its database in ``build/layout``. ``make eco-src`` copies the
+sources into ``build/eco/src`` and applies ``eco/release-1.1.patch``, and
+the copy is synthesized with release 1.0's script. Two steps then carry the
+change onto release 1.0's ``eco.odb``, in ``build/eco/layout``, where the
+finish and GDS stages above run unchanged (``make eco-gds``). ``make
+eco-signoff-command`` runs the sign-off command with
+``signoff/chepstow_eco.toml``, which has release 1.0's limits.
+
+Finding the patch
+~~~~~~~~~~~~~~~~~
+
+``flow/eco_patch.py`` reads the netlists synthesized from both releases and
+the netlist of the routed layout. It simulates the logic between the
+leaves (registers, latches, clock gates, pads and macros) of each netlist
+bit-parallel, with 4,096 random patterns in one integer a net. Every leaf
+output takes the same random word in each netlist, keyed by its instance and
+pin, so two nets that compute the same function of the leaves get the same
+word.
+
+#. Checks the layout against release 1.0's netlist at every leaf input, with
+   ``test_mode`` held at 0, since the layout's chains replace the scan
+   outputs. The script stops on any difference.
+#. Finds the changed endpoints: the leaf inputs whose word differs between
+   the two synthesized netlists, and the inputs of registers that only the
+   new netlist has.
+#. Walks each changed cone back through the new netlist. A net whose word
+   equals that of a layout net is taken from the layout and ends the walk,
+   so only the gates that no layout net already computes become new cells.
+#. Sweeps the layout's gates that drove only the rewired inputs and that the
+   patch does not read, back to the leaves, and list them for removal.
+
+Equal words are not a proof of equal function. The equivalence check of the
+ECO's netlist against the patched RTL confirms every reused net (Netlist
+checks, Equivalence). The script writes the patch to ``eco_patch.txt`` and
+the ``[frozen]`` table of the sign-off configuration, which keeps release
+1.0's ports, pins, outline and placement except for the removed cells. The
+table is committed as ``signoff/chepstow_eco.frozen.toml``. ``make`` warns
+when the generated table differs from it, and the sign-off's frozen check
+then fails until the table is copied from ``build/eco/layout/frozen.toml``.
+
+Applying the patch
+~~~~~~~~~~~~~~~~~~
+
+``flow/eco_function.tcl`` reads release 1.0's ``eco.odb`` and chains with
+the patched constraints of every mode at both corners. It notes the place,
+orientation and size of every released cell, and then:
+
+#. Creates the new gates and registers, moves the released inputs to the new
+   nets, and deletes the swept cells. It stops if a deleted cell still
+   drives a kept one.
+#. Stitches each new register into the chain of its sibling, a register of
+   the same unit on the same clock and reset, right after the sibling, so
+   the chain keeps its group order, and writes ``chains.txt`` again.
+#. Places each new cell at the middle of the placed cells it connects to,
+   and a new cell that drives a released register's D input beside that
+   register. The read-data capture registers sit beside their pads, and the
+   SRAM read has no time for a wire from the middle of the core.
+#. Moves each new cell to the nearest free sites, searching outward row by
+   row. With every released cell locked, the legalizer alone moved a cell
+   that landed in a full row by up to a few hundred microns.
+#. Clocks each new register from the nearest leaf of its sibling's clock
+   tree that drives fewer than 8 sinks, so that the leaf stays within the
+   fanout limit of 8.
+#. Legalizes the new cells with every released cell locked, and drops the
+   wires of every net whose pins changed.
+#. Repairs slew, load and fanout, then hold with a margin of 0.03 ns, then
+   pad inputs with a margin of 0.25 ns, with every released cell held, so
+   repair adds only buffers and delay cells. The pad margin is wider than
+   in release 1.0's ECO stage because this repair times estimated wires.
+#. Puts back any released cell that repair still shifted or resized, and
+   legalizes the added cells with the released ones locked.
+#. Routes the touched nets, with up to two rounds of antenna diodes, and
+   reports every scene with extracted parasitics.
+
+The cells that the ECO adds are listed in ``eco_cells.txt``, and those of
+its hold repair in ``eco_hold_cells.txt``, which the hold share counts with
+release 1.0's hold cells. The only new register is bit 2 of the bus state
+of ``xsram_if``.
+
+.. list-table:: Functional ECO, trial layout of run 018
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Cells added by the patch
+     - 229
+   * - Released cells removed
+     - 257
+   * - Released inputs moved
+     - 108
+   * - Cells added by repair
+     - 275
+   * - Worst setup and hold slack over every scene, before sign-off
+     - +0.098 ns, +0.106 ns
+   * - Chain lengths
+     - 1,770 to 1,775
 
 Finish
 ------
@@ -476,10 +582,10 @@ no longer has the four lines that it rewrites.
 Results
 -------
 
-The figures below are from run 014, the whole sign-off on its own layout
-(the run record "Runs 013 and 014: exit metal at the bond pads, on a new
-machine"), with 61,638 cells after repair and 14 macros, extracted at the
-slow, typical and fast corners. Run 015 rebuilt the same final DEF from a
+The figures below are release 1.0's, from run 014, the whole sign-off on
+its own layout (the run record "Runs 013 and 014: exit metal at the bond
+pads, on a new machine"), with 61,638 cells after repair and 14 macros,
+extracted at the slow, typical and fast corners. Run 015 rebuilt the same final DEF from a
 clean checkout and gave the same figures (the run record "Run 015: the
 whole sign-off from a clean checkout").
 

@@ -11,21 +11,32 @@ views is committed. Each rebuild of the layout needs a new hand-off.
 Making the views
 ----------------
 
-You build the views from the layout in ``build/layout`` with:
+You build the views of release 1.1 from the ECO's layout in
+``build/eco/layout``, with the patched constraints of
+``build/eco/src/sdc``, with:
 
 .. code-block:: sh
 
-   make handoff HANDOFF_RUN=017
+   make handoff HANDOFF_RUN=018
 
-``LAYOUT_DIR`` names another layout folder (for example
-``LAYOUT_DIR=build/run017``), ``HANDOFF_DIR`` another output folder, and
+For release 1.0, name its layout and its own constraints:
+
+.. code-block:: sh
+
+   make handoff HANDOFF_RUN=017 HANDOFF_LAYOUT_DIR=build/layout HANDOFF_SDC=sdc/func.sdc
+
+``HANDOFF_LAYOUT_DIR`` names another layout folder (for example
+``HANDOFF_LAYOUT_DIR=build/run017``), ``HANDOFF_SDC`` the functional
+constraints, beside which the other modes' files are taken,
+``HANDOFF_DIR`` another output folder, and
 ``HANDOFF_RUN`` the run name that goes into the manifest (``unrecorded``
 by default). The target never starts the layout flow: it stops if
 ``final.odb`` or ``final.gds`` is missing from the layout folder, so a
 hand-off from a recorded run leaves that run's folder as it is. The
 commands are in ``tools/handoff.mk``, the logs go to
 ``build/handoff/logs`` and the extraction rules of each corner to
-``build/handoff/rules``.
+``build/handoff/rules``. The figures on this page come from release 1.0's
+hand-off of run 017.
 
 .. list-table:: Views in ``build/handoff``
    :header-rows: 1
@@ -68,7 +79,7 @@ Timing models
 -------------
 
 Each model is written in a session of its own, with only its corner's
-libraries loaded. The constraints are ``sdc/func.sdc`` with
+libraries loaded. The constraints are those of ``HANDOFF_SDC`` with
 ``::timing_view`` set, which leaves out the board drivers
 (``set_driving_cell`` and the SRAM data edges), because a driving cell on
 a clock port would be counted into every arc of the model. The session
@@ -164,9 +175,9 @@ timer, and it fails on any missing or unreadable view:
 * Each model's port arcs match flat timing at the same corner.
 
 For the last item, the timer reads the corner's kit libraries, the
-netlist, the corner's SPEF and ``sdc/func.sdc`` without board drivers. In
-a second session it reads the model alone inside a top with the chip's
-ports, and the same constraints. In both sessions it finds the worst
+netlist, the corner's SPEF and the constraints of ``HANDOFF_SDC`` without
+board drivers. In a second session it reads the model alone
+inside a top with the chip's ports, and the same constraints. In both sessions it finds the worst
 setup and hold path of each compared port and works out the arc as the
 model defines it. For an input, the setup arc is the data delay from the
 port less the capture clock's latency plus the register's setup time, and

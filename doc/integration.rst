@@ -141,11 +141,15 @@ Forwarded clocks
 leave the chip through 16 mA output pads, as the data they go with does.
 Both have a 50% duty cycle, and every rising edge of ``ts_clk`` comes from
 the same ``core_clk`` edge as a rising edge of ``sram_clk``, one in four.
-Each data output on a forwarded clock is launched by
-the core edge that raises that clock, and reaches its pin after the clock
-reaches its own pin. At the pins, the data therefore changes just after the
-rising edge of its clock, and the receiver samples it at the next rising
-edge. The skew between the ``sram_clk`` and ``ts_clk`` pins has not been
+The SRAM outputs are launched by the core edge that raises ``sram_clk``
+and reach their pins after the clock reaches its own, so at the pins they
+change just after the rising edge of ``sram_clk``. The stream outputs are
+launched one core edge (8.7 ns) after the edge that raises ``ts_clk``, at
+an edge where ``sram_clk`` falls, so that no SRAM output switches with
+them, and they change about 8.7 ns after the rising edge of ``ts_clk`` at
+the pins. Each receiver samples at the next rising edge of its clock.
+Release 1.0 launched the stream outputs at the edge that raises
+``ts_clk``. The skew between the ``sram_clk`` and ``ts_clk`` pins has not been
 analysed, and nothing on the board should rely on it.
 
 Both forwarded clocks stop low while ``rst_n`` is low and keep running

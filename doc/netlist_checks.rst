@@ -53,6 +53,14 @@ MBIST checks take the synthesized netlist ``build/synth/chepstow.v`` by
 default, and you can name a layout netlist instead, for example
 ``make mbist-sim MBIST_NETLIST=build/layout/final.v``.
 
+Release 1.1's checks run in the patched copy ``build/eco/src``, whose
+testbenches know the new bus cycle, on the ECO's netlist, chains and layout
+in ``build/eco/layout``, with work files in ``build/eco/netlist``. The reset
+check takes the patched copy's synthesized netlist and the ECO's
+``final.v``. ``make eco-signoff-checks`` runs them all, together with the
+ECO's equivalence, dead time and bounce checks, and ``make eco-faults`` runs
+the scan shift check on release 1.0's netlist, where it must fail.
+
 Scan shift
 ----------
 
@@ -67,6 +75,15 @@ For each chain the testbench finds the number of shift cycles after which
 the output repeats the input, over at least 128 compared bits. The chain
 passes when that number equals its length in the chain list. The script
 prints each chain's length and result.
+
+The testbench also looks at ``sram_dq`` at every falling ``core_clk`` edge
+while ``test_mode`` is high, and fails when any of the 16 pads drives it,
+because the tester owns those pins in capture and shift. It prints
+``sram_dq: released on every tester cycle in test mode: PASS``, or the
+number of tester cycles on which the chip drove the bus. Release 1.0's
+netlist drives ``sram_dq`` on 4,279 tester cycles, since its pad enable is a
+scan flop that shifts random data, and release 1.1's on none (Design
+review, row 17). Release 1.0's testbench had no such check.
 
 A chain stitched in rising group order moves a bit through two segments in
 one shift cycle at every rising hand-off, so it comes out early. A cut chain
@@ -188,6 +205,13 @@ in ns from the forwarded clock's rising edge at its pad. An output then adds
 its ramp only from its earliest change to its latest change plus its edge,
 and the figure is the highest sum over time. ``spi_miso``, which is
 asynchronous, is counted at every time. ``make signoff`` runs it this way.
+
+With ``--classes`` the script sums each class of core edge alone, with its
+own outputs and their switching windows in each mode from
+``scripts/edge_times.tcl``. The classes of each release are listed in
+``scripts/ssn_classes_1.0.toml`` and ``scripts/ssn_classes_1.1.toml``,
+those of release 1.1 as the chip testbench checks them (Verification, Edge
+classes). ``make eco-ssn`` runs it on the ECO's layout.
 
 The timed estimate was seen to tell the two cases apart on two layouts of
 ``tests/cases/ssn_times``. On ``no_offsets.txt`` (trial layout 016a, every
@@ -434,6 +458,16 @@ The whole ``make equivalence`` on the placed netlist, core synthesis
 included, took 36 s. With the budgets above, the two units take at most 12
 minutes even when neither is decided, and a time-out stops a checker that
 overruns its budget by two minutes.
+
+Release 1.1
+~~~~~~~~~~~
+
+``make eco-equivalence`` runs the check in the patched copy, on the ECO's
+routed netlist (``build/eco/layout/final.v``) against the patched RTL, with
+``test_mode`` held at 0 and its work in ``build/eco/equivalence``. Both the
+core and the pad ring unit are proved equal. The core unit holds
+``test_mode`` at 0, so it does not cover the gating of the ``sram_dq`` pad
+enable in test mode, which the scan shift check covers.
 
 Seeing the check fail
 ~~~~~~~~~~~~~~~~~~~~~

@@ -36,8 +36,8 @@ Data flow
      - ``core_clk``
      - 2,500
    * - ``xsram_if``
-     - External SRAM port, forwarded 57.5 MHz clock, read and write
-       scheduling with bus turnaround
+     - External SRAM port, forwarded 57.5 MHz clock, visits of a read, a
+       turnaround, a gap and a write
      - ``core_clk``
      - 700
    * - ``demap``
@@ -111,6 +111,16 @@ advances the pointer modulo L(b). Branch 51 has no cells and passes its symbol
 straight through. A datapath reset sets every pointer to 0 and the commutator
 to branch 0, and the commutator is also set to branch 0 at every frame mark.
 The highest address used is 1,326 M - 1, which is 954,719 at M = 720.
+
+A visit takes four ``sram_clk`` cycles (read, turnaround, gap and write), so
+the bus serves 57.5 MHz / 4 = 14.375 million visits a second. At the peak
+rate the deinterleaver needs one visit for each data symbol, 7.56 Msymbols/s
+x 3,744 / 4,200 = 6.74 million a second, which keeps the bus about 47% busy.
+The sustained bench run measures 46.0% (``FIGURE
+sram_bus_occupancy_pct``), a little less, because branch 51 needs no visit.
+Release 1.0's visits took three cycles and had no gap, which let the chip
+drive ``sram_dq`` while the SRAM was still turning off (see the integration
+notes, External SRAM).
 
 A symbol is stored as one 16-bit word: I in bits 5:0, Q in bits 11:6, channel
 state in bits 13:12, and bits 15:14 zero.
@@ -360,7 +370,8 @@ Clocks
    * - ``ts_clk``
      - port ``ts_clk``, ``core_clk`` / 8
      - 69.565 ns
-     - Forwarded. The stream pins are timed against it at the pin
+     - Forwarded. The stream pins are timed against it at the pin, and
+       launched one ``core_clk`` period after its rising edge
    * - ``shift_clk0`` to ``shift_clk3``
      - the four group clock gates
      - 40 ns, rising at 0, 10, 20 and 30 ns

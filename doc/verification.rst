@@ -24,7 +24,9 @@ Testbench
    * - ``ext_sram``
      - The 1M x 16 flow-through SRAM of the interface description. Cells that
        the preload does not list read 0. Read data is driven from a random
-       time of up to 8.7 ns after the edge, with random data before it
+       time of up to 8.7 ns after the edge, with random data before it. The
+       outputs turn on and off at the limits of the SRAM requirements, and
+       any overlap with the chip's drive fails the run
    * - ``tdi_checker``
      - Replays the deinterleaver of the specification on the symbols sent and
        checks the address and data of every SRAM write
@@ -33,7 +35,9 @@ Testbench
        interface description. MISO is sampled at the rising edge
    * - ``ts_monitor``
      - Samples ``ts_valid``, ``ts_sync`` and ``ts_data`` at each rising edge of
-       the ``ts_clk`` pin and compares every byte with the expected stream
+       the ``ts_clk`` pin and compares every byte with the expected stream.
+       The pins may change only one ``core_clk`` period after a rising edge
+       of ``ts_clk``, or to 0 when a reset asserts
 
 ``core_clk`` runs at the period given by ``+period_ns`` (8.696 ns in every
 run), ``sym_clk`` at 33.069 ns with a random phase, and ``spi_sclk`` at
@@ -58,9 +62,19 @@ the first broken rule and counts the rest.
 * The chip drives ``sram_dq`` only in write cycles. The testbench pulls the
   bus weakly to a pattern that changes every cycle, so that a chip that
   drives the bus outside a write, or during read data, is seen.
-* No write directly follows a read cycle, ``sram_oe_n`` is low only in a read
-  cycle or the data phase that follows it, and it is low throughout that data
-  phase.
+* The chip and the SRAM never drive ``sram_dq`` at once. ``ext_sram`` turns
+  its outputs on 1.0 ns (tCLZ) after the edge that samples a read, and
+  keeps them on until 5.0 ns (tCHZ) after the edge that samples a write or
+  deselect, or 5.0 ns (tOHZ) after ``sram_oe_n`` rises. Just after every
+  ``core_clk`` edge it turns its own drive off for a moment and flips the
+  weak pull, so that every bit the chip drives is seen, and it reports
+  ``contention on sram_dq`` when the chip drives while the SRAM's outputs
+  are on, at that probe or at the SRAM's turn-on.
+* Every visit is read, turnaround, gap and write. A read is followed by a
+  turnaround with the SRAM deselected and ``sram_oe_n`` low, a turnaround by
+  a gap with all three controls high, and every write comes after a gap.
+  ``sram_oe_n`` is low only in a read cycle or the data phase that follows
+  it, and it is low throughout that data phase.
 * Every address lies below 1,326 M.
 * Every write goes to the cell that the deinterleaver formula gives for the
   next symbol sent, with that symbol's value, and the cell was read before.
@@ -72,6 +86,56 @@ the first broken rule and counts the rest.
   read is 0.
 * ``ts_sync`` is never high without ``ts_valid``, and no packet is longer
   than 188 bytes.
+* The outputs that change at one core edge belong to one class of edge
+  (below), and every output but ``sram_dq`` and ``spi_miso`` changes only at
+  a rising ``core_clk`` edge.
+
+Edge classes
+~~~~~~~~~~~~
+
+Just after every rising ``core_clk`` edge the testbench compares the
+outputs with those after the edge before. The set that changed must fit
+one class. The bounce estimate takes the same classes, each with its own
+outputs (Netlist checks, I/O bounce).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Edge
+     - Outputs that may change
+   * - read start
+     - ``sram_clk`` rises
+     - ``sram_addr``, the three controls, and the data pads released
+   * - write start
+     - ``sram_clk`` rises
+     - ``sram_ce_n``, ``sram_we_n`` and the data pads, the address held
+   * - turnaround
+     - ``sram_clk`` rises
+     - ``sram_ce_n``
+   * - gap
+     - ``sram_clk`` rises
+     - ``sram_oe_n``
+   * - write end
+     - ``sram_clk`` rises
+     - ``sram_ce_n``, ``sram_we_n``, and the data pads released
+   * - stream
+     - ``sram_clk`` falls, one edge after ``ts_clk`` rose
+     - ``ts_data``, ``ts_valid``, ``ts_sync``
+   * - datapath reset
+     - any, shortly after a write that sets ``CTRL.dp_reset`` or
+       ``MBIST_CTRL.start``
+     - every SRAM and stream output, to its idle value
+
+``sram_clk``, ``ts_clk`` and ``spi_miso`` may change at any edge. A data pad
+that turns off is counted as released, since it drives no edge. At the end
+of each run the testbench prints a line that gives, for each class, the
+number of edges and the most outputs that changed at one of them, and the
+number of edges outside the classes, which must be 0::
+
+   BENCH edge classes: read start ... edges, up to ... outputs; ...; 0 edges outside the classes
+
+A class ``mixed`` is printed only when some edge fits no class.
 
 At the end of a case the testbench waits until the whole expected stream
 has arrived and the stream has been idle for 100 ``ts_clk`` cycles. It then
@@ -103,8 +167,13 @@ findings are cited by their number in that document's table.
      - Six whole 64QAM frames at the real symbol timing with header gaps,
        two at each rate, at 7 iterations. After each rate's frames it reads
        ``BLOCK_CYCLES`` and ``BLOCK_CYCLES_MAX``, and prints ``FIGURE
-       ldpc_block_cycles`` with the largest. It fails above 21,296 cycles
-     - Throughput requirement, findings 1 to 3, and the activity for power
+       ldpc_block_cycles`` with the largest. It fails above 21,296 cycles.
+       From the mark of the second frame to the mark of the last it counts
+       the busy ``sram_clk`` cycles (select, ``sram_oe_n`` low, or a gap) and
+       prints their share as ``FIGURE sram_bus_occupancy_pct``, and it fails
+       unless there are four for each visit
+     - Throughput requirement, SRAM bandwidth, findings 1 to 3, and the
+       activity for power
    * - ``qam_mix``
      - 16QAM rates 0.6 and 0.8, 4QAM rate 0.4 and 64QAM rate 0.4, with the
        mode changed at each frame mark
@@ -170,7 +239,27 @@ testbench with Verilator, takes the design files and the runs from
 ``design.json`` (the runs are also listed in ``tb/runs.txt``), and prints
 each run's result and time. Set ``BENCH_BUILD`` to choose the build folder,
 ``JOBS`` for the number of runs side by side, and ``PERIOD_NS`` to change the
-``core_clk`` period.
+``core_clk`` period. ``DESIGN_FILES`` and ``RUNS`` (plusargs, one run a line)
+take the place of the design files and runs of ``design.json``.
+
+The testbench and the unit testbenches of release 1.1 come from
+``eco/release-1.1.patch`` and run in the patched copy that ``make eco-src``
+writes to ``build/eco/src`` (``make eco-bench``). The unit tests of ``tdi``
+and ``ts_out`` check the new bus cycle and stream launch at the unit (see
+the specification, Stream units, Unit tests).
+
+Release 1.0 on this testbench
+-----------------------------
+
+Release 1.0's testbench modelled no SRAM turn-off time, so it passed a chip
+that drove ``sram_dq`` while the SRAM was still turning off.
+``tb/check_release_1_0.sh`` runs the ``short_frame`` run of the present
+testbench on release 1.0's RTL, and passes only when that run fails and
+reports ``contention on sram_dq``. ``make eco-faults`` runs it on the
+repository's own sources, with the other demonstrations of release 1.0's
+faults. The edge class monitor fails release 1.0 too, at every write
+that follows a read and at every change of the stream pins, which share an
+edge with the SRAM pins there.
 
 Reading the rules
 -----------------
@@ -186,6 +275,10 @@ readings.
   frames, so the reset is made once they have arrived.
 * After a chip reset or MBIST, the testbench reloads the SRAM preload and
   restarts the case, because the deinterleaver pointers start again from 0.
+* A datapath reset may idle the SRAM and stream outputs all at one edge.
+  The edge class monitor takes such an edge as the datapath reset class
+  from the start of a write that sets ``CTRL.dp_reset`` or
+  ``MBIST_CTRL.start`` until 50 ``core_clk`` cycles after its end.
 * The MBIST start write and a status read may each take effect one
   ``core_clk`` edge late, so the run length is checked with a cycle of play
   on each side. The testbench counts ``core_clk`` edges from the start
@@ -257,3 +350,7 @@ passes with no survivor.
 The clear of lane 0's minimum ring survived an earlier run; the ``qam_mix``
 run now starts from a random state and decodes its first frame at one
 iteration, and catches it.
+
+On release 1.1's patched RTL the sign-off command measures 99.655% of
+lines and 99.334% of branches covered, and the testbench catches 30 of 30
+mutants over all modules and 20 of 20 in control logic.

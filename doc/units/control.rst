@@ -68,7 +68,7 @@ Forwarded clocks
 ~~~~~~~~~~~~~~~~
 
 A three-bit divider on ``group_clk[1]`` makes both forwarded clocks from flops,
-with a phase enable for the units that launch data against them.
+with phase enables for the units that launch data against them.
 
 .. list-table::
    :header-rows: 1
@@ -85,10 +85,17 @@ with a phase enable for the units that launch data against them.
      - 8 core cycles
      - ``ts_phase``
      - whose closing edge raises ``ts_clk`` (divider at 7)
+   * - ``ts_clk``
+     - 8 core cycles
+     - ``ts_launch``
+     - after that one, whose closing edge lowers ``sram_clk`` (divider at 0)
 
 ``ts_clk`` is high for divider values 0 to 3, so it rises together with
-``sram_clk``. The divider is cleared by the chip reset alone, so both clocks
-stop low while ``rst_n`` is low and keep running through a datapath reset.
+``sram_clk``. ``ts_out`` loads the stream pins on ``ts_launch``, one core
+edge after the edge that raises ``ts_clk``, where no SRAM pin changes.
+Release 1.0 had no ``ts_launch`` output and loaded them on ``ts_phase``.
+The divider is cleared by the chip reset alone, so both clocks stop low
+while ``rst_n`` is low and keep running through a datapath reset.
 
 Resets and synchronizers
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -261,7 +268,7 @@ Pads
    * - ``sram_addr``, ``sram_clk``, ``sram_ce_n``, ``sram_we_n``,
        ``sram_oe_n``, ``ts_*``, ``spi_miso``
      - ``sg13g2_IOPadOut16mA``
-   * - ``sram_dq``, enabled by ``sram_dq_oe``
+   * - ``sram_dq``, enabled by ``sram_dq_en`` of ``xsram_if``
      - ``sg13g2_IOPadInOut16mA``
    * - ``u_pad_vdd_west``, ``u_pad_vdd_north``, ``u_pad_vdd_east``,
        ``u_pad_vdd_south``
@@ -279,6 +286,13 @@ edge. One of the three IOVDD pads of the plan is an IOVSS pad for the same
 reason. Supply pads carry ``(* keep *)``. The supply pins of every pad cell
 (``iovdd``, ``iovss``, ``vdd``, ``vss``) are left open in the RTL and are tied
 to their nets by the layout flow.
+
+The 16 ``sram_dq`` pads take their enable from ``sram_dq_en`` of
+``xsram_if``, which is the drive register gated with ``test_mode`` low, so
+the chip never drives ``sram_dq`` in scan capture or shift and the tester
+owns those pins. In release 1.0 the enable came from the drive register
+alone, a group 1 scan flop, which in shift drove the pads whenever a 1
+passed through it.
 
 With ``test_mode`` high, ``ts_data[i]`` carries ``scan_out[i]``. The selection is
 made by kit cells ``u_core/g_scan_out[i].u_mux``, whose ``A1`` input is tied
@@ -365,3 +379,7 @@ as it goes.
    * - ``mbist_tb`` on a corrupted model
      - A copy of the single-port model that aliases addresses fails macros 8
        to 13
+
+``clk_rst_tb`` does not check ``ts_launch``. The chip testbench checks it at
+the pins, where the stream outputs must change one ``core_clk`` period after
+each rising edge of ``ts_clk`` (Verification, Checks in every run).

@@ -23,7 +23,7 @@ LLR ring drop data, and both report it.
    * - ``tdi`` with ``xsram_if``
      - symbols
      - deinterleaved symbols, ``frame_mark`` pulse
-     - one symbol every 6 core cycles (19 Msymbols/s)
+     - one symbol every 8 core cycles (14.375 Msymbols/s)
    * - ``demap``
      - deinterleaved symbols
      - ring words of 25 LLRs with block framing
@@ -118,8 +118,10 @@ External SRAM port
 
 ``xsram_if`` changes its pin registers only at core edges that close a cycle
 with ``sram_phase`` high, which are the edges that raise ``sram_clk``. Each
-request from the deinterleaver is one read of the cell, a turnaround cycle and
-one write of the same cell:
+request from the deinterleaver is a visit of four cycles: a read of the cell,
+a turnaround, a gap and a write of the same cell. The bus state ``bus_q``
+steps through ``BUS_READ``, ``BUS_TURN``, ``BUS_GAP`` and ``BUS_WRITE``, and
+rests in ``BUS_IDLE``.
 
 .. list-table:: Bus cycles, one ``sram_clk`` period each
    :header-rows: 1
@@ -142,6 +144,12 @@ one write of the same cell:
      - 0
      - 0
      - The SRAM drives the read data
+   * - Gap
+     - 1
+     - 1
+     - 1
+     - 0
+     - Nobody drives ``sram_dq`` while the SRAM turns its outputs off
    * - Write
      - 0
      - 0
@@ -155,20 +163,49 @@ one write of the same cell:
      - 0
      -
 
+``sram_dq_oe`` is the drive register. The pad enable ``sram_dq_en`` is that
+register gated with ``test_mode`` low, because in shift the register takes
+scan data at every group 1 edge and would drive the 16 data pads against the
+tester. The chip therefore never drives ``sram_dq`` in scan capture or shift.
+
 ``sram_oe_n`` is low with the read and stays low through the turnaround cycle,
 because the SRAM drives its data in the cycle after it samples the read. The
 read data is captured at the edge that ends the turnaround cycle, which is the
 second core edge after the ``sram_clk`` edge at which the SRAM sampled the read.
-The constraints time this capture as a two-cycle path. An assertion
-(``a_capture_on_phase``) checks that the capture register loads only at an edge
-that closes a ``sram_phase`` cycle, two core cycles after the previous one.
+The constraints time this capture as a two-cycle path. The gap cycle gives the
+SRAM one whole ``sram_clk`` period after that edge to let go of the bus before
+the chip drives it. The requirements on the SRAM's turn-off time and the dead
+times that follow are given in the integration notes (External SRAM, SRAM
+requirements and dead time).
 
-A request costs three ``sram_clk`` cycles, six core cycles, and a new read may
+.. list-table:: Assertions in ``xsram_if``
+   :header-rows: 1
+
+   * - Assertion
+     - Checks
+   * - ``a_capture_on_phase``
+     - The capture register loads only at an edge that closes a
+       ``sram_phase`` cycle, two core cycles after the previous one
+   * - ``a_drive_only_in_write``
+     - ``sram_dq_oe`` is set only in ``BUS_WRITE``, with the SRAM selected
+       for a write and ``sram_oe_n`` high
+   * - ``a_gap_before_write``
+     - At the end of the gap cycle the SRAM is deselected, ``sram_oe_n`` is
+       high and the drive register is off
+   * - ``a_no_drive_in_test_mode``
+     - ``sram_dq_en`` is low while ``test_mode`` is high
+
+A request costs four ``sram_clk`` cycles, eight core cycles, and a new read may
 follow a write at once. A one-entry request register lets the deinterleaver
-prepare the next address during the write, so the pair sustains one symbol every
-6.0 core cycles against the 15.2 needed at 7.56 Msymbols/s. While the datapath is
-in reset the pins hold their reset values: ``sram_ce_n``, ``sram_we_n`` and
-``sram_oe_n`` high, ``sram_dq`` released and ``sram_addr`` at 0.
+prepare the next address during the visit, so the pair sustains one symbol
+every 8.0 core cycles against the 15.2 needed at 7.56 Msymbols/s. While the
+datapath is in reset the pins hold their reset values: ``sram_ce_n``,
+``sram_we_n`` and ``sram_oe_n`` high, ``sram_dq`` released and ``sram_addr``
+at 0.
+
+Release 1.0 had no gap cycle. Its write followed the turnaround at once, so
+a visit took three cycles and six core cycles, and its pad enable was the
+drive register itself, also in test mode.
 
 Demapper and block framing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,10 +307,30 @@ the seed 100101010000000 (r1 to r15) for the bit that carries
 ``in_frame_start``, and assembles bytes with the first bit as the MSB. Packets
 are counted from each ``in_block_start``, so the first byte of a block starts a
 packet. Bytes wait in a four-entry queue with a sync flag (first byte of a
-packet) and a last flag (byte 188). At each edge that closes a ``ts_phase``
-cycle the pins take the next byte with ``ts_valid`` set, or go to 0. A packet is
-counted (``packet_sent``) when its last byte goes to the pins, and a first byte
-other than 0x47 pulses ``sync_error`` as it goes to the pins.
+packet) and a last flag (byte 188). At each edge that closes a ``ts_launch``
+cycle the pins take the next byte with ``ts_valid`` set, or go to 0. That edge
+comes one core edge after the edge that raises ``ts_clk``. It lowers
+``sram_clk``, so no SRAM pin switches together with the stream pins, and the
+receiver samples the byte at the next rising edge of ``ts_clk``, seven core
+cycles after the launch. The constraints time the stream pins with a
+seven-cycle multicycle path, which two assertions back:
+
+.. list-table:: Assertions in ``ts_out``
+   :header-rows: 1
+
+   * - Assertion
+     - Checks
+   * - ``a_launch_after_phase``
+     - From the second cycle after reset, ``ts_launch`` is high exactly in
+       the cycle after a ``ts_phase`` cycle
+   * - ``a_pins_on_launch``
+     - ``ts_data``, ``ts_valid`` and ``ts_sync`` change only at an edge
+       that closes a ``ts_launch`` cycle
+
+A packet is counted (``packet_sent``) when its last byte goes to the pins, and
+a first byte other than 0x47 pulses ``sync_error`` as it goes to the pins.
+Release 1.0 loaded the pins at the edge that raises ``ts_clk``, an edge at
+which the SRAM pins switch too, with an eight-cycle path.
 
 Ports
 ~~~~~
@@ -318,12 +375,12 @@ wrappers. The ring and store port lists are fixed by the decoder.
      - ``frame_mark``
      - status pulse
    * - ``xsram_if``
-     - ``sram_phase``
-     - phase enable from clk_rst
+     - ``sram_phase``, ``test_mode``
+     - phase enable from clk_rst, and the ``test_mode`` pin
    * - ``xsram_if``
      - ``sram_addr[19:0]``, ``sram_ce_n``, ``sram_we_n``, ``sram_oe_n``,
-       ``sram_dq_out[15:0]``, ``sram_dq_oe``, ``sram_dq_in[15:0]``
-     - pads (``sram_dq_oe`` enables the bidirectional pads)
+       ``sram_dq_out[15:0]``, ``sram_dq_en``, ``sram_dq_in[15:0]``
+     - pads (``sram_dq_en`` enables the bidirectional pads)
    * - ``demap``
      - ``cfg``
      - ``frame_cfg_t`` from the register file
@@ -347,8 +404,8 @@ wrappers. The ring and store port lists are fixed by the decoder.
      - ``bch_corrected``, ``bch_failed``
      - status pulses
    * - ``ts_out``
-     - ``ts_phase``
-     - phase enable from clk_rst
+     - ``ts_phase``, ``ts_launch``
+     - phase enables from clk_rst
    * - ``ts_out``
      - ``ts_data[7:0]``, ``ts_valid``, ``ts_sync``
      - pads (``ts_data`` through the scan-out mux)
@@ -360,7 +417,8 @@ Unit tests
 ~~~~~~~~~~
 
 ``tests/units/run.sh`` builds each testbench with the simulator and runs it. You
-can give a build folder as its argument (by default ``build/units``). It prints
+can give a build folder as its argument (by default ``build/units``), and set
+``RTL_DIR`` to test another copy of the RTL. It prints
 the progress of each test and ends with ``stream units: PASS`` or ``FAIL``, and
 its exit code is 1 if any test fails or cannot be built. The tests of the ring,
 the store and the BCH decoder use the kit's SRAM models.
@@ -380,9 +438,14 @@ the store and the BCH decoder use the kit's SRAM models.
      - With ``xsram_if`` and a flow-through SRAM model: every write address and
        value against the deinterleaver formulas, every output symbol against a
        reference model over 14,000 symbols (cells written and read back), no
-       access before the first mark, realignment after short frames, no write
-       directly after a read, ``sram_dq`` and ``sram_oe_n`` rules, pins in
-       reset, a datapath reset in mid-traffic, the rate. Run at M = 240 and 720
+       access before the first mark, realignment after short frames, every
+       visit as read, turnaround, gap and write with the address held,
+       ``sram_dq`` and ``sram_oe_n`` rules, pins in reset, a datapath reset in
+       mid-traffic, the rate. The model drives from 1 ns after the edge that
+       samples a read until 5 ns after the edge that ends its data cycle, and
+       any overlap with ``sram_dq_en`` is a contention error. A stretch of
+       ``test_mode`` in mid-frame, with write cycles in it, must leave the bus
+       released, and a reset follows it. Run at M = 240 and 720
    * - ``demap``
      - Hand-computed LLRs for 4, 16 and 64QAM at every channel state, all LLRs
        of nine blocks against a reference, 3, 2 and 1 blocks a frame, block
@@ -399,9 +462,11 @@ the store and the BCH decoder use the kit's SRAM models.
    * - ``ts_out``
      - Descrambler output 03 F6 08 34 30 B8 A3 93 for zero input, reseeding at
        a frame, packets of 2, 3 and 4 a block, ``ts_sync``, the sync error
-       count, pins changing only at ``ts_clk`` edges, pins at 0 in reset
+       count, pins changing only at the core edge after a rising ``ts_clk``
+       and changing at least once, pins at 0 in reset
 
-Each test was seen to fail with a bug planted in a copy of its unit.
+Each test of release 1.0 was seen to fail with a bug planted in a copy of its
+unit.
 
 Size and timing
 ~~~~~~~~~~~~~~~
