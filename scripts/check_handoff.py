@@ -49,6 +49,10 @@ failures = []
 started = time.time()
 
 
+# Functional constraints of the release whose views are checked
+SDC_FILE = os.path.join(PROJECT_DIR, "sdc", "func.sdc")
+
+
 def report(message):
     print(f"[{time.time() - started:6.1f} s] {message}", flush=True)
 
@@ -359,7 +363,7 @@ def port_arcs(view, corner, files, work_dir):
         handle.write(f"set view {view}\nset libs {{{' '.join(libs)}}}\n")
         handle.write(f"set netlist {netlist}\nset top {top}\n")
         handle.write(f"set spef {files.get(f'chepstow_{corner}.spef', '')}\n")
-        handle.write(f"set sdc {os.path.join(PROJECT_DIR, 'sdc', 'func.sdc')}\n")
+        handle.write(f"set sdc {SDC_FILE}\n")
         handle.write(f"set ports {{{ports}}}\n")
         handle.write(f"source {os.path.join(PROJECT_DIR, 'scripts', 'handoff_arcs.tcl')}\n")
     text = run_tool(["sta", "-no_init", "-no_splash", "-threads", "4", "-exit", script],
@@ -443,7 +447,14 @@ def main():
     parser.add_argument("--dir", required=True, help="folder of the views and the manifest")
     parser.add_argument("--work", help="folder for the check's scripts and logs (default DIR/check)")
     parser.add_argument("--tolerance-ps", type=float, default=50.0, help="largest arc difference, in ps")
+    parser.add_argument("--sdc", help="functional constraints of the layout (default sdc/func.sdc)")
     args = parser.parse_args()
+    global SDC_FILE
+    if args.sdc:
+        SDC_FILE = os.path.abspath(args.sdc)
+    if not os.path.isfile(SDC_FILE):
+        fail(f"no constraints {SDC_FILE}")
+        return 1
     work_dir = args.work or os.path.join(args.dir, "check")
     os.makedirs(work_dir, exist_ok=True)
 
