@@ -41,7 +41,7 @@ handoff-views:
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --layout-dir $(HANDOFF_LAYOUT_DIR) --run $(HANDOFF_RUN)
 
 handoff-check:
-	python3 scripts/check_handoff.py --dir $(HANDOFF_DIR)
+	python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --sdc $(HANDOFF_SDC)
 
 # Show the check failing on each bad hand-off
 # Each case names views of a good hand-off to stand in for others; they
@@ -65,7 +65,7 @@ handoff-check-bad:
 	    rm $$bad_dir/$$target && ln $(HANDOFF_DIR)/$$source $$bad_dir/$$target || exit 1; \
 	  done || exit 1; \
 	  python3 scripts/handoff_manifest.py --dir $$bad_dir --layout-dir $(HANDOFF_LAYOUT_DIR) --run $(HANDOFF_RUN)-$$name > $$bad_dir.log 2>&1 || { cat $$bad_dir.log; exit 1; }; \
-	  if python3 scripts/check_handoff.py --dir $$bad_dir >> $$bad_dir.log 2>&1; then \
+	  if python3 scripts/check_handoff.py --dir $$bad_dir --sdc $(HANDOFF_SDC) >> $$bad_dir.log 2>&1; then \
 	    tail -5 $$bad_dir.log; echo "handoff-check-bad: the check passed the bad hand-off $$name"; exit 1; \
 	  fi; \
 	  sed -n '/^check_handoff: FAILED/,$$p' $$bad_dir.log; \
