@@ -473,9 +473,21 @@ proc destroy_touched_wires {} {
 puts "ECO: [destroy_touched_wires] wires of [array size touched] touched nets dropped"
 global_route -end_incremental
 
-# Repair limits and hold on the patched nets
-# The released cells keep their size and place, so only buffers and
-# delay cells are added.
+# Route the patched nets
+# Repair then times the routed wires, as release 1.0's own ECO stage did,
+# so that it mends only what the patch really broke.
+set drc_file $layout_dir/eco_drc.rpt
+detailed_route \
+  -output_drc $drc_file \
+  -bottom_routing_layer $lowest_signal_layer \
+  -top_routing_layer $highest_signal_layer \
+  -verbose 1
+array unset touched
+extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+
+# Repair limits, setup and hold on the routed patch
+# The released cells keep their size and place, so repair adds buffers and
+# delay cells and sizes only the new cells.
 proc hold_released {flag} {
   foreach inst [$::block getInsts] {
     set master [$inst getMaster]
@@ -485,23 +497,21 @@ proc hold_released {flag} {
   }
 }
 hold_released 1
-estimate_parasitics -global_routing
-report_scenes "Slack after the patch, global routes"
+report_scenes "Slack after the patch, routed"
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 global_route -start_incremental
 repair_design
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 set before_hold [dict create]
 foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
 }
 repair_timing -hold -hold_margin 0.03
-# The pad margin is wider than release 1.0's 0.1 ns, since this repair
-# times the estimated wires: 0.1 ns left sram_dq[8] 5 ps short once routed.
 set pad_delay_cell sg13g2_dlygate4sd3_1
-pad_hold_repair 0.25 $pad_delay_cell {estimate_parasitics -global_routing}
+pad_hold_repair 0.1 $pad_delay_cell {}
 
 # Put back any released cell that repair shifted or resized
 set restored 0
@@ -555,8 +565,7 @@ foreach inst $added {
 }
 close $channel
 
-# Route the touched nets
-set drc_file $layout_dir/eco_drc.rpt
+# Route the nets that repair touched
 detailed_route \
   -output_drc $drc_file \
   -bottom_routing_layer $lowest_signal_layer \
