@@ -483,7 +483,17 @@ detailed_route \
   -top_routing_layer $highest_signal_layer \
   -verbose 1
 array unset touched
-extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+
+# Time setup and limits at max RC and hold at min RC
+# Sign-off times the slow corner with the capacitance 12% up and the fast
+# one 12% down. Repair at the kit's nominal rules left 13 pins over the
+# slew limit and a setup path 0.70 ns short at sign-off.
+source $flow_dir/rc_corners.tcl
+set max_rules $layout_dir/rules/rcx_max.rules
+set min_rules $layout_dir/rules/rcx_min.rules
+write_corner_rules max $max_rules
+write_corner_rules min $min_rules
+extract_parasitics -for_timing -ext_model_file $max_rules
 
 # Repair limits, setup and hold on the routed patch
 # The released cells keep their size and place, so repair adds buffers and
@@ -509,6 +519,7 @@ set before_hold [dict create]
 foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
 }
+extract_parasitics -for_timing -ext_model_file $min_rules
 repair_timing -hold -hold_margin 0.03
 set pad_delay_cell sg13g2_dlygate4sd3_1
 pad_hold_repair 0.1 $pad_delay_cell {}
@@ -588,5 +599,7 @@ puts "Router violations left: [detailed_route_num_drvs]"
 
 # Save and time the routed ECO
 save_stage eco 1
-extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-report_scenes "Slack after the ECO"
+extract_parasitics -for_timing -ext_model_file $max_rules
+report_scenes "Slack after the ECO, max RC (setup)"
+extract_parasitics -for_timing -ext_model_file $min_rules
+report_scenes "Slack after the ECO, min RC (hold)"

@@ -38,37 +38,9 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 
 # Scale the extraction rules to the corner
-# The kit's rules hold a single model, and the sign-off corners take its
-# capacitance, coupling and ground alike, 12% up for max RC and 12% down
-# for min RC. Resistance and the RESOVER tables stay as the kit gives them.
-set capacitance_scale [dict get {
-  slow_1p08V_125C 1.12
-  typ_1p20V_25C   1.00
-  fast_1p32V_m40C 0.88
-} $corner]
+source $flow_dir/rc_corners.tcl
 set rules_file $handoff_dir/rules/rcx_$corner.rules
-file mkdir [file dirname $rules_file]
-set kit_rules [open $platform_dir/IHP_rcx_patterns.rules]
-set corner_rules [open $rules_file w]
-set in_capacitance_table 0
-set scaled_rows 0
-while {[gets $kit_rules line] >= 0} {
-  if {[regexp {^Metal \d+ (\w+)} $line -> table_kind]} {
-    set in_capacitance_table [expr {$table_kind ne "RESOVER"}]
-  }
-  if {$in_capacitance_table && [llength $line] == 4 && [string is double -strict [lindex $line 0]]} {
-    lassign $line distance coupling ground resistance
-    set line "$distance [expr {$coupling * $capacitance_scale}] [expr {$ground * $capacitance_scale}] $resistance"
-    incr scaled_rows
-  }
-  puts $corner_rules $line
-}
-close $kit_rules
-close $corner_rules
-if {$scaled_rows == 0} {
-  stop_stage "no capacitance rows in $platform_dir/IHP_rcx_patterns.rules"
-}
-puts "Scaled $scaled_rows capacitance rows by $capacitance_scale into $rules_file"
+write_corner_rules [dict get {slow_1p08V_125C max typ_1p20V_25C nom fast_1p32V_m40C min} $corner] $rules_file
 
 # Extract the routed wires and time with the written file
 set spef_file $handoff_dir/chepstow_$corner.spef
