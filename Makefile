@@ -9,7 +9,7 @@ CI_CORES ?= 12
 # --record for a run whose figures go into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: all tables vectors model-test units bench test signoff-quick mutants early ci signoff signoff-checks signoff-command core-paths antenna-check handoff integration-docs clean FORCE
+.PHONY: all tables vectors model-test units bench test signoff-quick mutants early ci signoff signoff-checks signoff-commands signoff-command core-paths antenna-check handoff integration-docs clean FORCE
 
 all: test
 
@@ -90,11 +90,12 @@ ci:
 	status=$$?; scripts/check_summary.sh $(CI_RESULTS) ci && exit $$status
 
 # Whole flow to GDS, the sign-off command and the project's own checks
-# Release 1.0 and its ECO, release 1.1, are judged alike. The four parts
-# are independent once the layouts exist: make -j4 --output-sync=target
-# signoff runs them side by side, each sign-off command on SIGNOFF_CORES
-# cores, and keeps each part's output together in the log.
-signoff: signoff-checks signoff-command eco-signoff-checks eco-signoff-command
+# Release 1.0 and its ECO, release 1.1, are judged alike. The project's
+# checks of both run beside the sign-off commands (make -j3
+# --output-sync=target signoff keeps each part's output together). The two
+# sign-off commands run one after the other: side by side they took more
+# than the machine's 48 GB, and one was stopped for memory in run 018.
+signoff: signoff-checks eco-signoff-checks signoff-commands
 
 CHECK_RESULTS_FILE := build/signoff-check-results.txt
 signoff-checks: export CHECK_RESULTS := $(abspath $(CHECK_RESULTS_FILE))

@@ -388,23 +388,25 @@ orientation and size of every released cell, and then:
 #. Clocks each new register from the nearest leaf of its sibling's clock
    tree that drives fewer than 8 sinks, so that the leaf stays within the
    fanout limit of 8.
-#. Legalizes the new cells with every released cell locked, and drops the
-   wires of every net whose pins changed.
-#. Repairs slew, load and fanout, then hold with a margin of 0.03 ns, then
-   pad inputs with a margin of 0.25 ns, with every released cell held, so
-   repair adds only buffers and delay cells. The pad margin is wider than
-   in release 1.0's ECO stage because this repair times estimated wires.
+#. Legalizes the new cells with every released cell locked, drops the
+   wires of every net whose pins changed, and routes those nets.
+#. Repairs slew, load and fanout, setup with a margin of 0.05 ns, hold with
+   a margin of 0.03 ns and the pad inputs with a margin of 0.1 ns, on the
+   extracted wires as release 1.0's ECO stage does, with every released
+   cell held, so repair adds buffers and delay cells and sizes only new
+   cells. A first version repaired on global-route estimates and buffered
+   235 nets across the chip (275 cells) that the routed wires do not need.
 #. Puts back any released cell that repair still shifted or resized, and
    legalizes the added cells with the released ones locked.
-#. Routes the touched nets, with up to two rounds of antenna diodes, and
-   reports every scene with extracted parasitics.
+#. Routes the nets that repair touched, with up to two rounds of antenna
+   diodes, and reports every scene with extracted parasitics.
 
 The cells that the ECO adds are listed in ``eco_cells.txt``, and those of
 its hold repair in ``eco_hold_cells.txt``, which the hold share counts with
 release 1.0's hold cells. The only new register is bit 2 of the bus state
 of ``xsram_if``.
 
-.. list-table:: Functional ECO, trial layout of run 018
+.. list-table:: Functional ECO, run 018
    :header-rows: 1
 
    * - Item
@@ -416,9 +418,9 @@ of ``xsram_if``.
    * - Released inputs moved
      - 108
    * - Cells added by repair
-     - 275
+     - 17
    * - Worst setup and hold slack over every scene, before sign-off
-     - +0.098 ns, +0.106 ns
+     - +0.109 ns, +0.088 ns
    * - Chain lengths
      - 1,770 to 1,775
 

@@ -370,12 +370,12 @@ requires at least 0.5 ns at both corners.
      - Write to read
    * - Release 1.1
      - slow
-     - 12.718 ns
-     - 14.163 ns
+     - 11.818 ns
+     - 14.216 ns
    * - Release 1.1
      - fast
-     - 12.284 ns
-     - 16.905 ns
+     - 11.897 ns
+     - 16.910 ns
    * - Release 1.0 (no gap)
      - slow
      - -5.379 ns

@@ -521,7 +521,10 @@ foreach inst [$block getInsts] {
 }
 extract_parasitics -for_timing -ext_model_file $min_rules
 repair_timing -hold -hold_margin 0.03
-set pad_delay_cell sg13g2_dlygate4sd3_1
+# The pad enables' common net takes buffers, not delay cells: one delay
+# cell driving the 16 pads gave them a 3.2 ns edge at max RC, over the
+# 2.5 ns limit.
+set pad_delay_cell sg13g2_buf_8
 pad_hold_repair 0.1 $pad_delay_cell {}
 
 # Put back any released cell that repair shifted or resized

@@ -196,3 +196,10 @@ eco-faults: $(ECO_SRC)/design.json $(LAYOUT_DIR)/final.odb
 	done
 	scripts/expect_failure.sh bounce "ssn: FAIL" $(ECO_FAULTS)/ssn.log \
 	  python3 scripts/ssn_estimate.py --classes scripts/ssn_classes_1.0.toml --edge-times $(ECO_FAULTS)
+
+# Both sign-off commands, one after the other, once both layouts exist
+signoff-commands: $(LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-command || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-command || status=1; \
+	exit $$status
