@@ -210,7 +210,7 @@ and 18.
        the run on any overlap; it fails on release 1.0's RTL
        (``make eco-faults``) and passes on release 1.1's. Dead time from
        the timer (``make eco-dead-time``): -5.38 ns at both corners on
-       release 1.0, 11.90 ns (fast) and 11.82 ns (slow) on release 1.1 (run 018)
+       release 1.0, 12.02 ns (fast) and 12.04 ns (slow) on release 1.1 (run 018)
    * - 16
      - The bounce estimate took all SRAM, stream and SPI outputs as
        switching at one core edge (0.51 V on IOVSS, 0.77 V on IOVDD at the
@@ -253,5 +253,5 @@ and 18.
      - The write-to-read dead time is one period less the chip's latest
        driver release at the pin, plus the SRAM's clock-to-low-impedance
        time
-     - ``make eco-dead-time`` on the ECO's layout: 14.22 ns (slow) and
-       16.91 ns (fast) in run 018, at least 0.5 ns required
+     - ``make eco-dead-time`` on the ECO's layout: 15.03 ns (slow) and
+       17.27 ns (fast) in run 018, at least 0.5 ns required

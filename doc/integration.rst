@@ -370,12 +370,12 @@ requires at least 0.5 ns at both corners.
      - Write to read
    * - Release 1.1
      - slow
-     - 11.818 ns
-     - 14.216 ns
+     - 12.042 ns
+     - 15.026 ns
    * - Release 1.1
      - fast
-     - 11.897 ns
-     - 16.910 ns
+     - 12.018 ns
+     - 17.274 ns
    * - Release 1.0 (no gap)
      - slow
      - -5.379 ns
