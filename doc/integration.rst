@@ -11,9 +11,13 @@ or if you put the chip into a system. The behaviour at the pins and the
 registers is specified in the Chepstow-FEC interface description, and this
 note repeats only what you need to connect and start the chip.
 
-The figures in this note come from run 017, the last full ``make signoff``
-(commit ``e733037``). The chip is not signed off. The open items are listed
-at the end, each with its figure.
+This note describes release 1.1, a functional ECO of release 1.0 that
+changes only the SRAM bus cycle, the ``sram_dq`` pad enable in test mode and
+the stream outputs' launch edge. The figures marked run 018 are release
+1.1's. The others come from run 017 (release 1.0, commit ``e733037``),
+which run 018 repeated, and the ECO leaves them as they were but for
+fractions of a nanosecond at the SRAM pins. Neither release is signed off.
+The open items are listed at the end, each with its figure.
 
 Pinout and bond pads
 --------------------
@@ -275,7 +279,9 @@ after the rising ``sram_clk`` edge (3.770 ns of output setup slack on
 figures come from the enable of the data drivers. If the ``sram_clk``
 trace is longer than the address, control and data traces, the difference
 is taken from the 0.22 ns of hold margin. If it is shorter, the difference
-is taken from the 3.77 ns of setup margin.
+is taken from the 3.77 ns of setup margin. In run 018 (release 1.1) the same figures are 3.897 ns of setup slack
+at the slow corner and 0.162 ns of hold slack at the fast corner, so the
+hold margin for a longer ``sram_clk`` trace is 0.16 ns.
 
 Bus cycles and turnaround
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -191,3 +191,23 @@ table.
      - sign-off ``drc`` and ``lvs`` pass; verdict OPEN (routing, electrical)
      - 1,315,959
      - ``017-release.rst``, ``signoff.csv``
+   * - 018a
+     - ``4c14a59``
+     - release 1.0 and its ECO: ``make -j4 signoff`` in a clean checkout, empty build
+     - +0.150 (1.0); -0.704 (ECO)
+     - 0 (1.0)
+     - +0.085 (1.0)
+     - none
+     - 1.0 passes ``drc`` and ``lvs``; verdict OPEN for 1.0; the ECO fails ``slack`` and ``electrical`` and is stopped for memory
+     - 1,315,959 (1.0)
+     - ``018-release-1.1.rst``
+   * - 018b
+     - ``738efaf``
+     - release 1.1: ECO stages, checks and sign-off with ``--record`` on release 1.0's build
+     - +0.069 ns (bus state to the read capture, func and mbist, slow)
+     - 0
+     - +0.085 ns
+     - none
+     - sign-off ``drc`` and ``lvs`` pass; verdict OPEN (routing, electrical)
+     - 1,316,808
+     - ``018-release-1.1.rst``, ``signoff.csv``
