@@ -13,7 +13,8 @@ ECO_COPIED := design.json Makefile $(shell find rtl sdc tb tests model tools flo
 ECO_CHECK_RESULTS := build/eco-check-results.txt
 
 .PHONY: eco-src eco-synth eco-layout eco-gds eco-bench eco-equivalence eco-backend-check eco-dead-time \
-  eco-edge-times eco-ssn eco-signoff-checks eco-signoff-command eco-faults
+  eco-dead-time-run eco-edge-times eco-ssn eco-ssn-unlisted eco-scan-shift eco-contention eco-signoff-checks \
+  eco-signoff-command eco-faults
 
 # Sources of release 1.1
 # A copy of release 1.0's sources with the ECO's patch applied. The frozen
@@ -121,6 +122,9 @@ eco-backend-check: $(ECO_LAYOUT_DIR)/final.odb
 DEAD_TIME_GAP_CYCLES ?= 1
 
 eco-dead-time: $(ECO_LAYOUT_DIR)/final.odb
+	@$(MAKE) --no-print-directory eco-dead-time-run
+
+eco-dead-time-run:
 	@for corner in slow fast; do \
 	  DEAD_TIME_CORNER=$$corner DEAD_TIME_GAP_CYCLES=$(DEAD_TIME_GAP_CYCLES) $(ECO_PNR) scripts/dead_time.tcl \
 	    > $(ECO_LAYOUT_DIR)/dead_time_$$corner.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/dead_time_$$corner.log; exit 1; }; \
@@ -137,6 +141,20 @@ eco-edge-times: $(ECO_LAYOUT_DIR)/final.odb
 eco-ssn: eco-edge-times
 	python3 scripts/ssn_estimate.py --classes scripts/ssn_classes_1.1.toml --edge-times $(ECO_LAYOUT_DIR)
 
+# The same estimate without the two classes that signoff/pending lists
+eco-ssn-unlisted:
+	python3 scripts/ssn_estimate.py --classes scripts/ssn_classes_1.1.toml --edge-times $(ECO_LAYOUT_DIR) \
+	  --except "datapath reset" --except "capture edge"
+
+# Checks on the files as they stand
+# These take no make prerequisite, so that the sign-off command's faults,
+# planted in a copy of the project and its build, are judged on that copy.
+eco-scan-shift:
+	$(MAKE) -C $(ECO_SRC) --no-print-directory scan-sim $(ECO_NETLIST_ARGS)
+
+eco-contention:
+	cd $(ECO_SRC) && tools/bench_4state.sh $(abspath $(ECO_DIR))/contention sustained
+
 # Project checks on the ECO's layout
 # The netlist checks run in the patched copy, whose benches know the new
 # bus cycle, on the ECO's netlist, chains and GDS.
@@ -146,20 +164,24 @@ eco-signoff-checks: export CHECK_RESULTS := $(abspath $(ECO_CHECK_RESULTS))
 
 eco-signoff-checks: $(ECO_LAYOUT_DIR)/final.gds
 	@rm -f $(ECO_CHECK_RESULTS)
-	$(LISTED) eco_backend_check $(MAKE) --no-print-directory eco-backend-check
-	$(LISTED) eco_equivalence $(MAKE) --no-print-directory eco-equivalence
-	$(LISTED) eco_scan_shift $(MAKE) -C $(ECO_SRC) --no-print-directory scan-sim $(ECO_NETLIST_ARGS)
-	$(LISTED) eco_reset_4state $(MAKE) -C $(ECO_SRC) --no-print-directory reset-sim $(ECO_NETLIST_ARGS) \
+	-$(LISTED) eco_backend_check $(MAKE) --no-print-directory eco-backend-check
+	-$(LISTED) eco_equivalence $(MAKE) --no-print-directory eco-equivalence
+	-$(LISTED) eco_scan_shift $(MAKE) --no-print-directory eco-scan-shift
+	-$(LISTED) eco_reset_4state $(MAKE) -C $(ECO_SRC) --no-print-directory reset-sim $(ECO_NETLIST_ARGS) \
 	  RESET_NETLISTS='$(abspath $(ECO_SYNTH)) $(abspath $(ECO_LAYOUT_DIR))/final.v'
-	$(LISTED) eco_mbist_netlist $(MAKE) -C $(ECO_SRC) --no-print-directory mbist-sim $(ECO_NETLIST_ARGS) \
+	-$(LISTED) eco_mbist_netlist $(MAKE) -C $(ECO_SRC) --no-print-directory mbist-sim $(ECO_NETLIST_ARGS) \
 	  MBIST_NETLIST=$(abspath $(ECO_LAYOUT_DIR))/final.v
-	$(LISTED) eco_shift_ir_drop $(MAKE) -C $(ECO_SRC) --no-print-directory shift-ir $(ECO_NETLIST_ARGS)
-	$(LISTED) eco_dead_time $(MAKE) --no-print-directory eco-dead-time
-	$(LISTED) eco_ssn_estimate $(MAKE) --no-print-directory eco-ssn
-	$(LISTED) eco_floorplan_rules python3 scripts/check_floorplan.py --def $(ECO_LAYOUT_DIR)/final.def --chains $(ECO_LAYOUT_DIR)/chains.txt
-	$(LISTED) eco_fill_rules klayout -b -r scripts/fill_check.py -rd gds=$(ECO_LAYOUT_DIR)/final.gds
-	$(LISTED) eco_faults_on_release_1_0 $(MAKE) --no-print-directory eco-faults
-	$(LISTED) eco_antenna_strict scripts/antenna_check.sh $(ECO_LAYOUT_DIR)/final.gds chepstow $(ECO_DIR)/antenna 4
+	-$(LISTED) eco_shift_ir_drop $(MAKE) -C $(ECO_SRC) --no-print-directory shift-ir $(ECO_NETLIST_ARGS)
+	-$(LISTED) eco_contention $(MAKE) --no-print-directory eco-contention
+	-$(LISTED) eco_dead_time $(MAKE) --no-print-directory eco-dead-time
+	-$(LISTED) eco_ssn_estimate $(MAKE) --no-print-directory eco-ssn
+	-$(LISTED) eco_ssn_unlisted_classes $(MAKE) --no-print-directory eco-ssn-unlisted
+	-$(LISTED) eco_floorplan_rules python3 scripts/check_floorplan.py --def $(ECO_LAYOUT_DIR)/final.def --chains $(ECO_LAYOUT_DIR)/chains.txt
+	-$(LISTED) eco_fill_rules klayout -b -r scripts/fill_check.py -rd gds=$(ECO_LAYOUT_DIR)/final.gds
+	-$(LISTED) eco_faults_on_release_1_0 $(MAKE) --no-print-directory eco-faults
+	-$(LISTED) eco_antenna_strict scripts/antenna_check.sh $(ECO_LAYOUT_DIR)/final.gds chepstow $(ECO_DIR)/antenna 4
+	-$(LISTED) eco_handoff $(MAKE) --no-print-directory handoff-check
+	-$(LISTED) eco_handoff_bad $(MAKE) --no-print-directory handoff-check-bad
 	@scripts/check_summary.sh $(ECO_CHECK_RESULTS) eco-signoff-checks
 
 # The sign-off command on the ECO, with its own configuration
