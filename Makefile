@@ -9,7 +9,7 @@ CI_CORES ?= 12
 # --record for a run whose figures go into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: all tables vectors model-test units bench test signoff-quick mutants early ci signoff signoff-checks signoff-commands signoff-command core-paths antenna-check handoff integration-docs clean FORCE
+.PHONY: all tables vectors model-test units bench test signoff-quick mutants early ci signoff signoff-build signoff-checks signoff-commands signoff-command core-paths antenna-check handoff integration-docs clean FORCE
 
 all: test
 
@@ -19,10 +19,12 @@ all: test
 # file does not redo a stage whose inputs are the same.
 STAMP_DIR := build/stamps
 
+# Each writer takes a temporary file of its own and renames it into place,
+# so that sub-makes side by side can rewrite one stamp at once.
 $(STAMP_DIR)/%.sum: FORCE
 	@mkdir -p $(STAMP_DIR)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(filter-out FORCE,$^) > $$new && \
+	  if cmp -s $$new $@; then rm -f $$new; else chmod 644 $$new && mv -f $$new $@; fi
 
 FORCE:
 
@@ -90,27 +92,34 @@ ci:
 	status=$$?; scripts/check_summary.sh $(CI_RESULTS) ci && exit $$status
 
 # Whole flow to GDS, the sign-off command and the project's own checks
-# Release 1.0 and its ECO, release 1.1, are judged alike. The project's
-# checks of both run beside the sign-off commands (make -j3
-# --output-sync=target signoff keeps each part's output together). The two
-# sign-off commands run one after the other: side by side they took more
-# than the machine's 48 GB, and one was stopped for memory in run 018.
-signoff: signoff-checks eco-signoff-checks signoff-commands
+# Release 1.0 and its ECO, release 1.1, are judged alike. Every stage that
+# both need is built first, then the project's checks of both run beside
+# the sign-off commands (make -j3 --output-sync=target signoff keeps each
+# part's output together), and no two of them build anything. Each check
+# runs to its end whatever the others give, and the target fails at the
+# end if one failed. The two sign-off commands run one after the other:
+# side by side they took more than the machine's 48 GB in run 018.
+signoff: signoff-build
+	$(MAKE) --no-print-directory -k signoff-checks eco-signoff-checks signoff-commands
+
+signoff-build: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/chains.txt eco-gds
+	$(MAKE) --no-print-directory -C $(ECO_SRC) eq-core-synth
+	$(MAKE) --no-print-directory handoff-views HANDOFF_RUN=$(RUN)
 
 CHECK_RESULTS_FILE := build/signoff-check-results.txt
 signoff-checks: export CHECK_RESULTS := $(abspath $(CHECK_RESULTS_FILE))
 
 signoff-checks: $(LAYOUT_DIR)/final.gds
 	@rm -f $(CHECK_RESULTS_FILE)
-	$(LISTED) backend_check $(MAKE) backend-check
-	$(LISTED) scan_shift $(MAKE) scan-sim LAYOUT_STAGE=final
-	$(LISTED) reset_4state $(MAKE) reset-sim RESET_NETLISTS='build/synth/chepstow.v $(LAYOUT_DIR)/final.v'
-	$(LISTED) mbist_netlist $(MAKE) mbist-sim MBIST_NETLIST=$(LAYOUT_DIR)/final.v
-	$(LISTED) shift_ir_drop $(MAKE) shift-ir LAYOUT_STAGE=final
-	$(LISTED) ssn_estimate python3 scripts/ssn_estimate.py --times $(LAYOUT_DIR)/output_times.txt
-	$(LISTED) floorplan_rules python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/chains.txt
-	$(LISTED) fill_rules klayout -b -r scripts/fill_check.py -rd gds=$(LAYOUT_DIR)/final.gds
-	$(LISTED) antenna_strict $(MAKE) antenna-check
+	-$(LISTED) backend_check $(MAKE) backend-check
+	-$(LISTED) scan_shift $(MAKE) scan-sim LAYOUT_STAGE=final
+	-$(LISTED) reset_4state $(MAKE) reset-sim RESET_NETLISTS='build/synth/chepstow.v $(LAYOUT_DIR)/final.v'
+	-$(LISTED) mbist_netlist $(MAKE) mbist-sim MBIST_NETLIST=$(LAYOUT_DIR)/final.v
+	-$(LISTED) shift_ir_drop $(MAKE) shift-ir LAYOUT_STAGE=final
+	-$(LISTED) ssn_estimate python3 scripts/ssn_estimate.py --times $(LAYOUT_DIR)/output_times.txt
+	-$(LISTED) floorplan_rules python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/chains.txt
+	-$(LISTED) fill_rules klayout -b -r scripts/fill_check.py -rd gds=$(LAYOUT_DIR)/final.gds
+	-$(LISTED) antenna_strict $(MAKE) antenna-check
 	@scripts/check_summary.sh $(CHECK_RESULTS_FILE) signoff-checks
 
 signoff-command: $(LAYOUT_DIR)/final.gds

@@ -1,10 +1,3 @@
-Release 1.1 change to the release 1.0 sources
-
-A gap cycle before each write on the SRAM bus, the sram_dq pad enable off
-in test mode, and the stream outputs launched one core edge after the edge
-that raises ts_clk, with the benches that check them. make eco-src applies
-it with patch -p1 to a copy of the sources in build/eco/src.
-
 diff --git a/rtl/chepstow_core.sv b/rtl/chepstow_core.sv
 index 11711b6..7d05fc2 100644
 --- a/rtl/chepstow_core.sv
@@ -256,10 +249,10 @@ index df0fee9..9b95b04 100644
  set spi_inputs [get_ports {spi_mosi spi_cs_n}]
 diff --git a/tb/check_release_1_0.sh b/tb/check_release_1_0.sh
 new file mode 100755
-index 0000000..70c36f8
+index 0000000..14910a1
 --- /dev/null
 +++ b/tb/check_release_1_0.sh
-@@ -0,0 +1,37 @@
+@@ -0,0 +1,47 @@
 +#!/bin/sh
 +# Bus contention on the release 1.0 RTL
 +# The current testbench must fail on release 1.0, which turns its sram_dq
@@ -296,35 +289,22 @@ index 0000000..70c36f8
 +  echo "release 1.0: FAIL (the bench fails on release 1.0, but reports no contention)"
 +  exit 1
 +fi
-+echo "release 1.0: PASS (the bench reports contention on sram_dq)"
++echo "release 1.0: the two-state bench reports contention on sram_dq"
++
++# Run it in four states, where the bus shows the drivers' strength
++status=0
++DESIGN_FILES=$design_files tools/bench_4state.sh "$build/four_state" sustained >"$build/four_state.txt" 2>&1 || status=$?
++cat "$build/four_state.txt"
++if [ "$status" -eq 0 ] || ! grep -q "contention on sram_dq" "$build/four_state.txt"; then
++  echo "release 1.0: FAIL (the four-state bench reports no contention on release 1.0)"
++  exit 1
++fi
++echo "release 1.0: PASS (both benches report contention on sram_dq)"
 diff --git a/tb/chepstow_tb.sv b/tb/chepstow_tb.sv
-index 097a1dc..c672324 100644
+index 097a1dc..d1fa3c6 100644
 --- a/tb/chepstow_tb.sv
 +++ b/tb/chepstow_tb.sv
-@@ -83,10 +83,11 @@ module chepstow_tb;
-   wire        read_toggle;
-   wire [19:0] read_addr;
-   wire [15:0] float_pattern;
-+  wire [15:0] pull_pattern;
- 
-   // Pull the bus weakly here: Verilator adds a weak driver to the strong
-   // ones when it sits inside a submodule.
--  assign (weak0, weak1) sram_dq = float_pattern;
-+  assign (weak0, weak1) sram_dq = pull_pattern;
- 
-   ext_sram u_sram (
-     .sram_clk     (sram_clk),
-@@ -100,7 +101,8 @@ module chepstow_tb;
-     .write_data   (write_data),
-     .read_toggle  (read_toggle),
-     .read_addr    (read_addr),
--    .float_pattern(float_pattern)
-+    .float_pattern(float_pattern),
-+    .pull_pattern (pull_pattern)
-   );
- 
-   tdi_checker u_tdi (
-@@ -144,6 +146,7 @@ module chepstow_tb;
+@@ -144,6 +144,7 @@ module chepstow_tb;
  
    task automatic finish_run();
      int unsigned total;
@@ -332,7 +312,7 @@ index 097a1dc..c672324 100644
      total = total_errors();
      $display("BENCH %0t ns: %s ends, %0d symbols sent, %0d SRAM writes checked, %0d stream bytes, %0d errors",
               $realtime, test_name, u_tdi.sent_words.size(), u_tdi.writes, u_ts.received, total);
-@@ -237,10 +240,219 @@ module chepstow_tb;
+@@ -237,10 +238,224 @@ module chepstow_tb;
      end
    end
  
@@ -505,7 +485,12 @@ index 097a1dc..c672324 100644
 +    if (rst_n !== 1'b1 || !reset_done) begin
 +      pins_valid = 0;
 +    end else begin
-+      u_sram.probe(driven, value);
++      u_sram.observe(driven, value);
++`ifdef VERILATOR
++      // Leave sram_dq out of the classes where the simulator shows no drive strength.
++      driven = 16'h0000;
++      value = 16'h0000;
++`endif
 +      now = '{addr: sram_addr, ce_n: sram_ce_n, we_n: sram_we_n, oe_n: sram_oe_n, dq_driven: driven, dq_value: value,
 +              stream: {ts_valid, ts_sync, ts_data}, sram_clk: sram_clk, ts_clk: ts_clk};
 +      if (pins_valid) classify_edge(pins_last, now);
@@ -552,16 +537,7 @@ index 097a1dc..c672324 100644
    endtask
  
    task automatic read_reg(logic [6:0] address, output logic [7:0] value);
-@@ -389,7 +601,7 @@ module chepstow_tb;
-     if (sram_ce_n !== 1 || sram_we_n !== 1 || sram_oe_n !== 1)
-       report($sformatf("%s: SRAM controls %b%b%b, expected all high", what, sram_ce_n, sram_we_n, sram_oe_n));
-     if (sram_addr !== 0) report($sformatf("%s: sram_addr %05h, expected 0", what, sram_addr));
--    if (sram_dq !== float_pattern) report($sformatf("%s: the chip drives sram_dq", what));
-+    if (sram_dq !== pull_pattern) report($sformatf("%s: the chip drives sram_dq", what));
-     if (ts_valid !== 0 || ts_sync !== 0 || ts_data !== 0)
-       report($sformatf("%s: stream pins %b %b %02h, expected 0", what, ts_valid, ts_sync, ts_data));
-     if (chip_reset && (sram_clk !== 0 || ts_clk !== 0 || spi_miso !== 0))
-@@ -462,6 +674,7 @@ module chepstow_tb;
+@@ -462,6 +677,7 @@ module chepstow_tb;
    int unsigned mark_index [0:MaxFrames];
    int unsigned frame_bytes [0:MaxFrames-1];
    int unsigned frames_configured = 0;
@@ -569,7 +545,7 @@ index 097a1dc..c672324 100644
    string       case_dir;
  
    function automatic int unsigned bits_per_symbol(logic [7:0] mode);
-@@ -552,6 +765,7 @@ module chepstow_tb;
+@@ -552,6 +768,7 @@ module chepstow_tb;
        if (index == mark_index[frame] && frame < frame_count) begin
          wait (frames_configured > frame);
          send_symbol(case_symbols[index][15:0] & (index == 0 ? 16'h7fff : 16'hffff));
@@ -577,7 +553,7 @@ index 097a1dc..c672324 100644
          if (frame + 1 < frame_count) begin
            if (case_modes[frame + 1] != case_modes[frame] || case_iters[frame + 1] != case_iters[frame]) begin
              fork
-@@ -638,6 +852,35 @@ module chepstow_tb;
+@@ -638,6 +855,35 @@ module chepstow_tb;
      end
    endtask
  
@@ -613,7 +589,7 @@ index 097a1dc..c672324 100644
    task automatic test_sustained();
      load_case("sustained");
      for (int frame = 0; frame < int'(frame_count); frame++) begin
-@@ -647,9 +890,11 @@ module chepstow_tb;
+@@ -647,9 +893,11 @@ module chepstow_tb;
      start_case();
      fork
        watch_block_cycles();
@@ -625,7 +601,7 @@ index 097a1dc..c672324 100644
      compare_counters(0, 6);
      check_status("sustained");
      check_frame_lock();
-@@ -1153,6 +1398,7 @@ module chepstow_tb;
+@@ -1153,6 +1401,7 @@ module chepstow_tb;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("cases=%s", case_root));
      $display("BENCH test %s, cases from %s", test_name, case_root);
@@ -634,7 +610,7 @@ index 097a1dc..c672324 100644
      // Open with a falling edge on rst_n, so that every asynchronous reset acts
      // whatever state the simulator starts in.
 diff --git a/tb/ext_sram.sv b/tb/ext_sram.sv
-index a5b64ce..deaa31a 100644
+index a5b64ce..e0c75d2 100644
 --- a/tb/ext_sram.sv
 +++ b/tb/ext_sram.sv
 @@ -1,6 +1,10 @@
@@ -649,17 +625,7 @@ index a5b64ce..deaa31a 100644
    input  logic        sram_clk,
    input  logic [19:0] sram_addr,
    input  logic        sram_ce_n,
-@@ -12,7 +16,8 @@ module ext_sram (
-   output logic [15:0] write_data,
-   output logic        read_toggle,
-   output logic [19:0] read_addr,
--  output logic [15:0] float_pattern
-+  output logic [15:0] float_pattern,
-+  output logic [15:0] pull_pattern
- );
- 
-   localparam realtime HoldTime = 0.3;
-@@ -44,13 +49,24 @@ module ext_sram (
+@@ -44,13 +48,22 @@ module ext_sram (
      return pins_now;
    endfunction
  
@@ -667,28 +633,26 @@ index a5b64ce..deaa31a 100644
 -  // which changes every cycle, so that a released bus can be told apart.
 -  logic        drive_enable = 0;
 +  // Output drivers
-+  // The testbench pulls the bus weakly to pull_pattern, which is
-+  // float_pattern outside a probe. float_pattern changes every cycle, so
-+  // that a released bus can be told apart. The output stage turns on
-+  // ClockToLowZ after the edge that samples a read and stays on until
-+  // ClockToHighZ after the edge that samples a write or deselect, or
++  // The testbench pulls the bus weakly to float_pattern, which changes
++  // every cycle, so that a released bus can be told apart. The output stage
++  // turns on ClockToLowZ after the edge that samples a read and stays on
++  // until ClockToHighZ after the edge that samples a write or deselect, or
 +  // EnableToHighZ after sram_oe_n rises, the worst times the chip allows.
++  // It drives at pull strength, below the chip's pads, so that the chip's
++  // drive stays visible on the bus while both drive.
 +  logic        stage_on = 0;
 +  logic        enable_on = 0;
    logic [15:0] drive_value = 0;
    int unsigned window = 0;
 +  int unsigned enable_window = 0;
-+  bit          probing = 0;
-+  logic [15:0] probe_pattern = 0;
 +  wire         driving = stage_on && enable_on;
  
 -  assign sram_dq = (drive_enable && !sram_oe_n) ? drive_value : 16'bz;
-+  assign sram_dq = (driving && !probing) ? drive_value : 16'bz;
-+  assign pull_pattern = probing ? probe_pattern : float_pattern;
++  assign (pull0, pull1) sram_dq = driving ? drive_value : 16'bz;
  
    task automatic report(string text);
      errors++;
-@@ -67,18 +83,104 @@ module ext_sram (
+@@ -67,18 +80,98 @@ module ext_sram (
      $display("BENCH %0t ns: SRAM preloaded from %s", $realtime, path);
    endtask
  
@@ -743,13 +707,13 @@ index a5b64ce..deaa31a 100644
 +  endtask
 +
 +  // Contention
-+  // The chip's drive is seen on the bus itself: with the SRAM's drivers off
-+  // for a moment, a bit that keeps its level under both pulls is driven by
-+  // the chip. The testbench probes just after every core_clk edge, and
-+  // the chip's pad enable changes only at those edges, so a check at each
-+  // probe and at each SRAM turn-on finds every overlap.
-+  localparam realtime ProbeStep = 0.001;
-+
++  // The chip's drive is read from the bus without touching it: a bit at
++  // strong strength is driven by the chip, since the SRAM drives at pull
++  // strength and the board at weak. The chip's pad enable changes only at
++  // core_clk edges, so a look just after every edge and at each SRAM
++  // turn-on finds every overlap. The two-state simulator shows no
++  // strength, so there only bits that differ from the SRAM's drive are
++  // seen, and only while the SRAM drives.
 +  logic [15:0] chip_driven = 0;
 +  logic [15:0] chip_value = 0;
 +  int unsigned contentions = 0;
@@ -760,45 +724,39 @@ index a5b64ce..deaa31a 100644
 +                     chip_value, chip_driven, when));
 +  endtask
 +
++  function automatic logic [15:0] strong_bits();
++    logic [15:0] bits;
++
++`ifdef VERILATOR
++    bits = driving ? (sram_dq ^ drive_value) : 16'h0000;
++`else
++    for (int bit_index = 0; bit_index < 16; bit_index++) begin
++      string level;
++      level = $sformatf("%v", sram_dq[bit_index]);
++      bits[bit_index] = level.substr(0, 1) == "St";
++    end
++`endif
++    return bits;
++  endfunction
++
 +  task automatic turned_on();
++    chip_driven = strong_bits();
++    chip_value = sram_dq & chip_driven;
 +    if (armed && driving && chip_driven != 0) contention("from the SRAM's turn-on");
 +  endtask
 +
-+  task automatic probe(output logic [15:0] driven, output logic [15:0] value);
-+    logic [15:0] low;
-+    logic [15:0] high;
-+
-+    // A bus that the SRAM does not drive needs one step: every bit the chip
-+    // leaves alone follows the inverted pull.
-+    if (!driving) begin
-+      low = sram_dq;
-+      probe_pattern = ~float_pattern;
-+      probing = 1;
-+      #(ProbeStep);
-+      high = sram_dq;
-+      driven = ~(low ^ high);
-+      value = low;
-+    end else begin
-+      probe_pattern = 16'h0000;
-+      probing = 1;
-+      #(ProbeStep);
-+      low = sram_dq;
-+      probe_pattern = 16'hffff;
-+      #(ProbeStep);
-+      high = sram_dq;
-+      driven = low | ~high;
-+      value = low;
-+    end
-+    probing = 0;
++  task automatic observe(output logic [15:0] driven, output logic [15:0] value);
++    driven = strong_bits();
++    value = sram_dq & driven;
 +    chip_driven = driven;
-+    chip_value = value & driven;
++    chip_value = value;
 +    if (armed && driving && driven != 0) contention("after a core_clk edge");
 +  endtask
 +
    // Controls may change only with a rising sram_clk, or to their idle
    // values when a reset asserts. A change in the same time step as the
    // edge may be seen before the edge, so it is judged at the edge.
-@@ -96,6 +198,8 @@ module ext_sram (
+@@ -96,6 +189,8 @@ module ext_sram (
  
    // one SRAM cycle
    bit          previous_read = 0;
@@ -807,7 +765,7 @@ index a5b64ce..deaa31a 100644
    logic [15:0] previous_data = 0;
    bit          previous_drive = 0;
  
-@@ -111,9 +215,12 @@ module ext_sram (
+@@ -111,9 +206,12 @@ module ext_sram (
      armed = 1;
      stray_time = -1.0;
      previous_read = 0;
@@ -821,7 +779,7 @@ index a5b64ce..deaa31a 100644
    endtask
  
    always @(posedge sram_clk) begin
-@@ -160,6 +267,11 @@ module ext_sram (
+@@ -160,6 +258,11 @@ module ext_sram (
        if (previous_read && oe_n) report("sram_oe_n high in the data phase of a read");
        if (!ce_n && addr >= 20'(1326 * depth)) report($sformatf("address %05h beyond the deinterleaver's cells", addr));
  
@@ -833,7 +791,7 @@ index a5b64ce..deaa31a 100644
        if (is_write) begin
          if (previous_read) report("write directly after a read cycle");
          memory[addr] = dq;
-@@ -176,13 +288,21 @@ module ext_sram (
+@@ -176,13 +279,21 @@ module ext_sram (
        // schedule the data phase
        window++;
        this_window = window;

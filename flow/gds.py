@@ -354,6 +354,10 @@ report(f"Flattened {len(bond_pads)} bond pads into the top cell")
 # Write
 save = pya.SaveLayoutOptions()
 save.write_context_info = False
+
+# Leave the write time out of the library header, so that a rebuild of the
+# same layout gives the same file.
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(gds_file, save)
 report(f"Saved {gds_file}")

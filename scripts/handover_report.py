@@ -672,6 +672,13 @@ def main():
     parser.add_argument("--check-prefix", default="", help="prefix of the release's check names in the log, e.g. eco_")
     args = parser.parse_args()
 
+    # Name every file by its path in the checkout, so that the page's command runs in any checkout
+    for option, value in (("--report", args.report), ("--checks", args.checks), ("--out", args.out)):
+        if Path(value).is_absolute() or ".." in Path(value).parts:
+            print(f"handover: {option} {value} is not a path inside the checkout; give it relative to {ROOT}")
+            print("HANDOVER FAIL")
+            return 1
+
     # Show that bad inputs are refused
     refusals = []
     for description, case, case_release, case_prefix, expected in BAD_CASES:

@@ -212,7 +212,7 @@ def match_ports(patterns, ports, where):
     return selected
 
 
-def class_estimate(class_file, times_dir, outputs, iovss, iovdd):
+def class_estimate(class_file, times_dir, outputs, iovss, iovdd, excepted=()):
     """Bounce at each class of core edge in each mode, at the fast corner."""
     modes, classes = read_classes(class_file)
     tables = read_tables(IO_LIBS / CORNER_LIBS["fast"])
@@ -274,7 +274,9 @@ def class_estimate(class_file, times_dir, outputs, iovss, iovdd):
             ground = timed_bounce(timed, iovss, sink, "fall_transition", tables, windows)
             supply = timed_bounce(timed, iovdd, source, "rise_transition", tables, windows)
             verdict = ""
-            if max(ground, supply) > LIMIT_V:
+            if edge_class["name"] in excepted:
+                verdict = "not judged"
+            elif max(ground, supply) > LIMIT_V:
                 verdict = f"over {LIMIT_V} V"
                 failed = True
             print(f"{mode:8s} {edge_class['name']:14s} {len(switching):7d} {ground:8.2f} {supply:8.2f} {verdict}")
@@ -286,6 +288,16 @@ def main():
     arguments = sys.argv[1:]
     times_file = None
     class_file = times_dir = None
+
+    # Leave out of the verdict each class given with --except NAME
+    excepted = []
+    while "--except" in arguments:
+        index = arguments.index("--except")
+        if index + 1 >= len(arguments):
+            print("ssn: --except needs a class name")
+            return 1
+        excepted.append(arguments[index + 1])
+        del arguments[index:index + 2]
     if "--classes" in arguments:
         index = arguments.index("--classes")
         if index + 1 >= len(arguments) or "--edge-times" not in arguments:
@@ -321,7 +333,14 @@ def main():
         if not class_file.is_file() or not times_dir.is_dir():
             print(f"ssn: no class table {class_file} or no folder {times_dir}")
             return 1
-        failed = class_estimate(class_file, times_dir, outputs, iovss, iovdd)
+        if excepted:
+            names = {edge_class["name"] for edge_class in read_classes(class_file)[1]}
+            unknown = [name for name in excepted if name not in names]
+            if unknown:
+                print(f"ssn: no class {', '.join(unknown)} in {class_file}")
+                return 1
+            print(f"ssn: the verdict leaves out {', '.join(excepted)}")
+        failed = class_estimate(class_file, times_dir, outputs, iovss, iovdd, excepted)
         print("ssn: FAIL" if failed else "ssn: PASS")
         return 1 if failed else 0
 

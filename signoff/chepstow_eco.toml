@@ -164,3 +164,41 @@ reason = "Scan flops and chains are added by the layout flow. With test_mode low
 [[retimed]]
 registers = ["u_core.llr_wr_data[22]", "u_core.llr_wr_data[57]", "u_core.llr_wr_data[63]", "u_core.llr_wr_data[64]", "u_core.llr_wr_data[84]", "u_core.llr_wr_data[85]", "u_core.llr_wr_data[89]", "u_core.llr_wr_data[99]", "u_core.llr_wr_data[101]", "u_core.llr_wr_data[103]"]
 reason = "the RTL names these ten demap slot registers after the llr_wr_data net they drive, and the netlist keeps u_demap.slots_q; they are the same registers under two names"
+
+# Faults of the project's own checks
+# Each is planted in a copy of the project and its build, and the check
+# runs there on the built files as they stand (its make target takes no
+# prerequisite), so that a fault in a layout needs no new layout.
+[[fault]]
+name = "early_pad_enable"
+build = "patch -p1 -s -d build/eco/src < tests/faults/early_pad_enable.patch"
+command = "make --no-print-directory eco-contention"
+says = "contention on sram_dq"
+
+[[fault]]
+name = "release_1_0_dead_time"
+patch = "tests/faults/dead_time_no_gap.patch"
+build = "cp build/layout/final.odb build/eco/layout/final.odb"
+command = "make --no-print-directory eco-dead-time-run"
+says = "dead_time: FAIL"
+needs = ["build/layout/final.odb", "build/eco/layout/final.odb", "build/eco/src/build/synth/chepstow.v"]
+
+[[fault]]
+name = "ssn_write_address"
+patch = "tests/faults/ssn_write_address.patch"
+command = "make --no-print-directory eco-ssn-unlisted"
+says = "over 0.4 V"
+
+[[fault]]
+name = "release_1_0_test_mode_drive"
+build = "cp build/layout/final.v build/eco/layout/final.v && cp build/layout/chains.txt build/eco/layout/chains.txt"
+command = "make --no-print-directory eco-scan-shift"
+says = "sram_dq: driven by the chip"
+needs = ["build/layout/final.v", "build/layout/chains.txt", "build/eco/layout/final.v", "build/eco/layout/chains.txt"]
+
+[[fault]]
+name = "handoff_single_rc"
+build = "cp build/handoff/chepstow_typ_1p20V_25C.spef build/handoff/chepstow_slow_1p08V_125C.spef && cp build/handoff/chepstow_typ_1p20V_25C.spef build/handoff/chepstow_fast_1p32V_m40C.spef && python3 scripts/handoff_manifest.py --dir build/handoff --layout-dir build/eco/layout --run fault"
+command = "make --no-print-directory handoff-check"
+says = "check_handoff: FAILED"
+needs = ["build/handoff/chepstow.gds", "build/handoff/chepstow.lef", "build/handoff/chepstow.v", "build/handoff/chepstow_pg.v", "build/handoff/chepstow_slow_1p08V_125C.spef", "build/handoff/chepstow_typ_1p20V_25C.spef", "build/handoff/chepstow_fast_1p32V_m40C.spef", "build/eco/layout/final.odb"]
