@@ -169,3 +169,4 @@ include tools/backend.mk
 include tools/netlist.mk
 include tools/handoff.mk
 include tools/eco.mk
+include tools/power.mk

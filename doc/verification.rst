@@ -65,11 +65,16 @@ the first broken rule and counts the rest.
 * The chip and the SRAM never drive ``sram_dq`` at once. ``ext_sram`` turns
   its outputs on 1.0 ns (tCLZ) after the edge that samples a read, and
   keeps them on until 5.0 ns (tCHZ) after the edge that samples a write or
-  deselect, or 5.0 ns (tOHZ) after ``sram_oe_n`` rises. Just after every
-  ``core_clk`` edge it turns its own drive off for a moment and flips the
-  weak pull, so that every bit the chip drives is seen, and it reports
-  ``contention on sram_dq`` when the chip drives while the SRAM's outputs
-  are on, at that probe or at the SRAM's turn-on.
+  deselect, or 5.0 ns (tOHZ) after ``sram_oe_n`` rises. It drives at pull
+  strength, below the chip's pads and above the board's weak pull, and
+  never touches the bus otherwise. Just after every ``core_clk`` edge and
+  at each of its turn-ons it reads the bus's strength: a bit at strong
+  strength is driven by the chip, and ``contention on sram_dq`` is
+  reported when that happens while the SRAM's outputs are on. The
+  two-state simulator shows no strength, so under it the check sees the
+  chip's drive only on bits whose value differs from the SRAM's, and the
+  output edge classes leave ``sram_dq`` out. ``make eco-contention`` runs
+  the sustained test in four states for the full check.
 * Every visit is read, turnaround, gap and write. A read is followed by a
   turnaround with the SRAM deselected and ``sram_oe_n`` low, a turnaround by
   a gap with all three controls high, and every write comes after a gap.

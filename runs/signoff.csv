@@ -25,7 +25,7 @@ chepstow_eco,hold_slack_ns,0.085225
 chepstow_eco,max_delays_ns,8
 chepstow_eco,multicycles,16
 chepstow_eco,period_ns,8.6955
-chepstow_eco,power_mw,524.078
+chepstow_eco,power_mw,227.017
 chepstow_eco,setup_slack_ns,0.068712
 chepstow_eco,synth_cells,48144
 chepstow_eco,timed_endpoints,128535
