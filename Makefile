@@ -94,13 +94,17 @@ ci:
 # Whole flow to GDS, the sign-off command and the project's own checks
 # Release 1.0 and its ECO, release 1.1, are judged alike. Every stage that
 # both need is built first, then the project's checks of both run beside
-# the sign-off commands (make -j3 --output-sync=target signoff keeps each
-# part's output together), and no two of them build anything. Each check
-# runs to its end whatever the others give, and the target fails at the
-# end if one failed. The two sign-off commands run one after the other:
-# side by side they took more than the machine's 48 GB in run 018.
+# the sign-off commands (make -j3 signoff), and no two of them build
+# anything. Each check runs to its end whatever the others give, and the
+# target fails at the end if one failed. The two sign-off commands run one
+# after the other: side by side they took more than the machine's 48 GB in
+# run 018.
+# The three parts run their checks through sub-makes, whose lines the
+# target mode of --output-sync leaves ungrouped, so that in run 019 the two
+# releases' check output was interleaved in the log. Each part's output,
+# sub-makes included, is printed whole when it ends.
 signoff: signoff-build
-	$(MAKE) --no-print-directory -k signoff-checks eco-signoff-checks signoff-commands
+	$(MAKE) --no-print-directory -k --output-sync=recurse signoff-checks eco-signoff-checks signoff-commands
 
 signoff-build: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/chains.txt eco-gds
 	$(MAKE) --no-print-directory -C $(ECO_SRC) eq-core-synth
@@ -149,16 +153,17 @@ antenna-check: $(LAYOUT_DIR)/final.gds
 	scripts/antenna_check.sh $(LAYOUT_DIR)/final.gds chepstow build/antenna 4
 
 # Generated pages of a recorded run
-# RUN names the run, and CHECKS_LOG is the saved output of its make signoff,
-# with each target's output kept together (make --output-sync=target). The
-# pages describe release 1.1, the ECO's layout and its sign-off.
+# RUN names the run, and CHECKS_LOG is the saved output of its make signoff.
+# CHECKS_FROM says where else the log was printed, for a log of the checks
+# alone. The pages describe release 1.1, the ECO's layout and its sign-off.
 RUN ?= unrecorded
 CHECKS_LOG ?= build/signoff.log
 
 integration-docs:
 	python3 scripts/bond_pads.py --def $(ECO_LAYOUT_DIR)/final_pads.def --run $(RUN) --out doc/bond_pads.rst
 	python3 scripts/handover_report.py --release 1.1 --check-prefix eco_ --report build/signoff/chepstow_eco/report.json \
-	  --checks $(CHECKS_LOG) --run $(RUN) --commit $$(git rev-parse --short HEAD) --out doc/handover.rst
+	  --checks $(CHECKS_LOG) --run $(RUN) --commit $$(git rev-parse --short HEAD) --out doc/handover.rst \
+	  $(if $(CHECKS_FROM),--checks-from '$(CHECKS_FROM)')
 
 clean:
 	rm -rf build/*
