@@ -534,7 +534,11 @@ asked for the die less its 25 um edge box on each side and placed at the
 origin, so it covers the outer 70 um that the pad ring leaves free. Fill
 and seal ring are then flattened into the top cell, so that the GDS holds
 the database's cells and nothing else, and only the top cell's hierarchy is
-written.
+written. The file carries no write time in its library and cell headers,
+so two builds of one layout give the same SHA-256, which is how an
+integrator checks a hand-off against its manifest. Run 019 rebuilt both
+releases' GDS in a clean checkout to the checksums of the project's own
+build.
 
 Checks on the GDS
 -----------------

@@ -183,7 +183,8 @@ Release 1.0's integration notes and bounce estimate showed two faults at
 the external SRAM interface, rows 15 and 16. Release 1.1 mends them as a
 functional ECO of release 1.0's routed layout (``eco/release-1.1.patch``,
 ``runs/018-release-1.1.rst``), and a reading of that change raised rows 17
-and 18.
+and 18. Row 19 is a fault of release 1.1's testbench, mended when release
+1.1 was re-issued (``runs/019-release-1.1-reissue.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -255,3 +256,18 @@ and 18.
        time
      - ``make eco-dead-time`` on the ECO's layout: 15.03 ns (slow) and
        17.27 ns (fast) in run 018, at least 0.5 ns required
+   * - 19
+     - Release 1.1's SRAM model found the chip's drive on ``sram_dq`` by
+       turning its own drive off and flipping the bus's weak pull for 1 to
+       2 ps after every core edge. The sign-off's power workload is that
+       bench run, so it counted the pulses as pad activity: 371.2 mW in the
+       pads and 524.1 mW in all in run 018, against 65.0 mW and 217.7 mW for
+       release 1.0
+     - Medium
+     - The SRAM model drives at pull strength and reads the chip's drive
+       from the bus strength, and nothing else touches the bus. The
+       two-state simulator shows no strength, so there the check sees only
+       bits whose value differs from the SRAM's drive
+     - ``make eco-contention`` (four states), the sign-off fault
+       ``early_pad_enable``, ``make eco-faults`` on release 1.0's RTL;
+       power 227.0 mW in run 019

@@ -58,8 +58,45 @@ testbenches know the new bus cycle, on the ECO's netlist, chains and layout
 in ``build/eco/layout``, with work files in ``build/eco/netlist``. The reset
 check takes the patched copy's synthesized netlist and the ECO's
 ``final.v``. ``make eco-signoff-checks`` runs them all, together with the
-ECO's equivalence, dead time and bounce checks, and ``make eco-faults`` runs
-the scan shift check on release 1.0's netlist, where it must fail.
+ECO's equivalence, contention, dead time, bounce and hand-off checks, and
+``make eco-faults`` runs the scan shift check on release 1.0's netlist,
+where it must fail. Every check runs to its end whatever the others give,
+and the summary names each one that passed, failed as listed, or failed.
+
+The contention, dead time, bounce, scan shift and hand-off checks are also
+declared to the sign-off command as faults of ``signoff/chepstow_eco.toml``.
+The command plants each in a copy of the project and its build, where the
+check runs on the built files as they stand, and it must fail there with
+its own message:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Planted
+     - Check, message
+   * - ``early_pad_enable``
+     - ``tests/faults/early_pad_enable.patch`` on ``build/eco/src``: the
+       pad enable turns on at the turnaround edge
+     - ``make eco-contention``, ``contention on sram_dq``
+   * - ``release_1_0_dead_time``
+     - release 1.0's routed database in place of the ECO's, and no gap
+       cycle (``tests/faults/dead_time_no_gap.patch``)
+     - ``make eco-dead-time-run``, ``dead_time: FAIL``
+   * - ``ssn_write_address``
+     - the write address in the write start class
+       (``tests/faults/ssn_write_address.patch``)
+     - ``make eco-ssn-unlisted``, ``over 0.4 V``
+   * - ``release_1_0_test_mode_drive``
+     - release 1.0's routed netlist and chains in place of the ECO's
+     - ``make eco-scan-shift``, ``sram_dq: driven by the chip``
+   * - ``handoff_single_rc``
+     - typical parasitics at the slow and fast corners, with a new manifest
+     - ``make handoff-check``, ``check_handoff: FAILED``
+
+``make eco-ssn-unlisted`` is the bounce estimate without the datapath reset
+and scan capture classes, which stand in ``signoff/pending``, because a
+fault must turn a passing check into a failing one.
 
 Scan shift
 ----------

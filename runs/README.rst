@@ -211,3 +211,13 @@ table.
      - sign-off ``drc`` and ``lvs`` pass; verdict OPEN (routing, electrical)
      - 1,316,808
      - ``018-release-1.1.rst``, ``signoff.csv``
+   * - 019
+     - ``3a2838d``
+     - both releases: ``make -j3 --output-sync=target signoff`` in a clean checkout, empty build
+     - +0.150 (1.0); +0.069 (1.1)
+     - 0
+     - +0.085 (1.0 and 1.1)
+     - none
+     - sign-off ``drc`` and ``lvs`` pass for both; verdicts OPEN (routing, electrical); ``faults`` 5 of 5 for 1.1
+     - 1,315,959 (1.0); 1,316,808 (1.1)
+     - ``019-release-1.1-reissue.rst``, ``019-power-budget.rst``
