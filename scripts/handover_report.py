@@ -194,8 +194,10 @@ def blocks_of(path, inputs, prefix, required):
 
 def shown_path(text):
     """Path as the page shows it, from the repository root where it lies inside."""
-    root = f"{ROOT}/"
-    return text[len(root):] if text.startswith(root) else text
+    for root in (f"{ROOT}/", f"{Path.cwd()}/"):
+        if text.startswith(root):
+            return text[len(root):]
+    return text
 
 
 def read_classes(path, inputs):
