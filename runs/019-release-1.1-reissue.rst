@@ -25,7 +25,13 @@ is therefore generated from run 019's sign-off report and from the log of a
 build folder, which rebuilt nothing and gave the same 15 passed and one
 listed. ``make signoff`` now runs its three parts with
 ``--output-sync=recurse``, which prints each part whole when it ends. That
-change came after run 019 and has not yet run in a whole ``make signoff``.
+change came after run 019. It was then run for the checks alone, as the
+fan-out runs them, in the same checkout at commit ``ea09c61``
+(``make -j3 --output-sync=recurse -k signoff-checks eco-signoff-checks``,
+30 minutes): the log holds release 1.0's checks in one block and release
+1.1's in the next, with the same 8 and 15 passed and the same two listed,
+and the page generator reads it for both releases. The whole ``make
+signoff`` has not run again with it.
 
 Rebuilt files
 -------------
@@ -164,7 +170,7 @@ Faults of the hand-off, fixed
        check runs to its end.
      - This run: no stage was rebuilt after the fan-out, and every check
        of both releases ran to its end. The log's interleaving (above) was
-       mended after the run
+       mended after the run and shown on the checks alone
    * - The GDS was not reproducible
      - ``flow/gds.py`` writes no time stamps
      - The GDS checksums above
