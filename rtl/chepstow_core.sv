@@ -57,6 +57,7 @@ module chepstow_core
   logic       spi_clear_n;
   logic       sram_phase;
   logic       ts_phase;
+  logic       ts_launch;
 
   logic       dp_reset;
   logic       sym_reset;
@@ -89,7 +90,8 @@ module chepstow_core
     .sram_clk       (sram_clk),
     .sram_phase     (sram_phase),
     .ts_clk         (ts_clk),
-    .ts_phase       (ts_phase)
+    .ts_phase       (ts_phase),
+    .ts_launch      (ts_launch)
   );
 
   // MBIST bus and failures
@@ -167,7 +169,7 @@ module chepstow_core
     .sram_we_n   (sram_we_n),
     .sram_oe_n   (sram_oe_n),
     .sram_dq_out (sram_dq_out),
-    .sram_dq_oe  (sram_dq_oe),
+    .sram_dq_en  (sram_dq_oe),
     .sram_dq_in  (sram_dq_in)
   );
 
@@ -352,6 +354,7 @@ module chepstow_core
     .clk            (group_clk[2]),
     .rst_n          (dp_rst_n),
     .ts_phase       (ts_phase),
+    .ts_launch      (ts_launch),
     .in_valid       (info_valid),
     .in_bit         (info_bit),
     .in_block_start (info_block_start),

@@ -34,7 +34,8 @@ module clk_rst (
   output logic       sram_clk,
   output logic       sram_phase,
   output logic       ts_clk,
-  output logic       ts_phase
+  output logic       ts_phase,
+  output logic       ts_launch
 );
 
   logic shift;
@@ -180,6 +181,10 @@ module clk_rst (
 
   assign sram_phase = divide_count_q[0];
   assign ts_phase = (divide_count_q == 3'd7);
+
+  // The stream pins load one edge after the edge that raises ts_clk, at an
+  // edge where sram_clk falls and no SRAM pin changes
+  assign ts_launch = (divide_count_q == 3'd0);
 
   always_ff @(posedge group_clk[1] or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -3,6 +3,7 @@ module ts_out (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       ts_phase,
+  input  logic       ts_launch,
 
   input  logic       in_valid,
   input  logic       in_bit,
@@ -104,7 +105,7 @@ module ts_out (
     end
   end
 
-  assign pop = ts_phase && (count_q != 3'd0);
+  assign pop = ts_launch && (count_q != 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -122,13 +123,14 @@ module ts_out (
     end
   end
 
-  // Update the pins at edges that raise ts_clk
+  // Update the pins one edge after the edge that raises ts_clk
+  // That edge lowers sram_clk, so no SRAM pin switches with the stream pins.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ts_data  <= '0;
       ts_valid <= 1'b0;
       ts_sync  <= 1'b0;
-    end else if (ts_phase) begin
+    end else if (ts_launch) begin
       ts_valid <= pop;
       ts_sync  <= pop && fifo_q[read_q].sync;
       ts_data  <= pop ? fifo_q[read_q].data : 8'd0;
@@ -149,22 +151,33 @@ module ts_out (
   assign packet_sent = packet_sent_q;
   assign sync_error = sync_error_q;
 
-  // Pins change only at edges that raise ts_clk
-  // This backs the eight-cycle path to the stream pins in the constraints.
+  // Pins change only at the edge after the one that raises ts_clk
+  // This backs the seven-cycle path to the stream pins in the constraints:
+  // a pin loaded at the edge after ts_clk rises is captured at the next
+  // rising edge of ts_clk, seven core periods later.
   logic [9:0] pins_q;
   logic       ts_phase_q;
+  logic       ts_launch_q;
+  logic       started_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pins_q     <= '0;
-      ts_phase_q <= 1'b0;
+      pins_q      <= '0;
+      ts_phase_q  <= 1'b0;
+      ts_launch_q <= 1'b0;
+      started_q   <= 1'b0;
     end else begin
-      pins_q     <= {ts_data, ts_valid, ts_sync};
-      ts_phase_q <= ts_phase;
+      pins_q      <= {ts_data, ts_valid, ts_sync};
+      ts_phase_q  <= ts_phase;
+      ts_launch_q <= ts_launch;
+      started_q   <= 1'b1;
     end
   end
 
-  a_pins_on_phase : assert property (@(posedge clk) disable iff (!rst_n)
-    ({ts_data, ts_valid, ts_sync} != pins_q) |-> ts_phase_q);
+  a_launch_after_phase : assert property (@(posedge clk) disable iff (!rst_n)
+    started_q |-> (ts_launch == ts_phase_q));
+
+  a_pins_on_launch : assert property (@(posedge clk) disable iff (!rst_n)
+    ({ts_data, ts_valid, ts_sync} != pins_q) |-> ts_launch_q);
 
 endmodule

@@ -17,22 +17,26 @@ module xsram_if (
   output logic        sram_we_n,
   output logic        sram_oe_n,
   output logic [15:0] sram_dq_out,
-  output logic        sram_dq_oe,
+  output logic        sram_dq_en,
   input  logic [15:0] sram_dq_in
 );
 
   // Bus cycle shown on the pins, one sram_clk period each
-  typedef enum logic [1:0] {
-    BUS_IDLE,
-    BUS_READ,
-    BUS_TURN,
-    BUS_WRITE
+  // A visit is read, turnaround, gap and write. In the gap nobody drives
+  // sram_dq: the SRAM has stopped driving before the chip starts.
+  typedef enum logic [2:0] {
+    BUS_IDLE  = 3'd0,
+    BUS_READ  = 3'd1,
+    BUS_TURN  = 3'd2,
+    BUS_WRITE = 3'd3,
+    BUS_GAP   = 3'd4
   } bus_state_t;
 
   logic        pending_q;
   logic [19:0] pending_addr_q;
   logic [15:0] pending_wdata_q;
   logic [15:0] active_wdata_q;
+  logic        sram_dq_oe;
   bus_state_t  bus_q;
   logic        start_read;
   logic        capture;
@@ -80,6 +84,13 @@ module xsram_if (
           sram_oe_n  <= 1'b0;
         end
         BUS_TURN: begin
+          // Deselect and release the bus for one cycle
+          bus_q      <= BUS_GAP;
+          sram_ce_n  <= 1'b1;
+          sram_we_n  <= 1'b1;
+          sram_oe_n  <= 1'b1;
+        end
+        BUS_GAP: begin
           bus_q       <= BUS_WRITE;
           sram_ce_n   <= 1'b0;
           sram_we_n   <= 1'b0;
@@ -125,6 +136,11 @@ module xsram_if (
   end
 
   assign rsp_valid = rsp_valid_q;
+
+  // Pad enable
+  // Never in test mode: in shift the drive register takes scan data at every
+  // group 1 edge and would fight the tester on the 16 data pins.
+  assign sram_dq_en = sram_dq_oe && !test_mode;
   assign rsp_data = capture_q;
 
   // The capture register is timed as a two-cycle path from the sram_clk edge
@@ -142,7 +158,14 @@ module xsram_if (
     capture |-> sram_phase && phase_qq && !phase_q);
 
   a_drive_only_in_write : assert property (@(posedge clk) disable iff (!rst_n)
-    sram_dq_oe |-> !sram_ce_n && !sram_we_n && sram_oe_n);
+    sram_dq_oe |-> !sram_ce_n && !sram_we_n && sram_oe_n && (bus_q == BUS_WRITE));
+
+  // A write cycle comes only after a gap cycle with the SRAM deselected
+  a_gap_before_write : assert property (@(posedge clk) disable iff (!rst_n)
+    sram_phase && (bus_q == BUS_GAP) |-> sram_ce_n && sram_we_n && sram_oe_n && !sram_dq_oe);
+
+  a_no_drive_in_test_mode : assert property (@(posedge clk) disable iff (!rst_n)
+    test_mode |-> !sram_dq_en);
 
   // Pins change only at edges that raise sram_clk
   // This backs the two-cycle path to the SRAM pins in the constraints.

@@ -60,12 +60,16 @@ set stream_outputs [get_ports {ts_data[*] ts_valid ts_sync}]
 set_output_delay -clock ts_clk -max 30.0 $stream_outputs
 set_output_delay -clock ts_clk -min 0.0 $stream_outputs
 
-# Stream pins launch every eighth core edge
+# Stream pins launch one core edge after the edge that raises ts_clk
 # ts_out loads its pin registers only at an edge that closes a cycle with
-# ts_phase high, which is the edge that raises ts_clk, as the assertion
-# a_pins_on_phase in ts_out checks.
-set_multicycle_path -setup -start 8 -to $stream_outputs
-set_multicycle_path -hold -start 7 -to $stream_outputs
+# ts_launch high, which is the core edge after the one that raises ts_clk
+# (the edge that lowers sram_clk), so the pins are captured at the next
+# rising edge of ts_clk seven core periods after their launch. The
+# assertions a_launch_after_phase and a_pins_on_launch in ts_out check
+# both halves in every bench run. The later launch keeps the stream pins
+# off the core edges at which SRAM pins switch.
+set_multicycle_path -setup -start 7 -to $stream_outputs
+set_multicycle_path -hold -start 6 -to $stream_outputs
 
 # SPI target
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]

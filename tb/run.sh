@@ -11,6 +11,7 @@ mkdir -p "$build/logs"
 rm -f "$build"/logs/*.log "$build"/logs/*.result
 
 # Take the design files and runs from design.json, else from the sources.
+# DESIGN_FILES and RUNS (plusargs, one run a line) override them.
 bench_files="tb/spi_host.sv tb/ext_sram.sv tb/ts_monitor.sv tb/tdi_checker.sv tb/chepstow_tb.sv"
 if [ -n "${DESIGN_FILES:-}" ]; then
   design_files=$DESIGN_FILES
@@ -23,7 +24,9 @@ model_options=""
 if [ -z "${DESIGN_FILES:-}" ] && [ -f tests/models.f ]; then
   model_options="-f tests/models.f"
 fi
-if [ -f design.json ]; then
+if [ -n "${RUNS:-}" ]; then
+  printf '%s\n' "$RUNS" >"$build/runs.txt"
+elif [ -f design.json ]; then
   python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' >"$build/runs.txt"
 else
   cp tb/runs.txt "$build/runs.txt"

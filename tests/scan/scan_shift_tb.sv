@@ -66,6 +66,20 @@ module scan_shift_tb;
     end
   end
 
+  // Count tester cycles on which the chip drives sram_dq in test mode
+  // Every pad enable must stay off while test_mode is high, since the
+  // tester owns those pins in capture and shift.
+  int driven_cycles = 0;
+
+  always @(negedge core_clk) begin
+    if (test_mode === 1'b1 && sram_dq !== 16'bz) begin
+      if (driven_cycles == 0) begin
+        $display("scan: sram_dq driven in test mode at %0t: %b", $time, sram_dq);
+      end
+      driven_cycles++;
+    end
+  end
+
   int expected_length [CHAINS];
   int shift_cycles;
   int activity_from;
@@ -174,8 +188,14 @@ module scan_shift_tb;
         failures++;
       end
     end
+    if (driven_cycles > 0) begin
+      $display("sram_dq: driven by the chip on %0d tester cycles in test mode: FAIL", driven_cycles);
+      failures++;
+    end else begin
+      $display("sram_dq: released on every tester cycle in test mode: PASS");
+    end
     if (failures > 0) begin
-      $error("%0d of %0d chains failed", failures, CHAINS);
+      $error("%0d of %0d checks failed", failures, CHAINS + 1);
     end else begin
       $display("scan: all %0d chains pass", CHAINS);
     end

@@ -47,6 +47,7 @@ module bch_tb;
   logic        bch_failed;
   logic [2:0]  phase_count_q = '0;
   logic        ts_phase;
+  logic        ts_launch;
   logic [7:0]  ts_data;
   logic        ts_valid;
   logic        ts_sync;
@@ -107,11 +108,13 @@ module bch_tb;
   end
 
   assign ts_phase = (phase_count_q == 3'd7);
+  assign ts_launch = (phase_count_q == 3'd0);
 
   ts_out u_ts_out (
     .clk            (clk),
     .rst_n          (rst_n),
     .ts_phase       (ts_phase),
+    .ts_launch      (ts_launch),
     .in_valid       (out_valid),
     .in_bit         (out_bit),
     .in_block_start (out_block_start),

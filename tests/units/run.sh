@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${1:-$root/build/units}
 only=${2:-}
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-rtl=$root/rtl
+rtl=${RTL_DIR:-$root/rtl}
 failed=0
 ran=0
 

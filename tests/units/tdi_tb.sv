@@ -30,8 +30,9 @@ module tdi_tb;
   logic                   sram_we_n;
   logic                   sram_oe_n;
   logic [15:0]            sram_dq_out;
-  logic                   sram_dq_oe;
+  logic                   sram_dq_en;
   logic [15:0]            sram_dq_in = POISON;
+  logic                   test_mode = 1'b0;
 
   logic [15:0] memory [CELLS];
   logic [13:0] shadow [CELLS];
@@ -84,7 +85,7 @@ module tdi_tb;
     .clk         (clk),
     .rst_n       (rst_n),
     .sram_phase  (sram_phase),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .req_valid   (req_valid),
     .req_addr    (req_addr),
     .req_wdata   (req_wdata),
@@ -96,7 +97,7 @@ module tdi_tb;
     .sram_we_n   (sram_we_n),
     .sram_oe_n   (sram_oe_n),
     .sram_dq_out (sram_dq_out),
-    .sram_dq_oe  (sram_dq_oe),
+    .sram_dq_en  (sram_dq_en),
     .sram_dq_in  (sram_dq_in)
   );
 
@@ -151,88 +152,157 @@ module tdi_tb;
   endtask
 
   // Behavioural flow-through SRAM and bus checks
-  logic        last_was_read = 1'b0;
+  // A visit is read, turnaround, gap and write, one sram_clk cycle each.
+  // The SRAM drives from 1 ns after the edge that samples a read until
+  // 5 ns after the edge that ends its data cycle, the worst times allowed.
+  typedef enum int {
+    CYCLE_IDLE,
+    CYCLE_READ,
+    CYCLE_TURN,
+    CYCLE_GAP,
+    CYCLE_WRITE
+  } cycle_t;
+
+  cycle_t      last_cycle = CYCLE_IDLE;
   logic [19:0] last_read_addr = '0;
   logic [15:0] read_word;
   logic        reset_seen = 1'b0;
+  logic        sram_driving = 1'b0;
+  int          contentions = 0;
+  int          test_mode_writes = 0;
+
+  task automatic bus_error(input string text);
+    $display("ERROR: %s at %05h", text, sram_addr);
+    errors++;
+  endtask
 
   always @(posedge clk) begin
+    cycle_t now;
     cycle++;
     reset_seen <= !rst_n;
     if (!rst_n && reset_seen) begin
-      if (!sram_ce_n || !sram_we_n || !sram_oe_n || sram_dq_oe || (sram_addr != 20'd0)) begin
-        $display("ERROR: SRAM pins not idle in reset");
-        errors++;
+      if (!sram_ce_n || !sram_we_n || !sram_oe_n || sram_dq_en || (sram_addr != 20'd0)) begin
+        bus_error("SRAM pins not idle in reset");
       end
     end else if (rst_n && sram_phase) begin
-      if (sram_dq_oe && !(!sram_ce_n && !sram_we_n)) begin
-        $display("ERROR: sram_dq driven outside a write cycle");
-        errors++;
-      end
-      if (!sram_oe_n && sram_ce_n && !last_was_read) begin
-        $display("ERROR: sram_oe_n low outside a read");
-        errors++;
-      end
-      if (!sram_ce_n && !sram_we_n) begin
-        writes++;
-        if (last_was_read) begin
-          $display("ERROR: write directly after a read at %05h", sram_addr);
-          errors++;
-        end
-        if (!sram_oe_n || !sram_dq_oe) begin
-          $display("ERROR: write with oe_n low or the bus released");
-          errors++;
-        end
-        if (sram_addr != last_read_addr) begin
-          $display("ERROR: write at %05h not preceded by its read", sram_addr);
-          errors++;
-        end
-        if (expected_write_addr.size() == 0) begin
-          $display("ERROR: unexpected write at %05h", sram_addr);
-          errors++;
-        end else begin
-          if ((int'(sram_addr) != expected_write_addr[0]) || (int'(sram_dq_out) != expected_write_data[0])) begin
-            $display("ERROR: write %05h <= %04h, expected %05h <= %04h", sram_addr, sram_dq_out,
-                     expected_write_addr[0], expected_write_data[0]);
-            errors++;
-          end
-          void'(expected_write_addr.pop_front());
-          void'(expected_write_data.pop_front());
-        end
-        memory[sram_addr] <= sram_dq_out;
-        last_was_read <= 1'b0;
+      // name the cycle that ends at this edge
+      if (!sram_ce_n && sram_we_n) begin
+        now = CYCLE_READ;
       end else if (!sram_ce_n) begin
-        reads++;
-        if (int'(sram_addr) >= 1326 * depth) begin
-          $display("ERROR: read above the deinterleaver at %05h", sram_addr);
-          errors++;
-        end
-        if (sram_oe_n) begin
-          $display("ERROR: read with oe_n high");
-          errors++;
-        end
-        read_word = memory[sram_addr];
-        last_read_addr <= sram_addr;
-        last_was_read <= 1'b1;
-        fork
-          begin
-            #1;
-            sram_dq_in = POISON;
-            #7.7;
-            sram_dq_in = sram_oe_n ? POISON : read_word;
-            #9.6;
-            sram_dq_in = POISON;
-          end
-        join_none
+        now = CYCLE_WRITE;
+      end else if (!sram_oe_n) begin
+        now = CYCLE_TURN;
+      end else if (last_cycle == CYCLE_TURN) begin
+        now = CYCLE_GAP;
       end else begin
-        last_was_read <= 1'b0;
+        now = CYCLE_IDLE;
       end
+
+      // check its pins
+      if (sram_dq_en && (now != CYCLE_WRITE) && !test_mode) begin
+        bus_error("sram_dq driven outside a write cycle");
+      end
+      if (!sram_we_n && sram_ce_n) begin
+        bus_error("sram_we_n low with the SRAM deselected");
+      end
+      case (now)
+        CYCLE_READ: begin
+          reads++;
+          if (last_cycle != CYCLE_IDLE && last_cycle != CYCLE_WRITE) begin
+            bus_error("read inside a visit");
+          end
+          if (int'(sram_addr) >= 1326 * depth) begin
+            bus_error("read above the deinterleaver");
+          end
+          if (sram_oe_n) begin
+            bus_error("read with oe_n high");
+          end
+          read_word = memory[sram_addr];
+          last_read_addr <= sram_addr;
+          fork
+            begin
+              #1;
+              sram_dq_in = POISON;
+              sram_driving = 1'b1;
+              #7.7;
+              sram_dq_in = sram_oe_n ? POISON : read_word;
+              #9.6;
+              sram_dq_in = POISON;
+              #4.092;
+              sram_driving = 1'b0;
+            end
+          join_none
+        end
+        CYCLE_TURN: begin
+          if (last_cycle != CYCLE_READ) begin
+            bus_error("turnaround without a read before it");
+          end
+        end
+        CYCLE_GAP: begin
+          if (sram_addr != last_read_addr) begin
+            bus_error("address moves in the gap cycle");
+          end
+        end
+        CYCLE_WRITE: begin
+          writes++;
+          if (last_cycle != CYCLE_GAP) begin
+            bus_error("write without a gap cycle before it");
+          end
+          if (!sram_oe_n) begin
+            bus_error("write with oe_n low");
+          end
+          if (test_mode) begin
+            test_mode_writes++;
+          end else if (!sram_dq_en) begin
+            bus_error("write with the bus released");
+          end
+          if (sram_addr != last_read_addr) begin
+            bus_error("write not preceded by its read");
+          end
+          // The reference restarts after a test-mode stretch, so its writes go unchecked.
+          if (!test_mode && expected_write_addr.size() == 0) begin
+            bus_error("unexpected write");
+          end else if (!test_mode) begin
+            if ((int'(sram_addr) != expected_write_addr[0]) || (int'(sram_dq_out) != expected_write_data[0])) begin
+              $display("ERROR: write %05h <= %04h, expected %05h <= %04h", sram_addr, sram_dq_out,
+                       expected_write_addr[0], expected_write_data[0]);
+              errors++;
+            end
+            void'(expected_write_addr.pop_front());
+            void'(expected_write_data.pop_front());
+          end
+          memory[sram_addr] <= sram_dq_out;
+        end
+        default: begin
+        end
+      endcase
+      if (last_cycle == CYCLE_READ && now != CYCLE_TURN) begin
+        bus_error("read not followed by a turnaround");
+      end
+      if (last_cycle == CYCLE_TURN && now != CYCLE_GAP) begin
+        bus_error("turnaround not followed by a gap cycle");
+      end
+      last_cycle <= now;
+    end
+  end
+
+  // The chip and the SRAM never drive sram_dq at once, and the chip never
+  // drives it in test mode.
+  always @(sram_driving or sram_dq_en or test_mode) begin
+    if (rst_n && sram_driving && sram_dq_en) begin
+      $display("ERROR: contention on sram_dq at %0.3f ns", $realtime);
+      contentions++;
+      errors++;
+    end
+    if (rst_n && test_mode && sram_dq_en) begin
+      $display("ERROR: sram_dq driven in test mode at %0.3f ns", $realtime);
+      errors++;
     end
   end
 
   // Compare the symbols that leave
   always @(posedge clk) begin
-    if (rst_n && out_valid && out_ready) begin
+    if (rst_n && out_valid && out_ready && !test_mode) begin
       outputs++;
       if (expected_symbol.size() == 0) begin
         $display("ERROR: unexpected output %04h", out_data);
@@ -328,6 +398,30 @@ module tdi_tb;
       marks_in += 2;
     end
     drain();
+
+    $display("tdi: no drive in test mode, then a reset");
+    fork
+      send_frame(3744, 1'b1, 0);
+      begin
+        repeat (300) @(posedge clk);
+        test_mode = 1'b1;
+        repeat (400) @(posedge clk);
+      end
+    join_any
+    disable fork;
+    in_valid <= 1'b0;
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    test_mode = 1'b0;
+    reference_reset();
+    rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    if (test_mode_writes == 0) begin
+      $display("ERROR: no write cycle in test mode");
+      errors++;
+    end else begin
+      $display("tdi: %0d write cycles in test mode, the bus stayed released", test_mode_writes);
+    end
 
     $display("tdi: datapath reset in mid-frame");
     fork

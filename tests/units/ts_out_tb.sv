@@ -9,6 +9,7 @@ module ts_out_tb;
   logic       rst_n = 1'b0;
   logic [2:0] phase_count_q = '0;
   logic       ts_phase;
+  logic       ts_launch;
   logic       in_valid = 1'b0;
   logic       in_bit = 1'b0;
   logic       in_block_start = 1'b0;
@@ -43,12 +44,16 @@ module ts_out_tb;
     end
   end
 
+  // ts_clk rises at the edge that ends a ts_phase cycle, and the pins load
+  // at the edge after it
   assign ts_phase = (phase_count_q == 3'd7);
+  assign ts_launch = (phase_count_q == 3'd0);
 
   ts_out dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .ts_phase       (ts_phase),
+    .ts_launch      (ts_launch),
     .in_valid       (in_valid),
     .in_bit         (in_bit),
     .in_block_start (in_block_start),
@@ -62,15 +67,19 @@ module ts_out_tb;
   );
 
   // Receiver at each rising edge of the forwarded ts_clk
-  logic       phase_q = 1'b0;
+  logic       launch_q = 1'b0;
   logic [9:0] pins_q = '0;
+  int         launches = 0;
 
   always @(posedge clk) begin
-    phase_q <= ts_phase;
+    launch_q <= ts_launch;
     pins_q <= {ts_valid, ts_sync, ts_data};
-    if (rst_n && !phase_q && ({ts_valid, ts_sync, ts_data} != pins_q)) begin
-      $display("ERROR: stream pins changed away from a ts_clk edge");
+    if (rst_n && !launch_q && ({ts_valid, ts_sync, ts_data} != pins_q)) begin
+      $display("ERROR: stream pins changed away from the edge after a rising ts_clk");
       errors++;
+    end
+    if (rst_n && launch_q && ({ts_valid, ts_sync, ts_data} != pins_q)) begin
+      launches++;
     end
     if (rst_n && ts_phase && ts_valid) begin
       if (expected_bytes.size() == 0) begin
@@ -188,6 +197,11 @@ module ts_out_tb;
     tick();
     if (ts_valid || ts_sync || (ts_data != 8'd0)) begin
       $display("ERROR: stream pins not 0 in reset");
+      errors++;
+    end
+
+    if (launches == 0) begin
+      $display("ERROR: the stream pins never changed");
       errors++;
     end
 
