@@ -5,6 +5,7 @@
     "rtl/sync_bits.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/scan_clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/sram_1p.sv",
     "rtl/sram_2p.sv",

@@ -209,6 +209,7 @@ module chepstow_core
 
   llr_ring u_llr_ring (
     .clk          (group_clk[2]),
+    .scan_en      (scan_en),
     .mem_clk      (mem_clk),
     .bist_clk     (bist_clk),
     .rst_n        (dp_rst_n),
@@ -258,6 +259,7 @@ module chepstow_core
     .POST_WIDTH (POST_WIDTH)
   ) u_ldpc (
     .clk           (group_clk[0]),
+    .scan_en       (scan_en),
     .lane_clk      (lane_clk),
     .mem_clk       (mem_clk),
     .bist_clk      (bist_clk),
@@ -296,6 +298,7 @@ module chepstow_core
 
   dec_buf u_dec_buf (
     .clk         (group_clk[2]),
+    .scan_en     (scan_en),
     .mem_clk     (mem_clk),
     .bist_clk    (bist_clk),
     .rst_n       (dp_rst_n),

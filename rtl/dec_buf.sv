@@ -3,6 +3,7 @@ module dec_buf
   import chepstow_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        mem_clk,
   input  logic        bist_clk,
   input  logic        rst_n,
@@ -98,6 +99,7 @@ module dec_buf
 
   sram_1p #(.WORDS(256), .BITS(64)) u_dec_mem (
     .clk       (clk),
+    .scan_en (scan_en),
     .mem_clk   (mem_clk),
     .bist_clk  (bist_clk),
     .rst_n     (mem_rst_n),

@@ -5,6 +5,7 @@ module ldpc
   parameter int POST_WIDTH = 7
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic [15:0] lane_clk,
   input  logic        mem_clk,
   input  logic        bist_clk,
@@ -103,6 +104,7 @@ module ldpc
 
   ldpc_ctrl u_ctrl (
     .clk                (clk),
+    .scan_en            (scan_en),
     .rst_n              (rst_n),
     .blk_avail          (blk_avail),
     .blk_info           (blk_info),
@@ -174,6 +176,7 @@ module ldpc
   // Load and read out blocks
   ldpc_copy u_copy (
     .clk                (clk),
+    .scan_en            (scan_en),
     .rst_n              (rst_n),
     .start              (copy_start),
     .systematic_columns (copy_columns),
@@ -195,6 +198,7 @@ module ldpc
     .POST_WIDTH (W)
   ) u_readout (
     .clk                (clk),
+    .scan_en            (scan_en),
     .rst_n              (rst_n),
     .start              (readout_start),
     .systematic_columns (readout_columns),
@@ -231,6 +235,7 @@ module ldpc
 
   sram_2p #(.WORDS(512), .BITS(32)) u_post_mem0 (
     .clk (clk), .mem_clk (mem_clk), .bist_clk (bist_clk), .rst_n (mem_rst_n),
+    .scan_en (scan_en),
     .wr_en (post_wr_en), .wr_addr (post_wr_addr), .wr_data (post_wr_data[0]),
     .rd_en (post_rd_en), .rd_addr (post_rd_addr), .rd_data (post_rd_data[0]),
     .bist (bist), .bist_fail (bist_fail[0])
@@ -238,6 +243,7 @@ module ldpc
 
   sram_2p #(.WORDS(512), .BITS(32)) u_post_mem1 (
     .clk (clk), .mem_clk (mem_clk), .bist_clk (bist_clk), .rst_n (mem_rst_n),
+    .scan_en (scan_en),
     .wr_en (post_wr_en), .wr_addr (post_wr_addr), .wr_data (post_wr_data[1]),
     .rd_en (post_rd_en), .rd_addr (post_rd_addr), .rd_data (post_rd_data[1]),
     .bist (bist), .bist_fail (bist_fail[1])
@@ -245,6 +251,7 @@ module ldpc
 
   sram_2p #(.WORDS(512), .BITS(32)) u_post_mem2 (
     .clk (clk), .mem_clk (mem_clk), .bist_clk (bist_clk), .rst_n (mem_rst_n),
+    .scan_en (scan_en),
     .wr_en (post_wr_en), .wr_addr (post_wr_addr), .wr_data (post_wr_data[2]),
     .rd_en (post_rd_en), .rd_addr (post_rd_addr), .rd_data (post_rd_data[2]),
     .bist (bist), .bist_fail (bist_fail[2])
@@ -252,6 +259,7 @@ module ldpc
 
   sram_2p #(.WORDS(512), .BITS(32)) u_post_mem3 (
     .clk (clk), .mem_clk (mem_clk), .bist_clk (bist_clk), .rst_n (mem_rst_n),
+    .scan_en (scan_en),
     .wr_en (post_wr_en), .wr_addr (post_wr_addr), .wr_data (post_wr_data[3]),
     .rd_en (post_rd_en), .rd_addr (post_rd_addr), .rd_data (post_rd_data[3]),
     .bist (bist), .bist_fail (bist_fail[3])
@@ -306,6 +314,7 @@ module ldpc
       .POST_WIDTH (W)
     ) u_lane (
       .clk          (lane_clk[lane]),
+      .scan_en      (scan_en),
       .rotated      (rotated[lane*W +: W]),
       .next_iter0    (next_iter0),
       .next_position (next_position),
@@ -352,6 +361,7 @@ module ldpc
 
   sram_2p #(.WORDS(256), .BITS(32)) u_vc_fifo_mem0 (
     .clk (clk), .mem_clk (mem_clk), .bist_clk (bist_clk), .rst_n (mem_rst_n),
+    .scan_en (scan_en),
     .wr_en (fifo_wr_en), .wr_addr (fifo_wr_addr), .wr_data (fifo_wr_data[0]),
     .rd_en (fifo_rd_en), .rd_addr (fifo_rd_addr), .rd_data (fifo_rd_data[0]),
     .bist (bist), .bist_fail (bist_fail[4])
@@ -359,6 +369,7 @@ module ldpc
 
   sram_2p #(.WORDS(256), .BITS(32)) u_vc_fifo_mem1 (
     .clk (clk), .mem_clk (mem_clk), .bist_clk (bist_clk), .rst_n (mem_rst_n),
+    .scan_en (scan_en),
     .wr_en (fifo_wr_en), .wr_addr (fifo_wr_addr), .wr_data (fifo_wr_data[1]),
     .rd_en (fifo_rd_en), .rd_addr (fifo_rd_addr), .rd_data (fifo_rd_data[1]),
     .bist (bist), .bist_fail (bist_fail[5])
@@ -366,6 +377,7 @@ module ldpc
 
   sram_2p #(.WORDS(256), .BITS(32)) u_vc_fifo_mem2 (
     .clk (clk), .mem_clk (mem_clk), .bist_clk (bist_clk), .rst_n (mem_rst_n),
+    .scan_en (scan_en),
     .wr_en (fifo_wr_en), .wr_addr (fifo_wr_addr), .wr_data (fifo_wr_data[2]),
     .rd_en (fifo_rd_en), .rd_addr (fifo_rd_addr), .rd_data (fifo_rd_data[2]),
     .bist (bist), .bist_fail (bist_fail[6])
@@ -373,6 +385,7 @@ module ldpc
 
   sram_2p #(.WORDS(256), .BITS(32)) u_vc_fifo_mem3 (
     .clk (clk), .mem_clk (mem_clk), .bist_clk (bist_clk), .rst_n (mem_rst_n),
+    .scan_en (scan_en),
     .wr_en (fifo_wr_en), .wr_addr (fifo_wr_addr), .wr_data (fifo_wr_data[3]),
     .rd_en (fifo_rd_en), .rd_addr (fifo_rd_addr), .rd_data (fifo_rd_data[3]),
     .bist (bist), .bist_fail (bist_fail[7])
@@ -387,6 +400,7 @@ module ldpc
 
   ldpc_check_store u_check (
     .clk             (clk),
+    .scan_en         (scan_en),
     .rst_n           (rst_n),
     .phase           (phase),
     .planes          (planes),
@@ -426,18 +440,21 @@ module ldpc
 
   sram_1p #(.WORDS(512), .BITS(64)) u_chk_mem0 (
     .clk (clk), .mem_clk (mem_clk), .bist_clk (bist_clk), .rst_n (mem_rst_n),
+    .scan_en (scan_en),
     .en (check_en[0]), .we (check_we[0]), .addr (check_addr[0]), .wdata (check_wdata[0]),
     .rdata (check_rdata[0]), .bist (bist), .bist_fail (bist_fail[8])
   );
 
   sram_1p #(.WORDS(512), .BITS(64)) u_chk_mem1 (
     .clk (clk), .mem_clk (mem_clk), .bist_clk (bist_clk), .rst_n (mem_rst_n),
+    .scan_en (scan_en),
     .en (check_en[1]), .we (check_we[1]), .addr (check_addr[1]), .wdata (check_wdata[1]),
     .rdata (check_rdata[1]), .bist (bist), .bist_fail (bist_fail[9])
   );
 
   sram_1p #(.WORDS(512), .BITS(64)) u_chk_mem2 (
     .clk (clk), .mem_clk (mem_clk), .bist_clk (bist_clk), .rst_n (mem_rst_n),
+    .scan_en (scan_en),
     .en (check_en[2]), .we (check_we[2]), .addr (check_addr[2]), .wdata (check_wdata[2]),
     .rdata (check_rdata[2]), .bist (bist), .bist_fail (bist_fail[10])
   );

@@ -1,6 +1,7 @@
 // LDPC check-message store control
 module ldpc_check_store (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic [2:0]   phase,
 

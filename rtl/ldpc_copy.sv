@@ -1,6 +1,7 @@
 // LDPC posterior load from the LLR ring
 module ldpc_copy (
   input  logic          clk,
+  input  logic          scan_en,
   input  logic          rst_n,
   input  logic          start,
   input  logic [5:0]    systematic_columns,

@@ -3,6 +3,7 @@ module ldpc_ctrl
   import chepstow_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   // Blocks in and out

@@ -3,6 +3,7 @@ module ldpc_lane #(
   parameter int POST_WIDTH = 7
 ) (
   input  logic                  clk,
+  input  logic                  scan_en,
 
   // Rotator output, registered at the lane
   input  logic [POST_WIDTH-1:0] rotated,

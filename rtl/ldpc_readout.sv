@@ -3,6 +3,7 @@ module ldpc_readout #(
   parameter int POST_WIDTH = 7
 ) (
   input  logic                     clk,
+  input  logic                     scan_en,
   input  logic                     rst_n,
   input  logic                     start,
   input  logic [5:0]               systematic_columns,

@@ -3,6 +3,7 @@ module llr_ring
   import chepstow_pkg::*;
 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         mem_clk,
   input  logic         bist_clk,
   input  logic         rst_n,
@@ -182,6 +183,7 @@ module llr_ring
 
   sram_1p #(.WORDS(WORDS), .BITS(64)) u_llr_mem0 (
     .clk       (clk),
+    .scan_en (scan_en),
     .mem_clk   (mem_clk),
     .bist_clk  (bist_clk),
     .rst_n     (mem_rst_n),
@@ -196,6 +198,7 @@ module llr_ring
 
   sram_1p #(.WORDS(WORDS), .BITS(64)) u_llr_mem1 (
     .clk       (clk),
+    .scan_en (scan_en),
     .mem_clk   (mem_clk),
     .bist_clk  (bist_clk),
     .rst_n     (mem_rst_n),

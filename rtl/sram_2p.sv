@@ -7,6 +7,7 @@ module sram_2p
   localparam int AW = $clog2(WORDS)
 ) (
   input  logic            clk,
+  input  logic            scan_en,
   input  logic            mem_clk,
   input  logic            bist_clk,
   input  logic            rst_n,

@@ -1,5 +1,6 @@
 +define+FUNCTIONAL
 tests/models/sg13g2_lgcp_1.sv
+tests/models/sg13g2_slgcp_1.sv
 tests/models/sg13g2_mux2_1.sv
 tests/models/sg13g2_IOPadIn.sv
 tests/models/sg13g2_IOPadOut16mA.sv
