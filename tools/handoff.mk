@@ -1,9 +1,8 @@
 # Hand-off views from the final layout
 
 HANDOFF_DIR ?= build/handoff
-# Views come from release 1.1, the ECO of release 1.0; set both for 1.0's
-HANDOFF_LAYOUT_DIR ?= build/eco/layout
-HANDOFF_SDC ?= build/eco/src/sdc/func.sdc
+HANDOFF_LAYOUT_DIR ?= $(LAYOUT_DIR)
+HANDOFF_SDC ?= sdc/func.sdc
 HANDOFF_RUN ?= unrecorded
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C

@@ -6,9 +6,9 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=${1:-build/power-activity}
 out_name=$out
 counts=${2:-$out/counts.txt}
-netlist=${POWER_NETLIST:-build/eco/layout/final.v}
-design=${POWER_DESIGN:-build/eco/design.json}
-config=${POWER_CONFIG:-signoff/chepstow_eco.toml}
+netlist=${POWER_NETLIST:-build/layout/final.v}
+design=${POWER_DESIGN:-design.json}
+config=${POWER_CONFIG:-signoff/chepstow.toml}
 threads=${POWER_THREADS:-4}
 cd "$root"
 mkdir -p "$out" "$(dirname "$counts")"
