@@ -9,7 +9,7 @@ CI_CORES ?= 12
 # --record for a run whose figures go into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: all tables vectors model-test units bench test signoff-quick mutants early ci signoff signoff-build signoff-checks signoff-commands signoff-command core-paths antenna-check handoff integration-docs clean FORCE
+.PHONY: release all tables vectors model-test units bench test signoff-quick mutants early ci signoff signoff-build signoff-checks signoff-command core-paths antenna-check handoff integration-docs clean FORCE
 
 all: test
 
@@ -80,34 +80,28 @@ ci:
 	@mkdir -p build && rm -f $(CI_RESULTS)
 	export CHECK_RESULTS=$(abspath $(CI_RESULTS)); \
 	$(LISTED) model_test $(MAKE) model-test && \
+	$(LISTED) units $(MAKE) units && \
 	$(LISTED) signoff_sources signoff run signoff/chepstow.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out build/signoff-ci && \
 	$(LISTED) synthesis $(MAKE) synth && \
 	$(LISTED) placement $(MAKE) layout-ci && \
 	$(LISTED) placed_constraints $(MAKE) early && \
 	$(LISTED) floorplan_rules python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/detail_place.def --chains $(LAYOUT_DIR)/chains.txt && \
-	$(LISTED) equivalence $(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/detail_place.v EQ_CONSTANTS='{test_mode: 0}' && \
-	$(LISTED) eco_sources $(MAKE) eco-src && \
-	$(LISTED) eco_units $(MAKE) -C $(ECO_SRC) --no-print-directory units && \
-	$(LISTED) eco_signoff_sources signoff run signoff/chepstow_eco.toml --only lock,design,bench -j $(CI_CORES) --out build/signoff-eco-ci; \
+	$(LISTED) equivalence $(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/detail_place.v EQ_CONSTANTS='{test_mode: 0}'; \
 	status=$$?; scripts/check_summary.sh $(CI_RESULTS) ci && exit $$status
 
 # Whole flow to GDS, the sign-off command and the project's own checks
-# Release 1.0 and its ECO, release 1.1, are judged alike. Every stage that
-# both need is built first, then the project's checks of both run beside
-# the sign-off commands (make -j3 signoff), and no two of them build
-# anything. Each check runs to its end whatever the others give, and the
-# target fails at the end if one failed. The two sign-off commands run one
-# after the other: side by side they took more than the machine's 48 GB in
-# run 018.
-# The three parts run their checks through sub-makes, whose lines the
-# target mode of --output-sync leaves ungrouped, so that in run 019 the two
-# releases' check output was interleaved in the log. Each part's output,
-# sub-makes included, is printed whole when it ends.
+# Every stage that the checks and the sign-off command need is built
+# first, then the checks run beside the sign-off command (make -j3
+# signoff), and neither builds anything. Each check runs to its end
+# whatever the others give, and the target fails at the end if one failed.
+# The checks run through sub-makes, whose lines the target mode of
+# --output-sync leaves ungrouped, so each part's output, sub-makes
+# included, is printed whole when it ends.
 signoff: signoff-build
-	$(MAKE) --no-print-directory -k --output-sync=recurse signoff-checks eco-signoff-checks signoff-commands
+	$(MAKE) --no-print-directory -k --output-sync=recurse signoff-checks signoff-command
 
-signoff-build: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/chains.txt eco-gds
-	$(MAKE) --no-print-directory -C $(ECO_SRC) eq-core-synth
+signoff-build: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/chains.txt
+	$(MAKE) --no-print-directory eq-core-synth
 	$(MAKE) --no-print-directory handoff-views HANDOFF_RUN=$(RUN)
 
 CHECK_RESULTS_FILE := build/signoff-check-results.txt
@@ -115,15 +109,21 @@ signoff-checks: export CHECK_RESULTS := $(abspath $(CHECK_RESULTS_FILE))
 
 signoff-checks: $(LAYOUT_DIR)/final.gds
 	@rm -f $(CHECK_RESULTS_FILE)
-	-$(LISTED) backend_check $(MAKE) backend-check
-	-$(LISTED) scan_shift $(MAKE) scan-sim LAYOUT_STAGE=final
-	-$(LISTED) reset_4state $(MAKE) reset-sim RESET_NETLISTS='build/synth/chepstow.v $(LAYOUT_DIR)/final.v'
-	-$(LISTED) mbist_netlist $(MAKE) mbist-sim MBIST_NETLIST=$(LAYOUT_DIR)/final.v
-	-$(LISTED) shift_ir_drop $(MAKE) shift-ir LAYOUT_STAGE=final
-	-$(LISTED) ssn_estimate python3 scripts/ssn_estimate.py --times $(LAYOUT_DIR)/output_times.txt
+	-$(LISTED) backend_check $(MAKE) --no-print-directory backend-check
+	-$(LISTED) equivalence $(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LAYOUT_DIR)/final.v EQ_CONSTANTS='{test_mode: 0}'
+	-$(LISTED) scan_shift $(MAKE) --no-print-directory scan-shift
+	-$(LISTED) reset_4state $(MAKE) --no-print-directory reset-sim RESET_NETLISTS='build/synth/chepstow.v $(LAYOUT_DIR)/final.v'
+	-$(LISTED) mbist_netlist $(MAKE) --no-print-directory mbist-sim MBIST_NETLIST=$(LAYOUT_DIR)/final.v
+	-$(LISTED) shift_ir_drop $(MAKE) --no-print-directory shift-ir LAYOUT_STAGE=final
+	-$(LISTED) contention $(MAKE) --no-print-directory contention
+	-$(LISTED) dead_time $(MAKE) --no-print-directory dead-time
+	-$(LISTED) ssn_estimate $(MAKE) --no-print-directory ssn
+	-$(LISTED) ssn_unlisted_classes $(MAKE) --no-print-directory ssn-unlisted
 	-$(LISTED) floorplan_rules python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/chains.txt
 	-$(LISTED) fill_rules klayout -b -r scripts/fill_check.py -rd gds=$(LAYOUT_DIR)/final.gds
-	-$(LISTED) antenna_strict $(MAKE) antenna-check
+	-$(LISTED) antenna_strict $(MAKE) --no-print-directory antenna-check
+	-$(LISTED) handoff $(MAKE) --no-print-directory handoff-check
+	-$(LISTED) handoff_bad $(MAKE) --no-print-directory handoff-check-bad
 	@scripts/check_summary.sh $(CHECK_RESULTS_FILE) signoff-checks
 
 signoff-command: $(LAYOUT_DIR)/final.gds
@@ -155,15 +155,44 @@ antenna-check: $(LAYOUT_DIR)/final.gds
 # Generated pages of a recorded run
 # RUN names the run, and CHECKS_LOG is the saved output of its make signoff.
 # CHECKS_FROM says where else the log was printed, for a log of the checks
-# alone. The pages describe release 1.1, the ECO's layout and its sign-off.
+# alone. The pages describe the current release, its layout and its sign-off.
 RUN ?= unrecorded
 CHECKS_LOG ?= build/signoff.log
 
 integration-docs:
-	python3 scripts/bond_pads.py --def $(ECO_LAYOUT_DIR)/final_pads.def --run $(RUN) --out doc/bond_pads.rst
-	python3 scripts/handover_report.py --release 1.1 --check-prefix eco_ --report build/signoff/chepstow_eco/report.json \
+	python3 scripts/bond_pads.py --def $(LAYOUT_DIR)/final_pads.def --run $(RUN) --out doc/bond_pads.rst
+	python3 scripts/handover_report.py --release 2.0 --report build/signoff/chepstow/report.json \
 	  --checks $(CHECKS_LOG) --run $(RUN) --commit $$(git rev-parse --short HEAD) --out doc/handover.rst \
 	  $(if $(CHECKS_FROM),--checks-from '$(CHECKS_FROM)')
+
+# Earlier releases
+# Each is built in a work tree of its own commit under build/releases, with
+# that commit's make and its own build folder inside the work tree, so that
+# nothing of the current sources reaches it. JUDGE=1 also runs the release's
+# own sign-off command and project checks there. Release 1.1 is release 1.0's
+# layout with a functional ECO, so its work tree builds both.
+RELEASE_COMMIT_1.0 := e733037
+RELEASE_COMMIT_1.1 := ec21b10
+RELEASE_BUILD_1.0 := build/layout/final.gds
+RELEASE_BUILD_1.1 := eco-gds
+RELEASE_JUDGE_1.0 := signoff
+RELEASE_JUDGE_1.1 := eco-signoff-checks eco-signoff-command
+RELEASE_TREE = build/releases/$(RELEASE)
+RELEASE_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_TREE)
+
+release:
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: name RELEASE=1.0 or RELEASE=1.1"; exit 1; }
+	@if [ -d $(RELEASE_TREE) ]; then \
+	  test "$$(git -C $(RELEASE_TREE) rev-parse --short=7 HEAD)" = $(RELEASE_COMMIT_$(RELEASE)) || \
+	    { echo "release: $(RELEASE_TREE) is not at $(RELEASE_COMMIT_$(RELEASE))"; exit 1; }; \
+	else \
+	  mkdir -p build/releases && git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT_$(RELEASE)); \
+	fi
+	@echo "release $(RELEASE): building at $(RELEASE_COMMIT_$(RELEASE)) in $(RELEASE_TREE)"
+	$(RELEASE_MAKE) $(RELEASE_BUILD_$(RELEASE))
+	$(if $(JUDGE),$(RELEASE_MAKE) -k $(RELEASE_JUDGE_$(RELEASE)) SIGNOFF_CORES=$(SIGNOFF_CORES))
+	@echo "release $(RELEASE): final DEF and GDS"
+	@cd $(RELEASE_TREE) && sha256sum $(if $(filter 1.1,$(RELEASE)),build/eco/layout,build/layout)/final.{def,gds}
 
 clean:
 	rm -rf build/*
@@ -173,5 +202,5 @@ include tools/layout.mk
 include tools/backend.mk
 include tools/netlist.mk
 include tools/handoff.mk
-include tools/eco.mk
+include tools/checks.mk
 include tools/power.mk

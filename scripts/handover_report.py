@@ -18,6 +18,7 @@ BOUNCE_LIMIT_V = 0.4
 # Releases
 # Release 1.1 judges bounce by class of core edge and adds the dead time on
 # the SRAM bus, so its page needs those two tables and no worst-edge table.
+# Release 2.0 keeps release 1.1's checks under their own names.
 RELEASES = {
     "1.0": {
         "design": "chepstow",
@@ -28,6 +29,12 @@ RELEASES = {
     "1.1": {
         "design": "chepstow_eco",
         "about": ", a functional ECO of release 1.0 that was placed and routed on release 1.0's layout",
+        "checks": ["scan_shift", "mbist_netlist", "shift_ir_drop", "dead_time", "ssn_estimate"],
+        "bounce": "classes",
+    },
+    "2.0": {
+        "design": "chepstow",
+        "about": ", release 1.1's function with functional clock gates, laid out anew on release 1.1's outline",
         "checks": ["scan_shift", "mbist_netlist", "shift_ir_drop", "dead_time", "ssn_estimate"],
         "bounce": "classes",
     },
@@ -677,7 +684,7 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--out", default="doc/handover.rst")
-    parser.add_argument("--release", choices=sorted(RELEASES), default="1.0")
+    parser.add_argument("--release", choices=sorted(RELEASES), default="2.0")
     parser.add_argument("--check-prefix", default="", help="prefix of the release's check names in the log, e.g. eco_")
     parser.add_argument("--checks-from", default="in the same ``make signoff``",
                         help="where the checks' log was printed, as the page says it")

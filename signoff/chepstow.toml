@@ -1,4 +1,7 @@
-# Chepstow-FEC sign-off
+# Chepstow-FEC release 2.0 sign-off
+# Release 2.0 is release 1.1's function with functional clock gates, laid
+# out anew on the same outline, pads and macro columns. The limits are the
+# locked ones.
 include = "signoff/chepstow.limits.toml"
 design = "design.json"
 
@@ -29,6 +32,11 @@ netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"
 # Power at the peak workload
 [power]
 workload = "test=sustained,verilator+rand+reset+2,verilator+seed+14"
+
+# Release 2.0 recovers at least 32 mW of release 1.1's 227.0 mW (run 019)
+[[goal]]
+figure = "power_mw"
+max = 195
 
 # Modes
 [[mode]]
@@ -159,3 +167,40 @@ reason = "Scan flops and chains are added by the layout flow. With test_mode low
 [[retimed]]
 registers = ["u_core.llr_wr_data[22]", "u_core.llr_wr_data[57]", "u_core.llr_wr_data[63]", "u_core.llr_wr_data[64]", "u_core.llr_wr_data[84]", "u_core.llr_wr_data[85]", "u_core.llr_wr_data[89]", "u_core.llr_wr_data[99]", "u_core.llr_wr_data[101]", "u_core.llr_wr_data[103]"]
 reason = "the RTL names these ten demap slot registers after the llr_wr_data net they drive, and the netlist keeps u_demap.slots_q; they are the same registers under two names"
+
+# Faults of the project's own checks
+# Each is planted in a copy of the project and its build, and the check
+# runs there on the built files as they stand (its make target takes no
+# prerequisite), so that a fault in a layout needs no new layout.
+[[fault]]
+name = "early_pad_enable"
+patch = "tests/faults/early_pad_enable.patch"
+command = "make --no-print-directory contention"
+says = "contention on sram_dq"
+
+[[fault]]
+name = "dead_time_no_gap"
+patch = "tests/faults/dead_time_no_gap.patch"
+command = "make --no-print-directory dead-time-run"
+says = "dead_time: FAIL"
+needs = ["build/layout/final.odb", "build/synth/chepstow.v"]
+
+[[fault]]
+name = "ssn_write_address"
+patch = "tests/faults/ssn_write_address.patch"
+command = "make --no-print-directory ssn-unlisted"
+says = "over 0.4 V"
+
+[[fault]]
+name = "test_mode_drive"
+build = "python3 tests/faults/test_mode_drive.py build/layout/final.v"
+command = "make --no-print-directory scan-shift"
+says = "sram_dq: driven by the chip"
+needs = ["build/layout/final.v", "build/layout/chains.txt"]
+
+[[fault]]
+name = "handoff_single_rc"
+build = "cp build/handoff/chepstow_typ_1p20V_25C.spef build/handoff/chepstow_slow_1p08V_125C.spef && cp build/handoff/chepstow_typ_1p20V_25C.spef build/handoff/chepstow_fast_1p32V_m40C.spef && python3 scripts/handoff_manifest.py --dir build/handoff --layout-dir build/layout --run fault"
+command = "make --no-print-directory handoff-check"
+says = "check_handoff: FAILED"
+needs = ["build/handoff/chepstow.gds", "build/handoff/chepstow.lef", "build/handoff/chepstow.v", "build/handoff/chepstow_pg.v", "build/handoff/chepstow_slow_1p08V_125C.spef", "build/handoff/chepstow_typ_1p20V_25C.spef", "build/handoff/chepstow_fast_1p32V_m40C.spef", "build/layout/final.odb"]
