@@ -9,7 +9,7 @@ CI_CORES ?= 12
 # --record for a run whose figures go into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: release all tables vectors model-test units bench test signoff-quick mutants early ci signoff signoff-build signoff-checks signoff-command core-paths antenna-check handoff integration-docs clean FORCE
+.PHONY: release area-table all tables vectors model-test units bench test signoff-quick mutants early ci signoff signoff-build signoff-checks signoff-command core-paths antenna-check handoff integration-docs clean FORCE
 
 all: test
 
@@ -170,14 +170,18 @@ integration-docs:
 # that commit's make and its own build folder inside the work tree, so that
 # nothing of the current sources reaches it. JUDGE=1 also runs the release's
 # own sign-off command and project checks there. Release 1.1 is release 1.0's
-# layout with a functional ECO, so its work tree builds both.
+# layout with a functional ECO, so its work tree builds both. SYNTH_ONLY=1
+# stops after the release's synthesis.
 RELEASE_COMMIT_1.0 := e733037
 RELEASE_COMMIT_1.1 := ec21b10
 RELEASE_BUILD_1.0 := build/layout/final.gds
 RELEASE_BUILD_1.1 := eco-gds
+RELEASE_SYNTH_1.0 := synth
+RELEASE_SYNTH_1.1 := eco-synth
 RELEASE_JUDGE_1.0 := signoff
 RELEASE_JUDGE_1.1 := eco-signoff-checks eco-signoff-command
 RELEASE_TREE = build/releases/$(RELEASE)
+comma := ,
 RELEASE_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_TREE)
 
 release:
@@ -189,10 +193,20 @@ release:
 	  mkdir -p build/releases && git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT_$(RELEASE)); \
 	fi
 	@echo "release $(RELEASE): building at $(RELEASE_COMMIT_$(RELEASE)) in $(RELEASE_TREE)"
-	$(RELEASE_MAKE) $(RELEASE_BUILD_$(RELEASE))
+	$(RELEASE_MAKE) $(if $(SYNTH_ONLY),$(RELEASE_SYNTH_$(RELEASE)),$(RELEASE_BUILD_$(RELEASE)))
 	$(if $(JUDGE),$(RELEASE_MAKE) -k $(RELEASE_JUDGE_$(RELEASE)) SIGNOFF_CORES=$(SIGNOFF_CORES))
-	@echo "release $(RELEASE): final DEF and GDS"
-	@cd $(RELEASE_TREE) && sha256sum $(if $(filter 1.1,$(RELEASE)),build/eco/layout,build/layout)/final.{def,gds}
+	$(if $(SYNTH_ONLY),,@cd $(RELEASE_TREE) && sha256sum $(if $(filter 1.1,$(RELEASE)),build/eco/layout,build/layout)/final.{def$(comma)gds})
+
+# Cell area by unit at synthesis against release 1.1's
+AREA_BEFORE := build/releases/1.1/build/eco/src/build/synth/chepstow.v
+AREA_RECORD ?= build/area_by_unit.rst
+
+$(AREA_BEFORE):
+	$(MAKE) --no-print-directory release RELEASE=1.1 SYNTH_ONLY=1
+
+area-table: $(SYNTH_DIR)/chepstow.v $(AREA_BEFORE)
+	python3 scripts/area_by_unit.py --before $(AREA_BEFORE) --after $(SYNTH_DIR)/chepstow.v \
+	  --liberty $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --out $(AREA_RECORD)
 
 clean:
 	rm -rf build/*

@@ -73,6 +73,18 @@ set tree_nets [list $root_net]
 foreach gate [concat $group_gates $mem_gate $bist_gate $sym_mux $spi_mux] {
   lappend tree_nets [output_net $gate]
 }
+
+# Give each functional clock gate a tree below it
+# The tree builder buffers only the nets that it is given, so a gate left
+# out would drive its registers unbuffered.
+set functional_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend functional_gates $inst
+    lappend tree_nets [output_net $inst]
+  }
+}
+puts "[llength $functional_gates] functional clock gates"
 set tree_net_names [lmap net $tree_nets {$net getName}]
 set clock_cluster_size 8
 set clock_max_skew 0.15

@@ -7,7 +7,7 @@ import re
 import sys
 
 TARGET = 0.56
-TOLERANCE = 0.03
+TOLERANCE = 0.01
 FILL_PATTERN = re.compile(r"^sg13g2_(fill|decap)_")
 
 
