@@ -46,6 +46,7 @@ units:
 	tests/units/run.sh build/units
 	tests/control/run.sh
 	tests/ldpc/run.sh
+	tests/lane/run.sh
 
 # Chip testbench, every run
 bench:

@@ -272,9 +272,20 @@ module ldpc
 
   always_ff @(posedge clk) begin
     previous_q <= post_read;
-    if (first_load) begin
-      first_q <= post_read;
-    end
+  end
+
+  // Load the first word through its own gate, once a slot
+  logic first_clk;
+
+  scan_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_load),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_q <= post_read;
   end
 
   ldpc_rotator #(
@@ -300,6 +311,25 @@ module ldpc
   logic [191:0]    stage_data;
   logic [191:0]    record_data;
 
+  // Count the ring phase
+  // Every lane keeps its old rings in place and finds stage 0 at this entry. It runs in
+  // step with the slot phase, as the lanes' old ring loads come only at slot phases 2 and 6.
+  logic [2:0] ring_phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_phase <= '0;
+    end else begin
+      ring_phase <= ring_phase + 3'd1;
+    end
+  end
+
+  a_ring_phase : assert property (@(posedge clk) disable iff (!rst_n)
+    ring_phase == phase);
+
+  a_load_on_half : assert property (@(posedge clk) disable iff (!rst_n)
+    stage_load |-> ring_phase[1:0] == 2'd2);
+
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
     logic [11:0] stage_bits;
     logic [11:0] record_bits;
@@ -315,6 +345,7 @@ module ldpc
     ) u_lane (
       .clk          (lane_clk[lane]),
       .scan_en      (scan_en),
+      .ring_phase   (ring_phase),
       .rotated      (rotated[lane*W +: W]),
       .next_iter0    (next_iter0),
       .next_position (next_position),
@@ -475,9 +506,20 @@ module ldpc
 
   always_ff @(posedge clk) begin
     high_q <= spread[32*W-1:16*W];
-    if (unrot_save_first) begin
-      low_first_q <= spread[16*W-1:0];
-    end
+  end
+
+  // Save the first low half through its own gate, once a slot
+  logic low_first_clk;
+
+  scan_clock_gate u_low_first_gate (
+    .clk         (clk),
+    .enable      (unrot_save_first),
+    .test_enable (scan_en),
+    .gated_clk   (low_first_clk)
+  );
+
+  always_ff @(posedge low_first_clk) begin
+    low_first_q <= spread[16*W-1:0];
   end
 
   // Load the write register

@@ -5,6 +5,9 @@ module ldpc_lane #(
   input  logic                  clk,
   input  logic                  scan_en,
 
+  // Ring phase, the entry that holds stage 0 of the old rings
+  input  logic [2:0]            ring_phase,
+
   // Rotator output, registered at the lane
   input  logic [POST_WIDTH-1:0] rotated,
 
@@ -67,34 +70,72 @@ module ldpc_lane #(
     p_q <= rotated;
   end
 
-  // Rotate the two old rings, used by alternate layers. A record read lands two cycles
-  // later, when groups 0 to 3 (or 4 to 7) pass stages 1 to 4, so only those stages load.
-  old_t old_ring [2][8];
+  // Decode the entry of stage 1 a cycle ahead
+  // The old ring reads take their select from this register rather than from the shared
+  // count, to keep the count's fan-out and decode out of the old message path.
+  logic [7:0] read_select_q;
 
   always_ff @(posedge clk) begin
-    for (int ring = 0; ring < 2; ring++) begin
-      for (int stage = 0; stage < 8; stage++) begin
-        for (int plane = 0; plane < 15; plane++) begin
-          if (stage >= 1 && stage <= 4 && stage_load && stage_ring == 1'(ring)
-              && stage_index == 3'(plane / 3)) begin
-            old_ring[ring][stage][plane] <= stage_keep[plane % 3]
-                                            && stage_bits[(plane % 3) * 4 + stage - 1];
-          end else begin
-            old_ring[ring][stage][plane] <= old_ring[ring][(stage + 1) % 8][plane];
+    read_select_q <= 8'd1 << (ring_phase + 3'd2);
+  end
+
+  // Store the two old rings, used by alternate layers
+  // Stage s of a ring sits in entry (s + ring_phase) mod 8, so an entry is written only
+  // when it takes a new value. A record read lands two cycles later, when groups 0 to 3 (or
+  // 4 to 7) pass stages 1 to 4, which the check store keeps to ring phase 2 (or 6), as
+  // a_load_on_half in ldpc checks. The load then fills entries 4 to 7 (or 0 to 3), one
+  // plane group of each, so a gate serves each half ring and plane group.
+  old_t old_ring [2][8];
+
+  for (genvar ring = 0; ring < 2; ring++) begin : g_old_ring
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      for (genvar group = 0; group < 5; group++) begin : g_group
+        logic       load;
+        logic       load_clk;
+        logic [2:0] planes [4];
+
+        assign load = stage_load && stage_ring == 1'(ring) && stage_index == 3'(group)
+                      && ring_phase[2] != 1'(half);
+
+        scan_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (load),
+          .test_enable (scan_en),
+          .gated_clk   (load_clk)
+        );
+
+        always_ff @(posedge load_clk) begin
+          for (int unit = 0; unit < 4; unit++) begin
+            for (int macro = 0; macro < 3; macro++) begin
+              planes[unit][macro] <= stage_keep[macro] && stage_bits[macro * 4 + unit];
+            end
           end
+        end
+
+        for (genvar unit = 0; unit < 4; unit++) begin : g_unit
+          assign old_ring[ring][half * 4 + unit][group * 3 +: 3] = planes[unit];
         end
       end
     end
   end
 
   // Form the next old message
+  old_t                  old_heads [2];
   old_t                  old_next;
   logic [4:0]            old_magnitude;
   logic signed [5:0]     old_message;
   logic signed [5:0]     old_message_q;
 
   always_comb begin
-    old_next = next_ring ? old_ring[1][1] : old_ring[0][1];
+    old_heads = '{default: '0};
+    for (int ring = 0; ring < 2; ring++) begin
+      for (int entry = 0; entry < 8; entry++) begin
+        if (read_select_q[entry]) begin
+          old_heads[ring] = old_heads[ring] | old_ring[ring][entry];
+        end
+      end
+    end
+    old_next = next_ring ? old_heads[1] : old_heads[0];
     old_magnitude = (old_next[14:10] == next_position) ? old_next[9:5] : old_next[4:0];
     if (next_iter0) begin
       old_message = '0;

@@ -12,6 +12,8 @@ sources=(
   "$root/rtl/chepstow_pkg.sv"
   "$root/rtl/sram_1p.sv"
   "$root/rtl/sram_2p.sv"
+  "$root/tests/models/sg13g2_slgcp_1.sv"
+  "$root/rtl/scan_clock_gate.sv"
   "$root/rtl/ldpc_schedule_rom.sv"
   "$root/rtl/ldpc_lane.sv"
   "$root/rtl/ldpc_rotator.sv"
