@@ -3,6 +3,7 @@ module bch
   import chepstow_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   input  logic        blk_avail,
@@ -158,10 +159,17 @@ module bch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rd_valid) begin
-      next_q <= rd_data;
-    end
+  logic next_clk;
+
+  scan_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (rd_valid),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_q <= rd_data;
   end
 
   // Shift out bit s of each column word, 64 from the even word and 63 from the odd
@@ -196,28 +204,74 @@ module bch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position_q <= '0;
-      syndrome_q <= '0;
-      locator_q  <= FIRST_LOCATOR;
       found_q    <= 1'b0;
     end else if (step_q == STEP_SYNDROME) begin
       if (pass_end) begin
         position_q <= '0;
-        syndrome_q <= times_x(syndrome_q, shift_q[0]);
-        locator_q  <= FIRST_LOCATOR;
         found_q    <= 1'b0;
       end else if (take) begin
         position_q <= position_q + 10'd1;
-        syndrome_q <= times_x(syndrome_q, shift_q[0]);
       end
     end else if (step_q == STEP_CORRECT) begin
       if (pass_end) begin
         position_q <= '0;
-        syndrome_q <= '0;
       end else if (take) begin
         position_q <= position_q + 10'd1;
-        locator_q  <= divide_x(locator_q);
         found_q    <= found_q || flip;
       end
+    end
+  end
+
+  // Gate the syndrome and the locator apart
+  // The syndrome shifts through the syndrome pass and clears at the end of
+  // the correction pass; the locator does the opposite.
+  logic last_position;
+  logic syndrome_enable;
+  logic locator_enable;
+  logic syndrome_clk;
+  logic locator_clk;
+
+  assign last_position = (position_q == 10'(SUB_BITS - 1));
+  assign syndrome_enable = available && ((step_q == STEP_SYNDROME) || ((step_q == STEP_CORRECT) && last_position));
+  assign locator_enable = available && ((step_q == STEP_CORRECT) || ((step_q == STEP_SYNDROME) && last_position));
+
+  // Every gate of a reset register also opens while rst_n is low, so that
+  // the reset reaches the register in simulation from any start state.
+  scan_clock_gate u_syndrome_gate (
+    .clk         (clk),
+    .enable      (!rst_n || syndrome_enable),
+    .test_enable (scan_en),
+    .gated_clk   (syndrome_clk)
+  );
+
+  always_ff @(posedge syndrome_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      syndrome_q <= '0;
+    end else if (step_q == STEP_SYNDROME) begin
+      if (take) begin
+        syndrome_q <= times_x(syndrome_q, shift_q[0]);
+      end
+    end else if ((step_q == STEP_CORRECT) && pass_end) begin
+      syndrome_q <= '0;
+    end
+  end
+
+  scan_clock_gate u_locator_gate (
+    .clk         (clk),
+    .enable      (!rst_n || locator_enable),
+    .test_enable (scan_en),
+    .gated_clk   (locator_clk)
+  );
+
+  always_ff @(posedge locator_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locator_q <= FIRST_LOCATOR;
+    end else if (step_q == STEP_SYNDROME) begin
+      if (pass_end) begin
+        locator_q <= FIRST_LOCATOR;
+      end
+    end else if ((step_q == STEP_CORRECT) && take && !pass_end) begin
+      locator_q <= divide_x(locator_q);
     end
   end
 

@@ -136,6 +136,7 @@ module chepstow_core
 
   tdi u_tdi (
     .clk        (group_clk[1]),
+    .scan_en    (scan_en),
     .rst_n      (dp_rst_n),
     .depth_720  (depth_720),
     .in_valid   (symbol_valid),
@@ -155,6 +156,7 @@ module chepstow_core
 
   xsram_if u_xsram_if (
     .clk         (group_clk[1]),
+    .scan_en     (scan_en),
     .rst_n       (dp_rst_n),
     .sram_phase  (sram_phase),
     .test_mode   (test_mode),
@@ -335,6 +337,7 @@ module chepstow_core
 
   bch u_bch (
     .clk             (group_clk[2]),
+    .scan_en         (scan_en),
     .rst_n           (dp_rst_n),
     .blk_avail       (bch_blk_avail),
     .blk_info        (bch_blk_info),
@@ -355,6 +358,7 @@ module chepstow_core
 
   ts_out u_ts_out (
     .clk            (group_clk[2]),
+    .scan_en        (scan_en),
     .rst_n          (dp_rst_n),
     .ts_phase       (ts_phase),
     .ts_launch      (ts_launch),
@@ -378,6 +382,7 @@ module chepstow_core
 
   spi_regs u_spi_regs (
     .clk           (group_clk[3]),
+    .scan_en       (scan_en),
     .rst_n         (core_rst_n),
     .spi_clk       (spi_clk),
     .spi_rst_n     (rst_n),
@@ -406,6 +411,7 @@ module chepstow_core
 
   mbist u_mbist (
     .clk           (group_clk[3]),
+    .scan_en       (scan_en),
     .rst_n         (core_rst_n),
     .start         (mbist_start),
     .busy          (mbist_busy),

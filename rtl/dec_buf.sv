@@ -77,24 +77,46 @@ module dec_buf
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mem_en_q   <= 1'b0;
-      mem_we_q   <= 1'b0;
-      mem_addr_q <= '0;
+      mem_en_q <= 1'b0;
+      mem_we_q <= 1'b0;
     end else begin
       mem_en_q <= wr_en || rd_req;
       mem_we_q <= wr_en;
-      if (wr_en) begin
-        mem_addr_q <= {write_buffer_q, wr_word};
-      end else if (rd_req) begin
-        mem_addr_q <= {read_buffer_q, rd_word};
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wr_en) begin
-      mem_wdata_q <= wr_data;
+  // Load the address on an access and the data on a write
+  logic address_clk;
+  logic data_clk;
+
+  // Every gate of a reset register also opens while rst_n is low, so that
+  // the reset reaches the register in simulation from any start state.
+  scan_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (!rst_n || wr_en || rd_req),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_addr_q <= '0;
+    end else if (wr_en) begin
+      mem_addr_q <= {write_buffer_q, wr_word};
+    end else begin
+      mem_addr_q <= {read_buffer_q, rd_word};
     end
+  end
+
+  scan_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (wr_en),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    mem_wdata_q <= wr_data;
   end
 
   sram_1p #(.WORDS(256), .BITS(64)) u_dec_mem (

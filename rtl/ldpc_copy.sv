@@ -91,7 +91,25 @@ module ldpc_copy (
   assign ring_rd_req = active && (request_q < 9'(RING_WORDS)) && (owed < 3'd2);
   assign ring_rd_idx = request_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Open the unit gate from the start to the release
+  // Ring words are requested and arrive only while active, and wants_q
+  // implies active, so the control registers and the window stand still
+  // outside these cycles.
+  logic unit_enable;
+  logic unit_clk;
+
+  assign unit_enable = start || active || blk_release;
+
+  // Every gate of a reset register also opens while rst_n is low, so that
+  // the reset reaches the register in simulation from any start state.
+  scan_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (!rst_n || unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       active      <= 1'b0;
       word_q      <= '0;
@@ -139,7 +157,7 @@ module ldpc_copy (
   end
 
   // Shift queue and window
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (pop) begin
       previous_q <= current_q;
       current_q <= queue_head;
@@ -206,5 +224,8 @@ module ldpc_copy (
       end
     end
   end
+
+  a_idle_quiet : assert property (@(posedge clk) disable iff (!rst_n)
+    !unit_enable |-> !wants_q && !ring_rd_valid && (in_flight_q == 2'd0));
 
 endmodule

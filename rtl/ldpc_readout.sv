@@ -47,7 +47,22 @@ module ldpc_readout #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Open the unit gate from the start until the last write has left
+  logic unit_enable;
+  logic unit_clk;
+
+  assign unit_enable = start || active || (pending_q != '0) || last_q || dec_wr_en || dec_blk_done;
+
+  // Every gate of a reset register also opens while rst_n is low, so that
+  // the reset reaches the register in simulation from any start state.
+  scan_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (!rst_n || unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       active       <= 1'b0;
       word_q       <= '0;
@@ -82,7 +97,7 @@ module ldpc_readout #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     pending_word_q[0] <= word_q;
     for (int stage = 1; stage < LATENCY; stage++) begin
       pending_word_q[stage] <= pending_word_q[stage - 1];

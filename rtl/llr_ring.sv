@@ -91,7 +91,22 @@ module llr_ring
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Open the write-side gate on any request from either side
+  logic write_side_enable;
+  logic write_side_clk;
+
+  assign write_side_enable = wr_valid || wr_blk_start || wr_blk_drop || blk_release || overflow_q;
+
+  // Every gate of a reset register also opens while rst_n is low, so that
+  // the reset reaches the register in simulation from any start state.
+  scan_clock_gate u_write_side_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_side_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_side_clk)
+  );
+
+  always_ff @(posedge write_side_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr_q <= '0;
       used_q      <= '0;
@@ -127,14 +142,26 @@ module llr_ring
 
   // Complete blocks, oldest first
   for (genvar entry = 0; entry < DESCRIPTORS; entry++) begin : g_descriptor
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic        descriptor_clk;
+    descriptor_t entry_q;
+
+    scan_clock_gate u_descriptor_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (push && (tail_q == 1'(entry)))),
+      .test_enable (scan_en),
+      .gated_clk   (descriptor_clk)
+    );
+
+    always_ff @(posedge descriptor_clk or negedge rst_n) begin
       if (!rst_n) begin
-        descriptor_q[entry] <= '0;
-      end else if (push && (tail_q == 1'(entry))) begin
-        descriptor_q[entry].base <= open_base_q;
-        descriptor_q[entry].info <= open_info_q;
+        entry_q <= '0;
+      end else begin
+        entry_q.base <= open_base_q;
+        entry_q.info <= open_info_q;
       end
     end
+
+    assign descriptor_q[entry] = entry_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -161,24 +188,44 @@ module llr_ring
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mem_en_q   <= 1'b0;
-      mem_we_q   <= 1'b0;
-      mem_addr_q <= '0;
+      mem_en_q <= 1'b0;
+      mem_we_q <= 1'b0;
     end else begin
       mem_en_q <= write_word || rd_req;
       mem_we_q <= write_word;
-      if (write_word) begin
-        mem_addr_q <= write_ptr_q;
-      end else if (rd_req) begin
-        mem_addr_q <= descriptor_q[head_q].base + rd_idx;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_word) begin
-      mem_wdata_q <= wr_data;
+  // Load the address on an access and the data on a write
+  logic address_clk;
+  logic data_clk;
+
+  scan_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_word || rd_req),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_addr_q <= '0;
+    end else if (write_word) begin
+      mem_addr_q <= write_ptr_q;
+    end else begin
+      mem_addr_q <= descriptor_q[head_q].base + rd_idx;
     end
+  end
+
+  scan_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (write_word),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    mem_wdata_q <= wr_data;
   end
 
   sram_1p #(.WORDS(WORDS), .BITS(64)) u_llr_mem0 (

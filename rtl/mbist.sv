@@ -3,6 +3,7 @@ module mbist
   import chepstow_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  rst_n,
 
   input  logic                  start,
@@ -61,8 +62,22 @@ module mbist
   assign last_address = descending ? (address_q == 9'd0) : (address_q == LAST_ADDRESS);
   assign march_end = pass_q && (element_q == LAST_ELEMENT) && last_address;
 
+  // Open the unit gate from the start to the end of the run
+  // Outside a run the state is idle, no wait is counted and the bus
+  // registers take the values they already hold.
+  logic unit_clk;
+
+  // Every gate of a reset register also opens while rst_n is low, so that
+  // the reset reaches the register in simulation from any start state.
+  scan_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (!rst_n || busy || start),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // Sequence entry, march and exit
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q       <= IDLE;
       wait_q        <= 4'd0;
@@ -171,7 +186,7 @@ module mbist
 
   assign marching = (state_q == MARCH);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist <= '0;
     end else begin
@@ -188,7 +203,7 @@ module mbist
   end
 
   // Collect failures of this run
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= '0;
     end else if (start && !busy) begin
@@ -197,5 +212,8 @@ module mbist
       fail <= fail | bist_fail;
     end
   end
+
+  a_idle_quiet : assert property (@(posedge clk) disable iff (!rst_n)
+    !busy |-> (state_q == IDLE) && wait_over && !bist.en && !bist.men && !bist.check);
 
 endmodule

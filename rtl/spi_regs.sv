@@ -3,6 +3,7 @@ module spi_regs
   import chepstow_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   // SPI pins and clock domain
@@ -190,33 +191,62 @@ module spi_regs
   assign count_event[4] = packet_sent;
   assign count_event[5] = sync_error;
 
+  // Open each counter's gate on its event or a clear
   for (genvar slot = 0; slot < BLOCK_CYCLES_SLOT; slot++) begin : g_counter
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic        counter_clk;
+    logic [15:0] count_q;
+
+    // Every gate of a reset register also opens while rst_n is low, so that
+    // the reset reaches the register in simulation from any start state.
+    scan_clock_gate u_counter_gate (
+      .clk         (clk),
+      .enable      (!rst_n || clear || count_event[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
-        counter_q[slot] <= 16'd0;
+        count_q <= 16'd0;
       end else if (clear) begin
-        counter_q[slot] <= 16'd0;
-      end else if (count_event[slot] && (counter_q[slot] != 16'hFFFF)) begin
-        counter_q[slot] <= counter_q[slot] + 16'd1;
+        count_q <= 16'd0;
+      end else if (count_event[slot] && (count_q != 16'hFFFF)) begin
+        count_q <= count_q + 16'd1;
+      end
+    end
+
+    assign counter_q[slot] = count_q;
+  end
+
+  // Block cycles, last and largest
+  logic        cycles_clk;
+  logic [15:0] last_cycles_q;
+  logic [15:0] most_cycles_q;
+
+  scan_clock_gate u_cycles_gate (
+    .clk         (clk),
+    .enable      (!rst_n || clear || block_decoded),
+    .test_enable (scan_en),
+    .gated_clk   (cycles_clk)
+  );
+
+  always_ff @(posedge cycles_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_cycles_q <= 16'd0;
+      most_cycles_q <= 16'd0;
+    end else if (clear) begin
+      last_cycles_q <= 16'd0;
+      most_cycles_q <= 16'd0;
+    end else if (block_decoded) begin
+      last_cycles_q <= block_cycles;
+      if (block_cycles > most_cycles_q) begin
+        most_cycles_q <= block_cycles;
       end
     end
   end
 
-  // Block cycles, last and largest
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      counter_q[BLOCK_CYCLES_SLOT]     <= 16'd0;
-      counter_q[BLOCK_CYCLES_MAX_SLOT] <= 16'd0;
-    end else if (clear) begin
-      counter_q[BLOCK_CYCLES_SLOT]     <= 16'd0;
-      counter_q[BLOCK_CYCLES_MAX_SLOT] <= 16'd0;
-    end else if (block_decoded) begin
-      counter_q[BLOCK_CYCLES_SLOT] <= block_cycles;
-      if (block_cycles > counter_q[BLOCK_CYCLES_MAX_SLOT]) begin
-        counter_q[BLOCK_CYCLES_MAX_SLOT] <= block_cycles;
-      end
-    end
-  end
+  assign counter_q[BLOCK_CYCLES_SLOT] = last_cycles_q;
+  assign counter_q[BLOCK_CYCLES_MAX_SLOT] = most_cycles_q;
 
   // MBIST status
   logic mbist_failed;
@@ -257,19 +287,38 @@ module spi_regs
   end
 
   // Sample the word and latch high bytes
-  always_ff @(posedge clk or negedge rst_n) begin
+  // These gates open on the synchronized read toggle. The synchronizer and
+  // toggle_seen_q stay on the ungated clock, or a request would never be seen.
+  logic read_clk;
+  logic high_clk;
+
+  scan_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (!rst_n || read_event),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data_q <= 8'h00;
-    end else if (read_event) begin
+    end else begin
       read_data_q <= read_word;
     end
   end
 
+  scan_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (read_event && counter_area && !read_address[0])),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
   for (genvar slot = 0; slot < COUNTERS; slot++) begin : g_high_latch
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge high_clk or negedge rst_n) begin
       if (!rst_n) begin
         counter_high_q[slot] <= 8'h00;
-      end else if (read_event && counter_area && !read_address[0] && (counter_slot == slot)) begin
+      end else if (counter_slot == slot) begin
         counter_high_q[slot] <= counter_q[slot][15:8];
       end
     end

@@ -93,10 +93,21 @@ module sram_1p
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clk;
+
+  // Every gate of a reset register also opens while rst_n is low, so that
+  // the reset reaches the register in simulation from any start state.
+  scan_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (!rst_n || read_q),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata <= '0;
-    end else if (read_q) begin
+    end else begin
       rdata <= dout;
     end
   end

@@ -3,6 +3,7 @@ module tdi
   import chepstow_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   scan_en,
   input  logic                   rst_n,
   input  logic                   depth_720,
 
@@ -87,13 +88,28 @@ module tdi
   logic                    out_load;
 
   // Take the depth when the reset ends
+  logic depth_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      started_q      <= 1'b0;
+      started_q <= 1'b0;
+    end else begin
+      started_q <= 1'b1;
+    end
+  end
+
+  scan_clock_gate u_depth_gate (
+    .clk         (clk),
+    .enable      (!started_q),
+    .test_enable (scan_en),
+    .gated_clk   (depth_clk)
+  );
+
+  always_ff @(posedge depth_clk or negedge rst_n) begin
+    if (!rst_n) begin
       depth_q        <= 10'd240;
       first_length_q <= 16'(LAST_BRANCH * 240);
-    end else if (!started_q) begin
-      started_q      <= 1'b1;
+    end else begin
       depth_q        <= depth_720 ? 10'd720 : 10'd240;
       first_length_q <= depth_720 ? 16'(LAST_BRANCH * 720) : 16'(LAST_BRANCH * 240);
     end
@@ -187,12 +203,23 @@ module tdi
   assign rotate = (front_q == FRONT_ADDRESS) || (front_q == FRONT_ALIGN);
   assign pointer_next = (pointer_q[0] + POINTER_BITS'(1) == length_q) ? '0 : pointer_q[0] + POINTER_BITS'(1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic pointer_clk;
+
+  // Every gate of a reset register also opens while rst_n is low, so that
+  // the reset reaches the register in simulation from any start state.
+  scan_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (!rst_n || rotate),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int branch = 0; branch < LAST_BRANCH; branch++) begin
         pointer_q[branch] <= '0;
       end
-    end else if (rotate) begin
+    end else begin
       for (int branch = 0; branch < LAST_BRANCH - 1; branch++) begin
         pointer_q[branch] <= pointer_q[branch + 1];
       end
@@ -201,15 +228,30 @@ module tdi
   end
 
   // Read the cell, then write the symbol into it
+  logic address_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_valid_q <= 1'b0;
-      req_addr_q  <= '0;
     end else if (front_q == FRONT_ADDRESS) begin
       req_valid_q <= 1'b1;
-      req_addr_q  <= base_q + 20'(pointer_q[0]);
     end else if (issue_done) begin
       req_valid_q <= 1'b0;
+    end
+  end
+
+  scan_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (front_q == FRONT_ADDRESS)),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_addr_q <= '0;
+    end else begin
+      req_addr_q <= base_q + 20'(pointer_q[0]);
     end
   end
 
@@ -230,10 +272,23 @@ module tdi
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rsp_valid) begin
-      response_q[response_write_q] <= rsp_data[13:0];
+  // Load one response entry, each through its own gate
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_response
+    logic        response_clk;
+    logic [13:0] entry_q;
+
+    scan_clock_gate u_response_gate (
+      .clk         (clk),
+      .enable      (rsp_valid && (response_write_q == 1'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (response_clk)
+    );
+
+    always_ff @(posedge response_clk) begin
+      entry_q <= rsp_data[13:0];
     end
+
+    assign response_q[entry] = entry_q;
   end
 
   assign out_load = (flight_count_q != 2'd0) && (flight_head.through || (response_count_q != 2'd0)) && (!out_valid_q || out_ready);
@@ -270,16 +325,37 @@ module tdi
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid_q  <= 1'b0;
-      out_data_q   <= '0;
       frame_mark_q <= 1'b0;
     end else begin
       frame_mark_q <= out_load && flight_head.mark;
       if (out_load) begin
         out_valid_q <= 1'b1;
-        out_data_q  <= {flight_head.mark, flight_head.through ? flight_head.data : response_q[response_read_q]};
       end else if (out_ready) begin
         out_valid_q <= 1'b0;
       end
+    end
+  end
+
+  // Open the output gate while the head symbol is complete
+  // The gate ignores out_ready, which comes late from the demapper, so the
+  // load condition stays inside.
+  logic output_enable;
+  logic output_clk;
+
+  assign output_enable = (flight_count_q != 2'd0) && (flight_head.through || (response_count_q != 2'd0));
+
+  scan_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (!rst_n || output_enable),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data_q <= '0;
+    end else if (out_load) begin
+      out_data_q <= {flight_head.mark, flight_head.through ? flight_head.data : response_q[response_read_q]};
     end
   end
 

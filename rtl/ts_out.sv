@@ -1,6 +1,7 @@
 // Transport stream output
 module ts_out (
   input  logic       clk,
+  input  logic       scan_en,
   input  logic       rst_n,
   input  logic       ts_phase,
   input  logic       ts_launch,
@@ -62,7 +63,19 @@ module ts_out (
   assign prbs = scrambler[13] ^ scrambler[14];
   assign plain = in_bit ^ prbs;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Open the input gate while the BCH decoder offers a bit
+  logic input_clk;
+
+  // Every gate of a reset register also opens while rst_n is low, so that
+  // the reset reaches the register in simulation from any start state.
+  scan_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (!rst_n || in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       scrambler_q <= SCRAMBLER_SEED;
     end else if (accept) begin
@@ -73,7 +86,7 @@ module ts_out (
   // Assemble bytes, first bit in the MSB
   assign byte_index = in_block_start ? 8'd0 : byte_index_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       bit_count_q  <= '0;
       byte_q       <= '0;
@@ -99,7 +112,17 @@ module ts_out (
   assign entry_in.sync = (byte_index == 8'd0);
   assign entry_in.data = {byte_q, plain};
 
-  always_ff @(posedge clk) begin
+  // Open the queue gate when a bit could complete a byte
+  logic queue_clk;
+
+  scan_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (in_valid && (bit_count_q == 3'd7)),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (push) begin
       fifo_q[write_q] <= entry_in;
     end
@@ -125,12 +148,21 @@ module ts_out (
 
   // Update the pins one edge after the edge that raises ts_clk
   // That edge lowers sram_clk, so no SRAM pin switches with the stream pins.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic launch_clk;
+
+  scan_clock_gate u_launch_gate (
+    .clk         (clk),
+    .enable      (!rst_n || ts_launch),
+    .test_enable (scan_en),
+    .gated_clk   (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk or negedge rst_n) begin
     if (!rst_n) begin
       ts_data  <= '0;
       ts_valid <= 1'b0;
       ts_sync  <= 1'b0;
-    end else if (ts_launch) begin
+    end else begin
       ts_valid <= pop;
       ts_sync  <= pop && fifo_q[read_q].sync;
       ts_data  <= pop ? fifo_q[read_q].data : 8'd0;

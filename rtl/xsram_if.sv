@@ -1,6 +1,7 @@
 // External SRAM port
 module xsram_if (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        sram_phase,
   input  logic        test_mode,
@@ -49,17 +50,37 @@ module xsram_if (
   assign req_ready = !pending_q;
   assign start_read = sram_phase && pending_q && ((bus_q == BUS_IDLE) || (bus_q == BUS_WRITE));
 
+  logic take_request;
+  logic request_clk;
+
+  assign take_request = req_valid && !pending_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_q       <= 1'b0;
-      pending_addr_q  <= '0;
-      pending_wdata_q <= '0;
-    end else if (req_valid && !pending_q) begin
-      pending_q       <= 1'b1;
-      pending_addr_q  <= req_addr;
-      pending_wdata_q <= req_wdata;
+      pending_q <= 1'b0;
+    end else if (take_request) begin
+      pending_q <= 1'b1;
     end else if (start_read) begin
       pending_q <= 1'b0;
+    end
+  end
+
+  // Every gate of a reset register also opens while rst_n is low, so that
+  // the reset reaches the register in simulation from any start state.
+  scan_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (!rst_n || take_request),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_addr_q  <= '0;
+      pending_wdata_q <= '0;
+    end else begin
+      pending_addr_q  <= req_addr;
+      pending_wdata_q <= req_wdata;
     end
   end
 
@@ -67,12 +88,9 @@ module xsram_if (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_q          <= BUS_IDLE;
-      active_wdata_q <= '0;
-      sram_addr      <= '0;
       sram_ce_n      <= 1'b1;
       sram_we_n      <= 1'b1;
       sram_oe_n      <= 1'b1;
-      sram_dq_out    <= '0;
       sram_dq_oe     <= 1'b0;
     end else if (sram_phase) begin
       case (bus_q)
@@ -95,7 +113,6 @@ module xsram_if (
           sram_ce_n   <= 1'b0;
           sram_we_n   <= 1'b0;
           sram_oe_n   <= 1'b1;
-          sram_dq_out <= active_wdata_q;
           sram_dq_oe  <= 1'b1;
         end
         default: begin
@@ -103,8 +120,6 @@ module xsram_if (
           sram_dq_oe <= 1'b0;
           if (pending_q) begin
             bus_q          <= BUS_READ;
-            active_wdata_q <= pending_wdata_q;
-            sram_addr      <= pending_addr_q;
             sram_ce_n      <= 1'b0;
             sram_oe_n      <= 1'b0;
           end else begin
@@ -117,21 +132,75 @@ module xsram_if (
     end
   end
 
+  // Load the address and write data as a visit starts
+  logic start_visit;
+  logic visit_clk;
+
+  assign start_visit = sram_phase && pending_q && ((bus_q == BUS_IDLE) || (bus_q == BUS_WRITE) || (bus_q > BUS_GAP));
+
+  scan_clock_gate u_visit_gate (
+    .clk         (clk),
+    .enable      (!rst_n || start_visit),
+    .test_enable (scan_en),
+    .gated_clk   (visit_clk)
+  );
+
+  always_ff @(posedge visit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_wdata_q <= '0;
+      sram_addr      <= '0;
+    end else begin
+      active_wdata_q <= pending_wdata_q;
+      sram_addr      <= pending_addr_q;
+    end
+  end
+
+  // Drive the write data after the gap
+  logic drive_clk;
+
+  scan_clock_gate u_drive_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (sram_phase && (bus_q == BUS_GAP))),
+    .test_enable (scan_en),
+    .gated_clk   (drive_clk)
+  );
+
+  always_ff @(posedge drive_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_dq_out <= '0;
+    end else begin
+      sram_dq_out <= active_wdata_q;
+    end
+  end
+
   // Capture read data at the sram_clk edge after the SRAM sampled the read
   // Never in test mode: there the tester may change sram_dq at the core_clk
   // edge, which reaches these registers only after the clock tree, and the
   // functional read has no time to spare for the hold delay that would need.
   assign capture = sram_phase && (bus_q == BUS_TURN) && !test_mode;
 
+  logic capture_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture_q   <= '0;
       rsp_valid_q <= 1'b0;
     end else begin
       rsp_valid_q <= capture;
-      if (capture) begin
-        capture_q <= sram_dq_in;
-      end
+    end
+  end
+
+  scan_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (!rst_n || capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_q <= '0;
+    end else begin
+      capture_q <= sram_dq_in;
     end
   end
 

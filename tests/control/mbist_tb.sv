@@ -143,9 +143,9 @@ module mbist_tb;
 
   task automatic pulse_start();
     @(posedge group_clk[3]);
-    start <= 1'b1;
+    start <= #1 1'b1;
     @(posedge group_clk[3]);
-    start <= 1'b0;
+    start <= #1 1'b0;
   endtask
 
   task automatic run_and_check(input logic [NUM_MACROS-1:0] expected, input bit restart_midway);
@@ -158,9 +158,9 @@ module mbist_tb;
       cycles++;
       if (restart_midway && cycles == 4000) begin
         $display("mbist_tb: start again at cycle %0d, must be ignored", cycles);
-        start <= 1'b1;
+        start <= #1 1'b1;
         @(posedge group_clk[3]);
-        start <= 1'b0;
+        start <= #1 1'b0;
         cycles++;
       end
       if (cycles > RUN_LIMIT) begin

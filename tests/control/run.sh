@@ -42,14 +42,14 @@ expect_pass "clk_rst_tb" "$build/clk_rst_tb/Vclk_rst_tb"
 # SPI target and registers
 verilate spi_tb spi_tb -f tests/models.f "$rtl/chepstow_pkg.sv" "$rtl/sync_bits.sv" \
   "$rtl/clock_gate.sv" "$rtl/clock_mux.sv" "$rtl/reset_sync.sv" "$rtl/clk_rst.sv" \
-  "$rtl/spi_target.sv" "$rtl/spi_regs.sv" tests/control/spi_tb.sv
+  "$rtl/scan_clock_gate.sv" "$rtl/spi_target.sv" "$rtl/spi_regs.sv" tests/control/spi_tb.sv
 for phase in 0 3 29 71; do
   expect_pass "spi_tb with the host $phase ns late" "$build/spi_tb/Vspi_tb" +phase=$phase
 done
 
 # MBIST on the wrappers and the kit models
 mbist_sources=("$rtl/chepstow_pkg.sv" "$rtl/sram_2p.sv" "$rtl/sram_1p.sv" "$rtl/clock_gate.sv"
-  "$rtl/clock_mux.sv" "$rtl/reset_sync.sv" "$rtl/clk_rst.sv" "$rtl/mbist.sv" tests/control/mbist_tb.sv)
+  "$rtl/clock_mux.sv" "$rtl/reset_sync.sv" "$rtl/clk_rst.sv" "$rtl/scan_clock_gate.sv" "$rtl/mbist.sv" tests/control/mbist_tb.sv)
 verilate mbist_tb mbist_tb -f tests/models.f "${mbist_sources[@]}"
 expect_pass "mbist_tb, good macros" "$build/mbist_tb/Vmbist_tb"
 for macro in 0 6 10 13; do

@@ -222,9 +222,9 @@ module spi_tb;
   task automatic pulse(input event_t kind, input int count);
     for (int index = 0; index < count; index++) begin
       @(posedge group_clk[3]);
-      events[kind] <= 1'b1;
+      events[kind] <= #1 1'b1;
       @(posedge group_clk[3]);
-      events[kind] <= 1'b0;
+      events[kind] <= #1 1'b0;
     end
   endtask
 

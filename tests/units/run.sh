@@ -46,23 +46,24 @@ macros=(-DFUNCTIONAL
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 
-compile sym_in "$rtl/chepstow_pkg.sv" "$rtl/sync_bits.sv" "$rtl/reset_sync.sv" "$root/tests/models/sg13g2_mux2_1.sv" "$rtl/sym_in.sv" &&
+gate=("$root/tests/models/sg13g2_slgcp_1.sv" "$rtl/scan_clock_gate.sv")
+compile sym_in "${gate[@]}" "$rtl/chepstow_pkg.sv" "$rtl/sync_bits.sv" "$rtl/reset_sync.sv" "$root/tests/models/sg13g2_mux2_1.sv" "$rtl/sym_in.sv" &&
   run sym_in
 
-compile tdi "$rtl/chepstow_pkg.sv" "$rtl/tdi.sv" "$rtl/xsram_if.sv" &&
+compile tdi "${gate[@]}" "$rtl/chepstow_pkg.sv" "$rtl/tdi.sv" "$rtl/xsram_if.sv" &&
   run tdi && run tdi +depth720
 
-compile demap "$rtl/chepstow_pkg.sv" "$rtl/demap.sv" &&
+compile demap "${gate[@]}" "$rtl/chepstow_pkg.sv" "$rtl/demap.sv" &&
   run demap
 
-compile stores "${macros[@]}" "$rtl/chepstow_pkg.sv" "$rtl/sram_1p.sv" "$rtl/llr_ring.sv" "$rtl/dec_buf.sv" &&
+compile stores "${gate[@]}" "${macros[@]}" "$rtl/chepstow_pkg.sv" "$rtl/sram_1p.sv" "$rtl/llr_ring.sv" "$rtl/dec_buf.sv" &&
   run stores
 
-compile bch "${macros[@]}" "$rtl/chepstow_pkg.sv" "$rtl/sram_1p.sv" "$rtl/dec_buf.sv" "$rtl/bch.sv" \
+compile bch "${gate[@]}" "${macros[@]}" "$rtl/chepstow_pkg.sv" "$rtl/sram_1p.sv" "$rtl/dec_buf.sv" "$rtl/bch.sv" \
     "$rtl/ts_out.sv" &&
   run bch
 
-compile ts_out "$rtl/ts_out.sv" &&
+compile ts_out "${gate[@]}" "$rtl/ts_out.sv" &&
   run ts_out
 
 if [ "$ran" -eq 0 ]; then
