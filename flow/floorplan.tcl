@@ -34,13 +34,15 @@ foreach inst [$block getInsts] {
 }
 puts [format "Synthesized cells %.0f um2, %d flops, macros %.0f um2" $cell_area $flop_count $macro_area]
 
-# Size a square core for the target utilization
-set core_area [expr {($cell_area * $cell_growth + $macro_area) / $target_utilization}]
-set side [expr {sqrt($core_area)}]
-set core_width [expr {ceil($side / $site_width) * $site_width}]
-set core_height [expr {ceil($side / $row_height) * $row_height}]
-puts [format "Core %.2f x %.2f um for %.0f%% utilization after a growth of %.2f" \
-  $core_width $core_height [expr {$target_utilization * 100}] $cell_growth]
+# Keep the outline of release 1.x
+# The core was sized for release 1.0's synthesis (56% after a growth of
+# 1.30) and stays fixed since, with its pads and macro columns, so that a
+# later synthesis changes the utilization and not the die.
+set core_width 2363.52
+set core_height 2366.28
+set estimate [expr {($cell_area * $cell_growth + $macro_area) / ($core_width * $core_height)}]
+puts [format "Core %.2f x %.2f um, %.1f%% utilization after a growth of %.2f" \
+  $core_width $core_height [expr {$estimate * 100}] $cell_growth]
 
 # Place the core on the cell grid inside the pad ring
 set ring_depth [expr {$seal_ring_offset + $bondpad_size + $bondpad_exit + $pad_depth + $ring_space}]
