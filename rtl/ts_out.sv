@@ -148,21 +148,14 @@ module ts_out (
 
   // Update the pins one edge after the edge that raises ts_clk
   // That edge lowers sram_clk, so no SRAM pin switches with the stream pins.
-  logic launch_clk;
-
-  scan_clock_gate u_launch_gate (
-    .clk         (clk),
-    .enable      (!rst_n || ts_launch),
-    .test_enable (scan_en),
-    .gated_clk   (launch_clk)
-  );
-
-  always_ff @(posedge launch_clk or negedge rst_n) begin
+  // These port registers keep the ungated clock, as their skew and insertion
+  // delay are held as in release 1.x.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ts_data  <= '0;
       ts_valid <= 1'b0;
       ts_sync  <= 1'b0;
-    end else begin
+    end else if (ts_launch) begin
       ts_valid <= pop;
       ts_sync  <= pop && fifo_q[read_q].sync;
       ts_data  <= pop ? fifo_q[read_q].data : 8'd0;

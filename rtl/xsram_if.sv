@@ -88,9 +88,11 @@ module xsram_if (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_q          <= BUS_IDLE;
+      sram_addr      <= '0;
       sram_ce_n      <= 1'b1;
       sram_we_n      <= 1'b1;
       sram_oe_n      <= 1'b1;
+      sram_dq_out    <= '0;
       sram_dq_oe     <= 1'b0;
     end else if (sram_phase) begin
       case (bus_q)
@@ -113,6 +115,7 @@ module xsram_if (
           sram_ce_n   <= 1'b0;
           sram_we_n   <= 1'b0;
           sram_oe_n   <= 1'b1;
+          sram_dq_out <= active_wdata_q;
           sram_dq_oe  <= 1'b1;
         end
         default: begin
@@ -120,6 +123,7 @@ module xsram_if (
           sram_dq_oe <= 1'b0;
           if (pending_q) begin
             bus_q          <= BUS_READ;
+            sram_addr      <= pending_addr_q;
             sram_ce_n      <= 1'b0;
             sram_oe_n      <= 1'b0;
           end else begin
@@ -132,7 +136,7 @@ module xsram_if (
     end
   end
 
-  // Load the address and write data as a visit starts
+  // Load the write data as a visit starts
   logic start_visit;
   logic visit_clk;
 
@@ -148,28 +152,8 @@ module xsram_if (
   always_ff @(posedge visit_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_wdata_q <= '0;
-      sram_addr      <= '0;
     end else begin
       active_wdata_q <= pending_wdata_q;
-      sram_addr      <= pending_addr_q;
-    end
-  end
-
-  // Drive the write data after the gap
-  logic drive_clk;
-
-  scan_clock_gate u_drive_gate (
-    .clk         (clk),
-    .enable      (!rst_n || (sram_phase && (bus_q == BUS_GAP))),
-    .test_enable (scan_en),
-    .gated_clk   (drive_clk)
-  );
-
-  always_ff @(posedge drive_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sram_dq_out <= '0;
-    end else begin
-      sram_dq_out <= active_wdata_q;
     end
   end
 
@@ -179,28 +163,19 @@ module xsram_if (
   // functional read has no time to spare for the hold delay that would need.
   assign capture = sram_phase && (bus_q == BUS_TURN) && !test_mode;
 
-  logic capture_clk;
-
+  // The port registers keep the ungated clock, as their skew and insertion
+  // delay are held as in release 1.x. Under a gate of their own, whose tree
+  // spans the pads, capture_q was clocked 2 ns later and the tester's data
+  // missed hold by 4 ns in capture mode.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      capture_q   <= '0;
       rsp_valid_q <= 1'b0;
     end else begin
       rsp_valid_q <= capture;
-    end
-  end
-
-  scan_clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (!rst_n || capture),
-    .test_enable (scan_en),
-    .gated_clk   (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      capture_q <= '0;
-    end else begin
-      capture_q <= sram_dq_in;
+      if (capture) begin
+        capture_q <= sram_dq_in;
+      end
     end
   end
 
