@@ -12,8 +12,8 @@ Sixteen check-node lanes process one circulant in a slot of 8 cycles. In lane
 cycle k of a circulant, lane j handles check row 16k + j, so lane 15 is idle
 in lane cycle 7. Every stage of the decoder runs at a fixed phase of a free
 running 3-bit slot counter, and every stall the schedule asks for is a whole
-slot. The row state can then sit in rings that turn once a slot and need no
-read multiplexers.
+slot. The row state can then sit in rings that turn once a slot, read at
+fixed stages.
 
 Slots and pipeline
 ~~~~~~~~~~~~~~~~~~
@@ -72,8 +72,10 @@ layer's last read, so a read 6 cycles after it sees the new value.
 Row state
 ~~~~~~~~~
 
-Each lane holds four rings of 8 entries, one entry for each of its rows. All
-rings rotate every cycle. Lane j's rings are clocked by ``lane_clk[j]``, which is group clock 0 for lanes 0 and 1, 1 for lanes 2 to 5, 2 for lanes 6 to 10 and 3 for lanes 11 to 15.
+Each lane holds four rings of 8 entries, one entry for each of its rows. The
+new message and running minimum rings rotate every cycle. The two old
+message rings stay in place and are read where the rotation would have
+brought an entry (see Ring storage below). Lane j's rings are clocked by ``lane_clk[j]``, which is group clock 0 for lanes 0 and 1, 1 for lanes 2 to 5, 2 for lanes 6 to 10 and 3 for lanes 11 to 15.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +102,91 @@ because the check-message store cannot deliver 127 records in the 8 cycles
 between a row's last use in one layer and its first use in the next. The
 second old ring holds them, so the row state is 62 bits a row and 7,936
 flip-flops. In the first iteration of a block the old message is taken as 0.
+
+Ring storage
+~~~~~~~~~~~~
+
+The two old message rings do not move. Each is a register file of 8 entries,
+and stage s sits in entry (s + ``ring_phase``) mod 8, where ``ring_phase`` is
+a 3-bit count in ``ldpc`` that all 16 lanes share. It is reset with ``rst_n``
+and counts in step with the slot phase. An entry is clocked only when a load
+gives it a new value, through a ``scan_clock_gate`` whose test input is
+``scan_en``, so every chain through the rings keeps shifting in test mode.
+
+A load comes only at ring phase 2, when it fills entries 4 to 7, or at ring
+phase 6, when it fills entries 0 to 3, and it writes the plane group
+``stage_index`` of each of the four. One gate therefore serves a plane group
+of half a ring (12 bits), and no bit needs a hold multiplexer. Each lane has
+20 gates, and each enable is decoded from the registered ``stage_load``,
+``stage_ring`` and ``stage_index`` of the check store and from the top bit of
+the count.
+
+The Q stage reads stage 1 of both rings through 8-to-1 multiplexers whose
+select is ``read_select_q``, a one-hot register that each lane decodes from
+``ring_phase`` a cycle ahead. This keeps the count's fan-out to 16 lanes out of
+the old message path. No read is registered, so no read needs a bypass.
+
+The new message and running minimum rings stay shift registers. Their reads
+(stage 0, and stages 7, 0, 1 and 2 for records) need 8-to-1 multiplexers
+and their gates need trees of their own. With the new rings in place as
+well, the trial layout filled the fixed core to 58.1%, over the limit of
+57%, so they stay as they were.
+
+The old ring gates depend on the load rule of the check store, which raises
+``stage_load`` only at slot phases 2 and 6. You must keep that rule, and the
+count in step with the slot phase, if you change the control or the check
+store. Two assertions in ``ldpc`` guard it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Assertion
+     - Fails when
+   * - ``a_ring_phase``
+     - ``ring_phase`` differs from the slot phase of the control module
+   * - ``a_load_on_half``
+     - ``stage_load`` is raised at a ring phase other than 2 or 6
+
+On a copy of ``ldpc`` whose count resets to 1 instead of 0, the unit
+testbench stops at ``a_ring_phase`` in the first cycle, and at
+``a_load_on_half`` on the first load once ``a_ring_phase`` is taken out.
+
+The first posterior word (``first_q``) and the first low half of the
+unrotator (``low_first_q``) in ``ldpc`` load once a slot, through the gates
+``u_first_gate`` and ``u_low_first_gate``.
+
+.. list-table:: One lane, synthesized within ``ldpc`` at slow_1p08V_125C
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Old rings shifted
+     - Old rings in place
+   * - Flip-flops
+     - 536
+     - 544
+   * - Clock gates
+     - 0
+     - 20
+   * - Cell area (um2)
+     - 32,790
+     - 33,776
+   * - Slack of the old message path (ns)
+     - 3.17
+     - 3.55
+
+The lane testbench ``tests/lane/run.sh`` drives the lane and the lane of
+commit ec21b10 side by side with the same random inputs and compares every
+output in every cycle. Both start from different random contents, so the
+first 128 cycles write every ring entry before the comparison starts. The
+stimulus keeps the load rule above and is otherwise free in every cycle:
+``m_clear``, ``m_valid`` and ``m_last`` in random regimes (some held for a
+whole slot as the control module holds them), loads of both old rings at
+every ``stage_index`` and ``stage_keep``, and every ``record_index``. It runs
+six seeds of 2,000,000 cycles each, and then a copy of the lane that reads
+the old rings at stage 0 instead of stage 1, which must fail. Set
+``LANE_SEEDS`` and ``LANE_CYCLES`` to change the run.
 
 Memories
 ~~~~~~~~
