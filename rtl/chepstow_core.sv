@@ -113,6 +113,7 @@ module chepstow_core
     .sym_q        (sym_q),
     .sym_csi      (sym_csi),
     .clk          (group_clk[1]),
+    .scan_en      (scan_en),
     .rst_n        (sym_core_rst_n),
     .dp_rst_n     (dp_rst_n),
     .out_valid    (symbol_valid),
@@ -187,6 +188,7 @@ module chepstow_core
 
   demap u_demap (
     .clk          (group_clk[2]),
+    .scan_en      (scan_en),
     .rst_n        (dp_rst_n),
     .cfg          (cfg),
     .in_valid     (deinterleaved_valid),

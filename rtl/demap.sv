@@ -3,6 +3,7 @@ module demap
   import chepstow_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   scan_en,
   input  logic                   rst_n,
   input  frame_cfg_t             cfg,
 
@@ -122,42 +123,100 @@ module demap
   assign q_metrics = axis_metrics(in_data[11:6]);
 
   // Order the metrics as the bits are sent, I first
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The low pair loads at every kept symbol, the middle pair for 16QAM and
+  // 64QAM, the high pair for 64QAM, each through its own gate.
+  metric_t    low_metric_q [2];
+  metric_t    middle_metric_q [2];
+  metric_t    high_metric_q [2];
+  logic       middle_enable;
+  logic       high_enable;
+  logic       low_clk;
+  logic       middle_clk;
+  logic       high_clk;
+
+  assign middle_enable = keep && (qam != QAM4);
+  assign high_enable = keep && (qam != QAM4) && (qam != QAM16);
+
+  scan_clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (!rst_n || keep),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  scan_clock_gate u_middle_gate (
+    .clk         (clk),
+    .enable      (!rst_n || middle_enable),
+    .test_enable (scan_en),
+    .gated_clk   (middle_clk)
+  );
+
+  scan_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (!rst_n || high_enable),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge low_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int position = 0; position < 6; position++) begin
-        metric_q[position] <= '0;
-      end
-      csi_q        <= '0;
-      mark_q       <= 1'b0;
-      last_index_q <= '0;
-    end else if (keep) begin
+      low_metric_q[0] <= '0;
+      low_metric_q[1] <= '0;
+      csi_q           <= '0;
+      mark_q          <= 1'b0;
+      last_index_q    <= '0;
+    end else begin
       csi_q  <= in_data[13:12];
       mark_q <= in_mark;
       case (qam)
         QAM4: begin
-          metric_q[0]  <= i_metrics[6:0];
-          metric_q[1]  <= q_metrics[6:0];
-          last_index_q <= 3'd1;
+          low_metric_q[0] <= i_metrics[6:0];
+          low_metric_q[1] <= q_metrics[6:0];
+          last_index_q    <= 3'd1;
         end
         QAM16: begin
-          metric_q[0]  <= i_metrics[6:0];
-          metric_q[1]  <= i_metrics[13:7];
-          metric_q[2]  <= q_metrics[6:0];
-          metric_q[3]  <= q_metrics[13:7];
-          last_index_q <= 3'd3;
+          low_metric_q[0] <= i_metrics[6:0];
+          low_metric_q[1] <= i_metrics[13:7];
+          last_index_q    <= 3'd3;
         end
         default: begin
-          metric_q[0]  <= i_metrics[6:0];
-          metric_q[1]  <= i_metrics[13:7];
-          metric_q[2]  <= i_metrics[20:14];
-          metric_q[3]  <= q_metrics[6:0];
-          metric_q[4]  <= q_metrics[13:7];
-          metric_q[5]  <= q_metrics[20:14];
-          last_index_q <= 3'd5;
+          low_metric_q[0] <= i_metrics[6:0];
+          low_metric_q[1] <= i_metrics[13:7];
+          last_index_q    <= 3'd5;
         end
       endcase
     end
   end
+
+  always_ff @(posedge middle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      middle_metric_q[0] <= '0;
+      middle_metric_q[1] <= '0;
+    end else if (qam == QAM16) begin
+      middle_metric_q[0] <= q_metrics[6:0];
+      middle_metric_q[1] <= q_metrics[13:7];
+    end else begin
+      middle_metric_q[0] <= i_metrics[20:14];
+      middle_metric_q[1] <= q_metrics[6:0];
+    end
+  end
+
+  always_ff @(posedge high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_metric_q[0] <= '0;
+      high_metric_q[1] <= '0;
+    end else begin
+      high_metric_q[0] <= q_metrics[13:7];
+      high_metric_q[1] <= q_metrics[20:14];
+    end
+  end
+
+  assign metric_q[0] = low_metric_q[0];
+  assign metric_q[1] = low_metric_q[1];
+  assign metric_q[2] = middle_metric_q[0];
+  assign metric_q[3] = middle_metric_q[1];
+  assign metric_q[4] = high_metric_q[0];
+  assign metric_q[5] = high_metric_q[1];
 
   // Send one LLR a cycle
   always_ff @(posedge clk or negedge rst_n) begin

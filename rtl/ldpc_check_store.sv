@@ -105,19 +105,44 @@ module ldpc_check_store (
   assign macro_of_back = sign_macro(back_index, sign_start1, sign_start0);
   assign macro_of_late = sign_macro(late_index, sign_start1, sign_start0);
 
-  always_ff @(posedge clk) begin
-    if (phase == 3'd7) begin
-      read_macro <= macro_of_read;
-      read_sign_addr <= sign_addr(read_index, macro_of_read, sign_offset0, sign_offset1, sign_offset2);
-    end
-    if (phase == 3'd0) begin
-      back_macro <= macro_of_back;
-      back_sign_addr <= sign_addr(back_index, macro_of_back, sign_offset0, sign_offset1, sign_offset2);
-    end
-    if (phase == 3'd3) begin
-      late_macro <= macro_of_late;
-      late_sign_addr <= sign_addr(late_index, macro_of_late, sign_offset0, sign_offset1, sign_offset2);
-    end
+  logic read_sign_clk;
+  logic back_sign_clk;
+  logic late_sign_clk;
+
+  scan_clock_gate u_read_sign_gate (
+    .clk         (clk),
+    .enable      (phase == 3'd7),
+    .test_enable (scan_en),
+    .gated_clk   (read_sign_clk)
+  );
+
+  scan_clock_gate u_back_sign_gate (
+    .clk         (clk),
+    .enable      (phase == 3'd0),
+    .test_enable (scan_en),
+    .gated_clk   (back_sign_clk)
+  );
+
+  scan_clock_gate u_late_sign_gate (
+    .clk         (clk),
+    .enable      (phase == 3'd3),
+    .test_enable (scan_en),
+    .gated_clk   (late_sign_clk)
+  );
+
+  always_ff @(posedge read_sign_clk) begin
+    read_macro <= macro_of_read;
+    read_sign_addr <= sign_addr(read_index, macro_of_read, sign_offset0, sign_offset1, sign_offset2);
+  end
+
+  always_ff @(posedge back_sign_clk) begin
+    back_macro <= macro_of_back;
+    back_sign_addr <= sign_addr(back_index, macro_of_back, sign_offset0, sign_offset1, sign_offset2);
+  end
+
+  always_ff @(posedge late_sign_clk) begin
+    late_macro <= macro_of_late;
+    late_sign_addr <= sign_addr(late_index, macro_of_late, sign_offset0, sign_offset1, sign_offset2);
   end
 
   // Find record transfers
@@ -130,13 +155,35 @@ module ldpc_check_store (
 
   // Register the record bases
   // A record transfer never comes in a layer's first slot, so the bases from the cycle
-  // before serve it.
+  // before serve it. The read bases are used only at phases 7 and 3 and the back bases
+  // only at phases 1 and 5, so each loads in the phase before.
   logic [8:0] read_base_q [3];
   logic [8:0] back_base_q [3];
+  logic       read_base_clk;
+  logic       back_base_clk;
 
-  always_ff @(posedge clk) begin
+  scan_clock_gate u_read_base_gate (
+    .clk         (clk),
+    .enable      ((phase == 3'd6) || (phase == 3'd2)),
+    .test_enable (scan_en),
+    .gated_clk   (read_base_clk)
+  );
+
+  scan_clock_gate u_back_base_gate (
+    .clk         (clk),
+    .enable      ((phase == 3'd0) || (phase == 3'd4)),
+    .test_enable (scan_en),
+    .gated_clk   (back_base_clk)
+  );
+
+  always_ff @(posedge read_base_clk) begin
     for (int macro = 0; macro < 3; macro++) begin
       read_base_q[macro] <= record_base(next_layer, macro, planes);
+    end
+  end
+
+  always_ff @(posedge back_base_clk) begin
+    for (int macro = 0; macro < 3; macro++) begin
       back_base_q[macro] <= record_base(back_layer, macro, planes);
     end
   end

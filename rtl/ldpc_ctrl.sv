@@ -136,8 +136,15 @@ module ldpc_ctrl
   logic [5:0] rom_write_column_q;
   logic [6:0] rom_write_shift_q;
 
+  // Follow the ROM index the cycle after it changes
+  logic rom_load;
+
+  assign rom_load = (phase == 3'd0) || (phase == 3'd2);
+
   ldpc_schedule_rom u_rom (
     .clk                (clk),
+    .scan_en            (scan_en),
+    .index_load         (rom_load),
     .rate               (current_info_q.rate),
     .index              (rom_index_q),
     .column             (rom_column),
@@ -155,7 +162,18 @@ module ldpc_ctrl
   );
 
   // Hold the rate's sizes in registers
-  always_ff @(posedge clk) begin
+  // They load in reset and in the cycle after a new block's rate is taken.
+  logic rate_load_q;
+  logic rate_clk;
+
+  scan_clock_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (!rst_n || rate_load_q),
+    .test_enable (scan_en),
+    .gated_clk   (rate_clk)
+  );
+
+  always_ff @(posedge rate_clk) begin
     circulants <= rate_circulants;
     layers <= rate_layers;
     planes <= rate_planes;
@@ -263,19 +281,14 @@ module ldpc_ctrl
       pass_copy_q    <= 1'b0;
       armed_q        <= 1'b0;
       current_info_q <= '0;
-      out_info_q     <= '0;
       iterations_q   <= 4'd1;
       counting_q     <= 1'b0;
       cycle_count_q  <= '0;
-      held_cycles_q  <= '0;
-      out_cycles_q   <= '0;
+      rate_load_q    <= 1'b0;
       block_decoded  <= 1'b0;
-      block_cycles   <= '0;
     end else begin
       block_decoded <= readout_done;
-      if (readout_done) begin
-        block_cycles <= out_cycles_q;
-      end
+      rate_load_q <= pass_start && pass_copy;
 
       // Count block cycles
       if (counting_q && cycle_count_q != 16'hFFFF) begin
@@ -288,8 +301,6 @@ module ldpc_ctrl
             state_q <= PASS;
             pass_copy_q <= pass_copy;
             if (pass_readout) begin
-              out_info_q <= current_info_q;
-              out_cycles_q <= held_cycles_q;
               holding_q <= 1'b0;
             end
             if (pass_copy) begin
@@ -319,31 +330,113 @@ module ldpc_ctrl
             state_q <= IDLE;
             holding_q <= 1'b1;
             counting_q <= 1'b0;
-            held_cycles_q <= cycle_count_q;
           end
         end
       endcase
     end
   end
 
+  // Keep the cycle count of the decoded block
+  logic held_clk;
+
+  scan_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (!rst_n || ((state_q == DECODE) && reads_done_q)),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_cycles_q <= '0;
+    end else if (decode_done) begin
+      held_cycles_q <= cycle_count_q;
+    end
+  end
+
+  // Pass the held block's count and settings to the readout
+  logic out_clk;
+
+  scan_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (!rst_n || ((state_q == IDLE) && holding_q)),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_info_q   <= '0;
+      out_cycles_q <= '0;
+    end else if (dec_buf_free) begin
+      out_info_q   <= current_info_q;
+      out_cycles_q <= held_cycles_q;
+    end
+  end
+
+  // Report the count as the block leaves
+  logic report_clk;
+
+  scan_clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (!rst_n || readout_done),
+    .test_enable (scan_en),
+    .gated_clk   (report_clk)
+  );
+
+  always_ff @(posedge report_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_cycles <= '0;
+    end else begin
+      block_cycles <= out_cycles_q;
+    end
+  end
+
   // Look up the ROM
   // A lookup takes two cycles, from phase 7 for the reads and from phase 1 for the writes.
-  always_ff @(posedge clk) begin
-    case (phase)
-      3'd7: rom_index_q <= read_next_q;
-      3'd1: rom_index_q <= start_pending_q ? start_index_q : write_next_q;
-      default: ;
-    endcase
-    if (phase == 3'd1) begin
-      rom_read_column_q <= rom_column;
-      rom_read_shift_q <= rom_shift;
-      rom_read_stall_q <= rom_stall;
-      rom_read_last_q <= rom_last;
+  logic index_clk;
+  logic rom_read_clk;
+  logic rom_write_clk;
+
+  scan_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      ((phase == 3'd7) || (phase == 3'd1)),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    if (phase == 3'd7) begin
+      rom_index_q <= read_next_q;
+    end else begin
+      rom_index_q <= start_pending_q ? start_index_q : write_next_q;
     end
-    if (phase == 3'd3) begin
-      rom_write_column_q <= rom_column;
-      rom_write_shift_q <= rom_shift;
-    end
+  end
+
+  scan_clock_gate u_rom_read_gate (
+    .clk         (clk),
+    .enable      (phase == 3'd1),
+    .test_enable (scan_en),
+    .gated_clk   (rom_read_clk)
+  );
+
+  always_ff @(posedge rom_read_clk) begin
+    rom_read_column_q <= rom_column;
+    rom_read_shift_q <= rom_shift;
+    rom_read_stall_q <= rom_stall;
+    rom_read_last_q <= rom_last;
+  end
+
+  scan_clock_gate u_rom_write_gate (
+    .clk         (clk),
+    .enable      (phase == 3'd3),
+    .test_enable (scan_en),
+    .gated_clk   (rom_write_clk)
+  );
+
+  always_ff @(posedge rom_write_clk) begin
+    rom_write_column_q <= rom_column;
+    rom_write_shift_q <= rom_shift;
   end
 
   // Decide the next slot
@@ -355,29 +448,13 @@ module ldpc_ctrl
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_next_q     <= '0;
-      iteration_q     <= '0;
-      position_q      <= '0;
-      layer_q         <= '0;
-      layer_first_q   <= '0;
       stall_loaded_q  <= 1'b0;
       stall_left_q    <= '0;
-      reads_done_q    <= 1'b0;
-      ring_q          <= 1'b0;
       start_pending_q <= 1'b0;
-      start_index_q   <= '0;
-      start_count_q   <= '0;
-      start_layer_q   <= '0;
       seq_valid_q     <= 1'b0;
     end else begin
       if (state_q == PASS) begin
-        ring_q         <= 1'b0;
-        read_next_q    <= '0;
-        iteration_q    <= '0;
-        position_q     <= '0;
-        layer_q        <= '0;
         stall_loaded_q <= 1'b0;
-        reads_done_q   <= 1'b0;
       end
       if (phase == 3'd2) begin
         start_pending_q <= 1'b0;
@@ -394,72 +471,165 @@ module ldpc_ctrl
         end
         if (issue_read) begin
           stall_loaded_q <= 1'b0;
-          if (position_q == 5'd0) begin
-            layer_first_q <= read_next_q;
-          end
-
-          // Hand over to the writes
           if (rom_read_last_q) begin
             start_pending_q <= 1'b1;
-            start_index_q <= (position_q == 5'd0) ? read_next_q : layer_first_q;
-            start_count_q <= 6'(position_q) + 6'd1;
-            start_layer_q <= layer_q;
-            ring_q <= !ring_q;
-            position_q <= '0;
-            layer_q <= (read_next_q + 9'd1 == circulants) ? 6'd0 : layer_q + 6'd1;
-          end else begin
-            position_q <= position_q + 5'd1;
-          end
-          if (read_next_q + 9'd1 == circulants) begin
-            read_next_q <= '0;
-            iteration_q <= iteration_q + 4'd1;
-            if (iteration_q + 4'd1 == iterations_q) begin
-              reads_done_q <= 1'b1;
-            end
-          end else begin
-            read_next_q <= read_next_q + 9'd1;
           end
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == 3'd6) begin
-      seq_column_q   <= rom_read_column_q;
-      seq_shift_q    <= rom_read_shift_q;
-      seq_position_q <= position_q;
-      seq_last_q     <= rom_read_last_q;
-      seq_iter0_q    <= (iteration_q == 4'd0);
-      seq_ring_q     <= ring_q;
-      seq_index_q    <= read_next_q;
-      seq_layer_q    <= layer_q;
+  // Step the read position at each issued read
+  logic sequence_clk;
+
+  scan_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (state_q == PASS) || issue_read),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_next_q  <= '0;
+      iteration_q  <= '0;
+      position_q   <= '0;
+      layer_q      <= '0;
+      reads_done_q <= 1'b0;
+      ring_q       <= 1'b0;
+    end else begin
+      if (state_q == PASS) begin
+        ring_q       <= 1'b0;
+        read_next_q  <= '0;
+        iteration_q  <= '0;
+        position_q   <= '0;
+        layer_q      <= '0;
+        reads_done_q <= 1'b0;
+      end
+      if (issue_read) begin
+        if (rom_read_last_q) begin
+          ring_q <= !ring_q;
+          position_q <= '0;
+          layer_q <= (read_next_q + 9'd1 == circulants) ? 6'd0 : layer_q + 6'd1;
+        end else begin
+          position_q <= position_q + 5'd1;
+        end
+        if (read_next_q + 9'd1 == circulants) begin
+          read_next_q <= '0;
+          iteration_q <= iteration_q + 4'd1;
+          if (iteration_q + 4'd1 == iterations_q) begin
+            reads_done_q <= 1'b1;
+          end
+        end else begin
+          read_next_q <= read_next_q + 9'd1;
+        end
+      end
     end
   end
 
+  // Note the first circulant of each layer
+  logic layer_first_clk;
+
+  scan_clock_gate u_layer_first_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (issue_read && (position_q == 5'd0))),
+    .test_enable (scan_en),
+    .gated_clk   (layer_first_clk)
+  );
+
+  always_ff @(posedge layer_first_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      layer_first_q <= '0;
+    end else begin
+      layer_first_q <= read_next_q;
+    end
+  end
+
+  // Hand over to the writes at the last read of a layer
+  logic handover_clk;
+
+  scan_clock_gate u_handover_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (issue_read && rom_read_last_q)),
+    .test_enable (scan_en),
+    .gated_clk   (handover_clk)
+  );
+
+  always_ff @(posedge handover_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_index_q <= '0;
+      start_count_q <= '0;
+      start_layer_q <= '0;
+    end else begin
+      start_index_q <= (position_q == 5'd0) ? read_next_q : layer_first_q;
+      start_count_q <= 6'(position_q) + 6'd1;
+      start_layer_q <= layer_q;
+    end
+  end
+
+  // Describe the read slot
+  logic read_slot_clk;
+
+  scan_clock_gate u_read_slot_gate (
+    .clk         (clk),
+    .enable      (phase == 3'd6),
+    .test_enable (scan_en),
+    .gated_clk   (read_slot_clk)
+  );
+
+  always_ff @(posedge read_slot_clk) begin
+    seq_column_q   <= rom_read_column_q;
+    seq_shift_q    <= rom_read_shift_q;
+    seq_position_q <= position_q;
+    seq_last_q     <= rom_read_last_q;
+    seq_iter0_q    <= (iteration_q == 4'd0);
+    seq_ring_q     <= ring_q;
+    seq_index_q    <= read_next_q;
+    seq_layer_q    <= layer_q;
+  end
+
   // Sequence the write slots
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic write_start;
+  logic write_step;
+  logic write_clk;
+
+  assign write_start = (phase == 3'd2) && start_pending_q;
+  assign write_step = (phase == 3'd4) && (write_left_q != 6'd0);
+
+  scan_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_start || write_step),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  // Keep the step condition inside, because a reset that ends at a clock
+  // edge finds the gate still open and the count must not move then.
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_next_q     <= '0;
       write_left_q     <= '0;
       write_position_q <= '0;
       write_layer_q    <= '0;
-      wseq_valid_q     <= 1'b0;
-      drain_q          <= '0;
+    end else if (write_start) begin
+      write_next_q <= start_index_q;
+      write_left_q <= start_count_q;
+      write_position_q <= '0;
+      write_layer_q <= start_layer_q;
+    end else if (write_step) begin
+      write_left_q <= write_left_q - 6'd1;
+      write_next_q <= write_next_q + 9'd1;
+      write_position_q <= write_position_q + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wseq_valid_q <= 1'b0;
+      drain_q      <= '0;
     end else begin
-      if (phase == 3'd2 && start_pending_q) begin
-        write_next_q <= start_index_q;
-        write_left_q <= start_count_q;
-        write_position_q <= '0;
-        write_layer_q <= start_layer_q;
-      end
       if (phase == 3'd4) begin
         wseq_valid_q <= (write_left_q != 6'd0);
-        if (write_left_q != 6'd0) begin
-          write_left_q <= write_left_q - 6'd1;
-          write_next_q <= write_next_q + 9'd1;
-          write_position_q <= write_position_q + 5'd1;
-        end
       end
 
       // Wait out the last write-back before the readout may read
@@ -474,14 +644,22 @@ module ldpc_ctrl
   assign decode_done = (state_q == DECODE) && reads_done_q && !seq_valid_q && drain_q == 5'd0
                        && !wseq_valid_q && !w_valid_q && !start_pending_q && write_left_q == 6'd0;
 
-  always_ff @(posedge clk) begin
-    if (phase == 3'd4) begin
-      wseq_column_q   <= rom_write_column_q;
-      wseq_shift_q    <= rom_write_shift_q;
-      wseq_position_q <= write_position_q;
-      wseq_index_q    <= write_next_q;
-      wseq_layer_q    <= write_layer_q;
-    end
+  // Describe the write slot
+  logic write_slot_clk;
+
+  scan_clock_gate u_write_slot_gate (
+    .clk         (clk),
+    .enable      (phase == 3'd4),
+    .test_enable (scan_en),
+    .gated_clk   (write_slot_clk)
+  );
+
+  always_ff @(posedge write_slot_clk) begin
+    wseq_column_q   <= rom_write_column_q;
+    wseq_shift_q    <= rom_write_shift_q;
+    wseq_position_q <= write_position_q;
+    wseq_index_q    <= write_next_q;
+    wseq_layer_q    <= write_layer_q;
   end
 
   // Pass descriptors down the stages
@@ -504,16 +682,43 @@ module ldpc_ctrl
     end
   end
 
+  // Load the W stage and the rotator shift at phase 2
+  logic w_stage_clk;
+
+  scan_clock_gate u_w_stage_gate (
+    .clk         (clk),
+    .enable      (phase == 3'd2),
+    .test_enable (scan_en),
+    .gated_clk   (w_stage_clk)
+  );
+
+  always_ff @(posedge w_stage_clk) begin
+    rot_shift_q <= seq_shift_q;
+    w_column_q <= wseq_column_q;
+    w_shift_q <= wseq_shift_q;
+    w_index_q <= wseq_index_q;
+    w_first_q <= (wseq_position_q == 5'd0);
+  end
+
+  // Load the R stage at phase 7
+  logic r_stage_clk;
+
+  scan_clock_gate u_r_stage_gate (
+    .clk         (clk),
+    .enable      (phase == 3'd7),
+    .test_enable (scan_en),
+    .gated_clk   (r_stage_clk)
+  );
+
+  always_ff @(posedge r_stage_clk) begin
+    r_position_q <= wseq_position_q;
+    r_index_q <= wseq_index_q;
+    r_layer_q <= wseq_layer_q;
+  end
+
   always_ff @(posedge clk) begin
     case (phase)
       3'd1: u_shift_q <= wseq_shift_q;
-      3'd2: begin
-        rot_shift_q <= seq_shift_q;
-        w_column_q <= wseq_column_q;
-        w_shift_q <= wseq_shift_q;
-        w_index_q <= wseq_index_q;
-        w_first_q <= (wseq_position_q == 5'd0);
-      end
       3'd3: begin
         q_position_q <= seq_position_q;
         q_iter0_q <= seq_iter0_q || !seq_valid_q;
@@ -522,11 +727,6 @@ module ldpc_ctrl
       3'd4: begin
         m_position_q <= seq_position_q;
         m_last_q <= seq_last_q;
-      end
-      3'd7: begin
-        r_position_q <= wseq_position_q;
-        r_index_q <= wseq_index_q;
-        r_layer_q <= wseq_layer_q;
       end
       default: ;
     endcase
@@ -556,6 +756,30 @@ module ldpc_ctrl
   assign merge_cycle = phase - 3'd1;
   assign merge_wrap = (merge_cycle != 3'd0) && wrap_mask(merge_cycle, merge_source)[0];
 
+  // Find the merge boundary moving
+  // The merge mask changes only with the new shift at phase 2, where the
+  // lane-0 wrap starts, and at phase 1, where it ends. Between them the shift
+  // comes from w_shift_q, so only the wrap is decoded for the gate.
+  logic merge_wrap_before;
+  logic merge_enable;
+  logic merge_clk;
+
+  assign merge_wrap_before = (merge_cycle > 3'd1) && wrap_mask(merge_cycle - 3'd1, merge_source)[0];
+  assign merge_enable = (phase == 3'd1) || (phase == 3'd2) || (merge_wrap && !merge_wrap_before);
+
+  scan_clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (merge_enable),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    for (int slot = 0; slot < 16; slot++) begin
+      merge_high[slot] <= (4'(slot) < merge_source[3:0]) || (merge_wrap && 4'(slot) == merge_source[3:0]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     rot_offset <= rot_source[3:0];
     rot_wrap <= wrap_mask(phase - 3'd2, rot_source);
@@ -564,9 +788,6 @@ module ldpc_ctrl
     unrot_wrap <= wrap_mask(phase - 3'd1, unrot_source);
     unrot_save_first <= (phase == 3'd1);
     merge_word0 <= (phase == 3'd1);
-    for (int slot = 0; slot < 16; slot++) begin
-      merge_high[slot] <= (4'(slot) < merge_source[3:0]) || (merge_wrap && 4'(slot) == merge_source[3:0]);
-    end
   end
 
   assign first_load = (phase == 3'd2);

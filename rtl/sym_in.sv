@@ -11,6 +11,7 @@ module sym_in
   input  logic [1:0]             sym_csi,
 
   input  logic                   clk,
+  input  logic                   scan_en,
   input  logic                   rst_n,
   input  logic                   dp_rst_n,
   output logic                   out_valid,
@@ -111,10 +112,23 @@ module sym_in
     end
   end
 
-  always_ff @(posedge sym_clk) begin
-    if (push) begin
-      storage_q[write_ptr_q[PTR_BITS-2:0]] <= capture_data_q;
+  // Write one entry, each through its own gate
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_storage
+    logic                   storage_clk;
+    logic [SYMBOL_BITS-1:0] entry_q;
+
+    scan_clock_gate u_storage_gate (
+      .clk         (sym_clk),
+      .enable      (push && (write_ptr_q[PTR_BITS-2:0] == (PTR_BITS - 1)'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (storage_clk)
+    );
+
+    always_ff @(posedge storage_clk) begin
+      entry_q <= capture_data_q;
     end
+
+    assign storage_q[entry] = entry_q;
   end
 
   // Drop a symbol that finds the FIFO full
@@ -162,14 +176,30 @@ module sym_in
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
-      out_data_q  <= '0;
     end else if (!dp_rst_n) begin
       out_valid_q <= 1'b0;
     end else if (pop) begin
       out_valid_q <= 1'b1;
-      out_data_q  <= storage_q[read_ptr_q[PTR_BITS-2:0]];
     end else if (out_ready) begin
       out_valid_q <= 1'b0;
+    end
+  end
+
+  // Load the output symbol at each pop outside the datapath reset
+  logic output_clk;
+
+  scan_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (dp_rst_n && pop)),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data_q <= '0;
+    end else begin
+      out_data_q <= storage_q[read_ptr_q[PTR_BITS-2:0]];
     end
   end
 

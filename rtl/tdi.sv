@@ -166,18 +166,42 @@ module tdi
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Hold the kept symbol
+  logic symbol_clk;
+
+  scan_clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (!rst_n || keep),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_mark_q <= 1'b0;
       symbol_data_q <= '0;
-    end else if (keep) begin
+    end else begin
       symbol_mark_q <= in_mark;
       symbol_data_q <= in_data[13:0];
     end
   end
 
   // Move the commutator
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate opens on any kept symbol and in the align and address states,
+  // a superset of the loads, so the load decode stays inside.
+  logic commutator_enable;
+  logic commutator_clk;
+
+  assign commutator_enable = !started_q || keep || (front_q == FRONT_ALIGN) || (front_q == FRONT_ADDRESS);
+
+  scan_clock_gate u_commutator_gate (
+    .clk         (clk),
+    .enable      (!rst_n || commutator_enable),
+    .test_enable (scan_en),
+    .gated_clk   (commutator_clk)
+  );
+
+  always_ff @(posedge commutator_clk or negedge rst_n) begin
     if (!rst_n) begin
       branch_q <= '0;
       base_q   <= '0;
@@ -266,10 +290,23 @@ module tdi
   assign flight_in.data = pass_through ? in_data[13:0] : symbol_data_q;
   assign flight_head = flight_q[flight_read_q];
 
-  always_ff @(posedge clk) begin
-    if (flight_push) begin
-      flight_q[flight_write_q] <= flight_in;
+  // Load one flight entry, each through its own gate
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_flight
+    logic    flight_clk;
+    flight_t entry_q;
+
+    scan_clock_gate u_flight_gate (
+      .clk         (clk),
+      .enable      (flight_push && (flight_write_q == 1'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (flight_clk)
+    );
+
+    always_ff @(posedge flight_clk) begin
+      entry_q <= flight_in;
     end
+
+    assign flight_q[entry] = entry_q;
   end
 
   // Load one response entry, each through its own gate

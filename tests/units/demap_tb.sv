@@ -131,13 +131,13 @@ module demap_tb;
   endtask
 
   task automatic send(input logic mark, input logic [13:0] symbol, input int qam);
-    in_valid <= 1'b1;
-    in_data <= {mark, symbol};
+    in_valid <= #1 1'b1;
+    in_data <= #1 {mark, symbol};
     @(posedge clk);
     while (!in_ready) begin
       @(posedge clk);
     end
-    in_valid <= 1'b0;
+    in_valid <= #1 1'b0;
     reference_llrs(qam, symbol);
   endtask
 

@@ -337,13 +337,13 @@ module tdi_tb;
 
   task automatic send_frame(input int symbols, input logic with_mark, input int gap);
     for (int index = 0; index < symbols; index++) begin
-      in_valid <= 1'b1;
-      in_data <= {with_mark && (index == 0), 14'($urandom)};
+      in_valid <= #1 1'b1;
+      in_data <= #1 {with_mark && (index == 0), 14'($urandom)};
       @(posedge clk);
       while (!in_ready) begin
         @(posedge clk);
       end
-      in_valid <= 1'b0;
+      in_valid <= #1 1'b0;
       repeat (gap) @(posedge clk);
     end
   endtask
@@ -409,7 +409,7 @@ module tdi_tb;
       end
     join_any
     disable fork;
-    in_valid <= 1'b0;
+    in_valid <= #1 1'b0;
     rst_n = 1'b0;
     repeat (3) @(posedge clk);
     test_mode = 1'b0;
@@ -432,7 +432,7 @@ module tdi_tb;
       end
     join_any
     disable fork;
-    in_valid <= 1'b0;
+    in_valid <= #1 1'b0;
     repeat (3) @(posedge clk);
     reference_reset();
     rst_n = 1'b1;
