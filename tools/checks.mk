@@ -2,7 +2,7 @@
 
 CHECK_PNR := LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/chepstow.v SDC_FILE=sdc/func.sdc laypnr -threads $(LAYOUT_THREADS) -exit
 
-.PHONY: dead-time dead-time-run edge-times ssn ssn-unlisted scan-shift contention
+.PHONY: dead-time dead-time-run edge-times ssn ssn-unlisted scan-shift scan-shift-gates-closed contention
 
 # Dead time on the SRAM bus at both corners, one gap cycle a visit
 DEAD_TIME_GAP_CYCLES ?= 1
@@ -37,6 +37,12 @@ ssn-unlisted:
 # planted in a copy of the project and its build, are judged on that copy.
 scan-shift:
 	$(MAKE) --no-print-directory scan-sim LAYOUT_STAGE=final
+
+# The same shift with the gates' test enables low as well must break chains
+scan-shift-gates-closed:
+	scripts/expect_failure.sh scan_gates_closed "pattern never comes out: FAIL" $(NETLIST_BUILD)/scan_gates_closed.log \
+	  $(MAKE) --no-print-directory scan-sim LAYOUT_STAGE=final SCAN_OPTIONS=--gates-closed \
+	  NETLIST_BUILD=$(abspath $(NETLIST_BUILD))/gates_closed
 
 contention:
 	tools/bench_4state.sh $(abspath build)/contention sustained
