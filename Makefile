@@ -113,6 +113,7 @@ signoff-checks: $(LAYOUT_DIR)/final.gds
 	-$(LISTED) backend_check $(MAKE) --no-print-directory backend-check
 	-$(LISTED) equivalence $(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LAYOUT_DIR)/final.v EQ_CONSTANTS='{test_mode: 0}'
 	-$(LISTED) scan_shift $(MAKE) --no-print-directory scan-shift
+	-$(LISTED) scan_shift_gates_closed $(MAKE) --no-print-directory scan-shift-gates-closed
 	-$(LISTED) reset_4state $(MAKE) --no-print-directory reset-sim RESET_NETLISTS='build/synth/chepstow.v $(LAYOUT_DIR)/final.v'
 	-$(LISTED) mbist_netlist $(MAKE) --no-print-directory mbist-sim MBIST_NETLIST=$(LAYOUT_DIR)/final.v
 	-$(LISTED) shift_ir_drop $(MAKE) --no-print-directory shift-ir LAYOUT_STAGE=final

@@ -42,7 +42,10 @@ set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg
 
 # Floorplan
 # Cells grow by about 30% from synthesis to the routed design: scan
-# flops, the clock tree and timing repair.
+# flops, the clock tree and timing repair. The core is fixed (see
+# floorplan.tcl), and the floorplan check holds the layout to this
+# utilization.
+set target_utilization 0.56
 set cell_growth 1.30
 set site_width 0.48
 set row_height 3.78

@@ -12,7 +12,7 @@ FILL_PATTERN = re.compile(r"^sg13g2_(fill|decap)_")
 
 PROJECT = pathlib.Path(__file__).resolve().parent.parent
 SETTINGS = PROJECT / "flow" / "settings.tcl"
-UTILIZATION_TOLERANCE = 0.03
+UTILIZATION_TOLERANCE = 0.01
 ORIENTATIONS = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY",
                 "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]

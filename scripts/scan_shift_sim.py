@@ -12,6 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests" / "scan" / "scan_shift_tb.sv"
 CHAIN_COUNT = 8
+FUNCTIONAL_GATE = "sg13g2_slgcp_1"
 SCAN_MUX = r"u_core\.g_scan_out\[{chain}\]\.u_mux"
 
 INSTANCE = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
@@ -148,6 +149,13 @@ def rising_order(netlist, chains, chain):
     netlist.rewire(edits)
 
 
+def hold_gate_pins(netlist, pin, value):
+    """Tie one pin of every functional clock gate, and return how many."""
+    gates = [name for name in netlist.spans if netlist.cell(name) == FUNCTIONAL_GATE]
+    netlist.rewire([(name, pin, value) for name in gates])
+    return len(gates)
+
+
 def break_chain(netlist, chains, chain):
     flops = chains[chain]["flops"]
     netlist.rewire([(flops[len(flops) // 2][1], "SCD", "1'b0")])
@@ -163,6 +171,8 @@ def main():
                         help="restitch this chain in rising group order in a scratch copy (must fail)")
     parser.add_argument("--break-chain", type=int, metavar="CHAIN",
                         help="cut this chain in the middle in a scratch copy (must fail)")
+    parser.add_argument("--gates-closed", action="store_true",
+                        help="also tie the functional gates' test enables low in the scratch copy (must fail)")
     parser.add_argument("--activity", help="also write a VCD of the shift cycles after the chains are full")
     parser.add_argument("--activity-cycles", type=int, default=400)
     args = parser.parse_args()
@@ -184,21 +194,26 @@ def main():
             fail(f"chain {chain} is listed with length {entry['length']} but {len(entry['flops'])} flops")
     print(f"scan: {args.netlist}, chains from {args.chains}")
 
-    # Make the scratch copy for a deliberate fault
-    netlist_file = Path(args.netlist)
-    if args.rising_order is not None or args.break_chain is not None:
-        netlist = Netlist(netlist_file.read_text())
-        try:
-            if args.rising_order is not None:
-                print(f"scan: scratch copy with chain {args.rising_order} stitched in rising group order")
-                rising_order(netlist, chains, args.rising_order)
-            if args.break_chain is not None:
-                print(f"scan: scratch copy with chain {args.break_chain} cut in the middle")
-                break_chain(netlist, chains, args.break_chain)
-        except (KeyError, ValueError) as error:
-            fail(f"cannot make the scratch copy: {error}")
-        netlist_file = build / "scratch_netlist.v"
-        netlist_file.write_text(netlist.text)
+    # Hold every functional gate's enable at 0
+    # Only the gates' test enable, the shift signal, may open them, so each
+    # chain through gated registers must shift with the enables held low.
+    netlist = Netlist(Path(args.netlist).read_text())
+    try:
+        gates = hold_gate_pins(netlist, "GATE", "1'b0")
+        print(f"scan: {gates} functional clock gates with their enables held at 0")
+        if args.gates_closed:
+            print("scan: scratch copy with the gates' test enables held at 0 as well")
+            hold_gate_pins(netlist, "SCE", "1'b0")
+        if args.rising_order is not None:
+            print(f"scan: scratch copy with chain {args.rising_order} stitched in rising group order")
+            rising_order(netlist, chains, args.rising_order)
+        if args.break_chain is not None:
+            print(f"scan: scratch copy with chain {args.break_chain} cut in the middle")
+            break_chain(netlist, chains, args.break_chain)
+    except (KeyError, ValueError) as error:
+        fail(f"cannot make the netlist copy: {error}")
+    netlist_file = build / "held_netlist.v"
+    netlist_file.write_text(netlist.text)
 
     # Shift the pattern through
     plusargs = [f"+length{chain}={chains[chain]['length']}" for chain in range(CHAIN_COUNT)]
