@@ -43,6 +43,9 @@ $(addprefix $(LAYOUT_DIR)/,$(addsuffix .odb,$(filter-out floorplan,$(LAYOUT_STAG
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval layout-$(stage): $(LAYOUT_DIR)/$(stage).odb))
 
+# The stitching stage writes the chain list beside its database
+$(LAYOUT_DIR)/chains.txt: $(LAYOUT_DIR)/scan_stitch.odb
+
 # Run the whole flow, or the part that CI runs
 layout: $(LAYOUT_DIR)/detail_place.odb layout-check layout-picture
 
