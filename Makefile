@@ -206,8 +206,8 @@ AREA_RECORD ?= build/area_by_unit.rst
 $(AREA_BEFORE):
 	$(MAKE) --no-print-directory release RELEASE=1.1 SYNTH_ONLY=1
 
-area-table: $(SYNTH_DIR)/chepstow.v $(AREA_BEFORE)
-	python3 scripts/area_by_unit.py --before $(AREA_BEFORE) --after $(SYNTH_DIR)/chepstow.v \
+area-table: build/synth/chepstow.v $(AREA_BEFORE)
+	python3 scripts/area_by_unit.py --before $(AREA_BEFORE) --after build/synth/chepstow.v \
 	  --liberty $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --out $(AREA_RECORD)
 
 clean:
