@@ -129,7 +129,8 @@ the old message path. No read is registered, so no read needs a bypass.
 The new message and running minimum rings stay shift registers. Their reads
 (stage 0, and stages 7, 0, 1 and 2 for records) need 8-to-1 multiplexers
 and their gates need trees of their own. With the new rings in place as
-well, the trial layout filled the fixed core to 58.1%, over the limit of
+well, the trial layout filled the fixed core to 58.1% (trial 021d,
+``runs/021-trials.rst``). over the limit of
 57%, so they stay as they were.
 
 The old ring gates depend on the load rule of the check store, which raises
