@@ -247,24 +247,30 @@ each run's result and time. Set ``BENCH_BUILD`` to choose the build folder,
 ``core_clk`` period. ``DESIGN_FILES`` and ``RUNS`` (plusargs, one run a line)
 take the place of the design files and runs of ``design.json``.
 
-The testbench and the unit testbenches of release 1.1 come from
-``eco/release-1.1.patch`` and run in the patched copy that ``make eco-src``
-writes to ``build/eco/src`` (``make eco-bench``). The unit tests of ``tdi``
-and ``ts_out`` check the new bus cycle and stream launch at the unit (see
-the specification, Stream units, Unit tests).
+The testbench files and the case data are locked: they are release 1.1's,
+and release 2.0 runs them as they are.
 
-Release 1.0 on this testbench
------------------------------
+Unit testbenches
+----------------
 
-Release 1.0's testbench modelled no SRAM turn-off time, so it passed a chip
-that drove ``sram_dq`` while the SRAM was still turning off.
-``tb/check_release_1_0.sh`` runs the ``short_frame`` run of the present
-testbench on release 1.0's RTL, and passes only when that run fails and
-reports ``contention on sram_dq``. ``make eco-faults`` runs it on the
-repository's own sources, with the other demonstrations of release 1.0's
-faults. The edge class monitor fails release 1.0 too, at every write
-that follows a read and at every change of the stream pins, which share an
-edge with the SRAM pins there.
+Each unit testbench drives its inputs 1 ns after the clock edge. Driven at
+the edge, the two-state simulator let a register on a functional clock gate
+take the new value, a cycle early, while the chip's own registers change
+only after their clock-to-output time. The SPI, MBIST, deinterleaver and
+demapper testbenches were changed so for release 2.0.
+
+``tests/lane`` runs one LDPC lane of release 2.0 beside release 1.1's lane,
+which it reads from release 1.1's commit (``ec21b10``), on the same random
+inputs, and compares every output in every cycle: six seeds of 2,000,000
+cycles in ``make units``. The ring phase counts up by one every cycle and
+``stage_load`` comes only at ring phases 2 and 6, as the control and check
+store produce them; every other input is random in every cycle. A lane that
+reads its old rings one stage early is built beside it and must fail, and
+does (1,751,541 mismatches). Two assertions in ``ldpc`` hold the rule that
+the lanes' gates rely on (``a_ring_phase``, ``a_load_on_half``), and
+``ldpc_copy`` and ``mbist`` assert that they stay quiet while their gate is
+closed. The chip testbench is built without assertions, so these run in the
+LDPC unit testbench and the four-state runs.
 
 Reading the rules
 -----------------
@@ -313,6 +319,25 @@ The demapper's out-of-range read of ``metric_q`` while idle, listed here
 until run 015, was fixed after the freeze: the read index is clamped to the
 last metric.
 
+* The ``short_frame``, ``qam_mix`` and ``depth720`` runs fail in the
+  four-state simulator, on every release, and pass in the two-state one.
+  The cause is in the locked testbench. ``send_case_symbols`` forks
+  ``write_frame_config(frame + 1)`` with ``join_none`` and then increments
+  ``frame``. A forked process starts only when its parent blocks (IEEE
+  1800-2017, section 9.3.2), so the argument is read after the increment,
+  and at the mark of frame N the testbench writes the settings of frame
+  N + 2. In ``short_frame`` that is frame 3, which does not exist, so MODE
+  and ITER are written as 0xFF. Frame 2 is then decoded at 64QAM, rate 0.8
+  and 15 iterations, the decoder falls behind, a block is dropped, and the
+  run ends on the watchdog after 3,760 of 3,948 stream bytes (the first
+  wrong byte is 2,256, the first of frame 2). The two-state simulator reads
+  the argument when it forks, so it writes frame 2's settings. The design
+  agrees with the model in both simulators up to the wrong setting. A task
+  that takes the frame number as its own argument and forks the write
+  inside it fixes the testbench in both simulators, but the file is locked,
+  so the runs stay failing in four states. ``sustained`` passes because the
+  settings written by mistake equal the right ones, and ``dp_reset`` writes
+  them again before its reset.
 * The testbench runs take close to the 40 s that keeps the sign-off
   command's gate simulation and mutant runs short. The command measured all
   runs together at 46 s in run 010, over that time, and at 30.1 s, 35.1 s
