@@ -2,13 +2,19 @@
 
 POWER_DIR ?= build/signoff/chepstow/power
 POWER_RECORD ?= runs/unrecorded-power
+POWER_NETLIST ?= $(LAYOUT_DIR)/final.v
+POWER_ACTIVITY_DIR ?= build/power-activity
 POWER_TRIAL_DIR := build/power-trial
+POWER_TRIAL ?= $(wildcard $(POWER_TRIAL_DIR)/chepstow.v)
+POWER_BEFORE ?=
+POWER_BEFORE_LABEL ?= Before
+POWER_LABEL ?= After
 
 .PHONY: power-activity power-trial power-budget
 
-# Register loads of the power workload on the RTL
+# Register loads and gate enables of the power workload on the RTL
 power-activity:
-	tools/power_activity.sh build/power-activity $(POWER_RECORD)/register_loads.txt
+	POWER_NETLIST=$(POWER_NETLIST) tools/power_activity.sh $(POWER_ACTIVITY_DIR) $(POWER_RECORD)/register_loads.txt
 
 # Trial synthesis with inferred clock gates, beside the release's own
 power-trial:
@@ -20,6 +26,7 @@ power-trial:
 
 # Tables of the record from a sign-off power folder
 power-budget:
-	python3 scripts/power_budget.py report --power $(POWER_DIR) --netlist $(LAYOUT_DIR)/final.v \
+	python3 scripts/power_budget.py report --power $(POWER_DIR) --netlist $(POWER_NETLIST) \
 	  --activity $(POWER_RECORD)/register_loads.txt --out $(POWER_RECORD) \
-	  $(if $(wildcard $(POWER_TRIAL_DIR)/chepstow.v),--trial-netlist $(POWER_TRIAL_DIR)/chepstow.v)
+	  $(if $(POWER_TRIAL),--trial-netlist $(POWER_TRIAL)) \
+	  $(if $(POWER_BEFORE),--before $(POWER_BEFORE) --before-label '$(POWER_BEFORE_LABEL)' --label '$(POWER_LABEL)')

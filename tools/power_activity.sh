@@ -27,9 +27,9 @@ python3 scripts/power_budget.py monitor --netlist "$netlist" \
   --liberty "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib" \
   --out "$out/monitor.sv"
 
-# Collect the sources and models of the release
-source_root=$(python3 -c 'import json, os, sys; print(os.path.dirname(os.path.dirname(json.load(open(sys.argv[1]))["model"])) or ".")' "$design")
-files=$(python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join(design["files"] + design["bench"]["files"]))' "$design")
+# Collect the sources and models of the release, relative to its design file
+source_root=$(dirname "$design")
+files=$(python3 -c 'import json, os, sys; design = json.load(open(sys.argv[1])); print(" ".join(os.path.normpath(os.path.join(sys.argv[2], name)) for name in design["files"] + design["bench"]["files"]))' "$design" "$source_root")
 models=$(sed -e "s#^tests/#$source_root/tests/#" -e "s#\${PDK_ROOT}#$PDK_ROOT#" "$source_root/tests/models.f")
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 
@@ -58,4 +58,8 @@ echo "power activity: bench passed in $(($(date +%s) - start)) s"
   cat "$out/loads.txt"
 } >"$counts"
 grep '^cycles' "$counts"
+gates=$(grep -c '^gate ' "$counts" || true)
+if [ "$gates" -gt 0 ]; then
+  echo "power activity: $gates functional clock gates counted"
+fi
 echo "power activity: counts in $counts"
