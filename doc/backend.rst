@@ -3,11 +3,13 @@ Back end
 
 The back end takes the detailed placement of ``chepstow`` to a routed,
 filled and sealed GDS. It builds the clock trees by hand around the clock
-gates of ``clk_rst``, repairs timing in every mode at the slow and the fast
-corner, routes on Metal1 to Metal5, fills the rows and the layers, and merges
-the kit's layouts into one GDS. Each stage is a Tcl script in ``flow/`` that
-reads the database of the stage before it from ``build/layout`` and writes
-its own. The GDS merge is a KLayout script, ``flow/gds.py``.
+gates of ``clk_rst`` and gives every functional clock gate of the units a
+tree of its own. It then repairs timing in every mode at the slow and the
+fast corner, routes on Metal1 to Metal5, fills the rows and the layers, and
+merges the kit's layouts into one GDS. Each stage is a Tcl script in
+``flow/`` that reads the database of the stage before it from
+``build/layout`` and writes its own. The GDS merge is a KLayout script,
+``flow/gds.py``.
 
 .. list-table::
    :header-rows: 1
@@ -36,11 +38,6 @@ its own. The GDS merge is a KLayout script, ``flow/gds.py``.
      - ``flow/eco.tcl``, ``flow/eco_patches.txt``
      - ``route.odb``
      - ``eco.odb``, ``eco_hold_cells.txt``
-   * - Functional ECO (release 1.1, in ``build/eco/layout``)
-     - ``flow/eco_patch.py``, ``flow/eco_function.tcl``
-     - release 1.0's ``eco.odb`` and ``chains.txt``
-     - ``eco_patch.txt``, ``eco.odb``, ``chains.txt``, ``eco_cells.txt``,
-       ``eco_hold_cells.txt``
    * - Finish
      - ``flow/finish.tcl``
      - ``eco.odb``
@@ -76,7 +73,7 @@ that it cannot mend.
      - any pin is less than 0.8 ns early at slow or 0.35 ns at fast
    * - ``scripts/utilization.py``
      - standard cells and macros over the core, fill cells left out
-     - the result is more than 3 points off 56%
+     - the result is more than 1 point off 56%
    * - ``scripts/hold_share.py``
      - area of the hold cells of every repair over the standard-cell area
      - the share is over 10%
@@ -121,6 +118,9 @@ The stage then sets the relation between the branches by hand.
    * - Behind ``u_sym_clk_mux`` and ``u_spi_clk_mux``
      - the ``sym_clk`` and ``spi_clk`` domains
      - a tree each
+   * - Behind each of the 406 functional gates
+     - the registers of one unit or bank
+     - a tree of its own (see Clock gates)
 
 The builder is given a cluster size of 8, because the kit's Liberty allows
 a fanout of 8 on every net, clocks included, and a skew bound of 0.15 ns.
@@ -150,8 +150,8 @@ as short as the floorplan allows.
 Group balance
 ~~~~~~~~~~~~~
 
-The four group trees differ in size (4,711, 3,280, 3,122 and 2,404
-registers), so they come out up to 0.6 ns apart. After the chain, each
+The four group trees differ in size (4,711, 3,280, 3,122 and 2,404 registers
+in release 1.0), so they come out up to 0.6 ns apart. After the chain, each
 group whose mean register arrival is early gets ``sg13g2_buf_2`` cells in
 front of its own gate, one at a time, until it is within half a buffer
 (about 0.05 ns) of the latest group. The tree below a gate is not touched,
@@ -225,6 +225,35 @@ against the limit of 1.2 ns (run 004). After the group balance they get
 0.7 ns of the latest group mean (twelve cells in run 007). They then launch
 after the gates' own clock edge, which only adds hold margin at the gate
 enables, whose setup has most of a cycle.
+
+Clock gates
+~~~~~~~~~~~
+
+Registers that keep their value for long stretches take their clock through
+one of 406 functional clock gates, each a ``scan_clock_gate`` around the
+kit's ``sg13g2_slgcp_1``. Each gate sits below its unit's group gate, and
+its test enable is ``scan_en``, so all of them are open in shift. The stage
+finds the gates by their cell and hands each output net to the tree builder
+as a tree of its own, with the cluster size and skew bound above. The
+builder buffers only the nets that it is given, and a gate left out would
+drive its registers unbuffered. The log prints the number of gates found.
+
+The port registers stay on their group clock: the SRAM address, write data
+and read-data capture registers and the stream output registers. Their
+skew and insertion delay are held as in release 1.x, because the port
+budgets and the forwarded clocks above rely on them. Every synchronizer
+also stays on an ungated clock. In a trial layout of run 021
+(``runs/021-trials.rst``, trial 021c) the capture register had a gate of its
+own, whose tree reached the 16 data pads round the die edge and clocked it
+2 ns after its group. The tester's data on ``sram_dq`` then missed hold by
+4.0 ns at 14 of the 16 bits in capture mode.
+
+Each gate's tree adds clock buffers (64,769 um2 in trial 021c against
+37,429 um2 in release 1.1), and the gates must fit the core of release
+1.x, which is fixed (Floorplan and clock tree, Die and core). With the
+LDPC lanes' new message and minimum rings gated as well, trial 021d filled
+that core to 58.1%, more than 1 point above 56%, so those rings stay shift
+registers.
 
 Timing repair
 -------------
@@ -305,8 +334,7 @@ the repair of load had sharpened the ``sram_dq`` output-enable net and
 taken 0.32 ns of hold from sixteen pins, which hold repair leaves alone.
 Setup is not repaired here, because it is closed at placement and moves
 little on the wires. The cells it adds are listed in
-``eco_hold_cells.txt``. A change of function on the frozen design is made
-by the functional ECO below, on this stage's database.
+``eco_hold_cells.txt``.
 
 Last, the stage adds the metal patches listed in ``flow/eco_patches.txt``.
 Each joins two wires of one net that stand closer than the layer's spacing
@@ -320,109 +348,29 @@ unless a patch joins two shapes of its net that stand apart, and a changed
 layout cannot carry a stale one. Run 014's clock tree changed the routing
 there, its routing check marks no such gap, and its list is empty.
 
-Functional ECO
---------------
+Earlier releases
+----------------
 
-Release 1.1 is a functional ECO of release 1.0's routed layout. Release
-1.0's sources and scripts stay as they are, so the stages above still
-rebuild its database in ``build/layout``. ``make eco-src`` copies the
-sources into ``build/eco/src`` and applies ``eco/release-1.1.patch``, and
-the copy is synthesized with release 1.0's script. Two steps then carry the
-change onto release 1.0's ``eco.odb``, in ``build/eco/layout``, where the
-finish and GDS stages above run unchanged (``make eco-gds``). ``make
-eco-signoff-command`` runs the sign-off command with
-``signoff/chepstow_eco.toml``, which has release 1.0's limits.
+Release 1.1 was a functional ECO on the routed layout of release 1.0. Its
+patch, the two ECO scripts and its sign-off configuration stand at commit
+``ec21b10``, whose back-end notes describe them. Since its sources were
+folded into ``rtl/``, ``sdc/`` and ``tb/``, the current flow lays the design
+out anew. You rebuild an earlier release in a work tree of its own commit
+under ``build/releases``:
 
-Finding the patch
-~~~~~~~~~~~~~~~~~
+.. code-block:: sh
 
-``flow/eco_patch.py`` reads the netlists synthesized from both releases and
-the netlist of the routed layout. It simulates the logic between the
-leaves (registers, latches, clock gates, pads and macros) of each netlist
-bit-parallel, with 4,096 random patterns in one integer a net. Every leaf
-output takes the same random word in each netlist, keyed by its instance and
-pin, so two nets that compute the same function of the leaves get the same
-word.
+   make release RELEASE=1.1                # commit ec21b10, 1.0 and its ECO
+   make release RELEASE=1.0                # commit e733037
+   make release RELEASE=1.1 JUDGE=1        # and that commit's own sign-off
+   make release RELEASE=1.1 SYNTH_ONLY=1   # synthesis only
 
-#. Checks the layout against release 1.0's netlist at every leaf input, with
-   ``test_mode`` held at 0, since the layout's chains replace the scan
-   outputs. The script stops on any difference.
-#. Finds the changed endpoints: the leaf inputs whose word differs between
-   the two synthesized netlists, and the inputs of registers that only the
-   new netlist has.
-#. Walks each changed cone back through the new netlist. A net whose word
-   equals that of a layout net is taken from the layout and ends the walk,
-   so only the gates that no layout net already computes become new cells.
-#. Sweeps the layout's gates that drove only the rewired inputs and that the
-   patch does not read, back to the leaves, and list them for removal.
-
-Equal words are not a proof of equal function. The equivalence check of the
-ECO's netlist against the patched RTL confirms every reused net (Netlist
-checks, Equivalence). The script writes the patch to ``eco_patch.txt`` and
-the ``[frozen]`` table of the sign-off configuration, which keeps release
-1.0's ports, pins, outline and placement except for the removed cells. The
-table is committed as ``signoff/chepstow_eco.frozen.toml``. ``make`` warns
-when the generated table differs from it, and the sign-off's frozen check
-then fails until the table is copied from ``build/eco/layout/frozen.toml``.
-
-Applying the patch
-~~~~~~~~~~~~~~~~~~
-
-``flow/eco_function.tcl`` reads release 1.0's ``eco.odb`` and chains with
-the patched constraints of every mode at both corners. It notes the place,
-orientation and size of every released cell, and then:
-
-#. Creates the new gates and registers, moves the released inputs to the new
-   nets, and deletes the swept cells. It stops if a deleted cell still
-   drives a kept one.
-#. Stitches each new register into the chain of its sibling, a register of
-   the same unit on the same clock and reset, right after the sibling, so
-   the chain keeps its group order, and writes ``chains.txt`` again.
-#. Places each new cell at the middle of the placed cells it connects to,
-   and a new cell that drives a released register's D input beside that
-   register. The read-data capture registers sit beside their pads, and the
-   SRAM read has no time for a wire from the middle of the core.
-#. Moves each new cell to the nearest free sites, searching outward row by
-   row. With every released cell locked, the legalizer alone moved a cell
-   that landed in a full row by up to a few hundred microns.
-#. Clocks each new register from the nearest leaf of its sibling's clock
-   tree that drives fewer than 8 sinks, so that the leaf stays within the
-   fanout limit of 8.
-#. Legalizes the new cells with every released cell locked, drops the
-   wires of every net whose pins changed, and routes those nets.
-#. Repairs slew, load and fanout, setup with a margin of 0.05 ns, hold with
-   a margin of 0.03 ns and the pad inputs with a margin of 0.1 ns, on the
-   extracted wires as release 1.0's ECO stage does, with every released
-   cell held, so repair adds buffers and delay cells and sizes only new
-   cells. A first version repaired on global-route estimates and buffered
-   235 nets across the chip (275 cells) that the routed wires do not need.
-#. Puts back any released cell that repair still shifted or resized, and
-   legalizes the added cells with the released ones locked.
-#. Routes the nets that repair touched, with up to two rounds of antenna
-   diodes, and reports every scene with extracted parasitics.
-
-The cells that the ECO adds are listed in ``eco_cells.txt``, and those of
-its hold repair in ``eco_hold_cells.txt``, which the hold share counts with
-release 1.0's hold cells. The only new register is bit 2 of the bus state
-of ``xsram_if``.
-
-.. list-table:: Functional ECO, run 018
-   :header-rows: 1
-
-   * - Item
-     - Result
-   * - Cells added by the patch
-     - 229
-   * - Released cells removed
-     - 257
-   * - Released inputs moved
-     - 108
-   * - Cells added by repair
-     - 17
-   * - Worst setup and hold slack over every scene, before sign-off
-     - +0.109 ns, +0.088 ns
-   * - Chain lengths
-     - 1,770 to 1,775
+The target prints the SHA-256 of the release's final DEF and GDS. Run 020
+rebuilt release 1.1 to the DEF ``b0f80926...`` and GDS ``aac4858d...`` that
+runs 018 and 019 recorded. Note that the lock check of a judged release 1.1
+fails today, because that commit's ``tb/`` holds release 1.0's bench files
+while the locked bench is now release 1.1's. The verdicts of runs 017 and
+019 stand for releases 1.0 and 1.1.
 
 Finish
 ------
@@ -536,9 +484,8 @@ and seal ring are then flattened into the top cell, so that the GDS holds
 the database's cells and nothing else, and only the top cell's hierarchy is
 written. The file carries no write time in its library and cell headers,
 so two builds of one layout give the same SHA-256, which is how an
-integrator checks a hand-off against its manifest. Run 019 rebuilt both
-releases' GDS in a clean checkout to the checksums of the project's own
-build.
+integrator checks a hand-off against its manifest. Run 020 rebuilt release
+1.1's GDS from its commit to the checksum recorded in run 019.
 
 Checks on the GDS
 -----------------
@@ -588,71 +535,10 @@ no longer has the four lines that it rewrites.
 Results
 -------
 
-The figures below are release 1.0's, from run 014, the whole sign-off on
-its own layout (the run record "Runs 013 and 014: exit metal at the bond
-pads, on a new machine"), with 61,638 cells after repair and 14 macros,
-extracted at the slow, typical and fast corners. Run 015 rebuilt the same final DEF from a
-clean checkout and gave the same figures (the run record "Run 015: the
-whole sign-off from a clean checkout").
-
-.. list-table::
-   :header-rows: 1
-
-   * - Scene
-     - Setup, slow (ns)
-     - Setup, fast (ns)
-     - Hold, slow (ns)
-     - Hold, fast (ns)
-   * - ``func`` and ``mbist``
-     - -17.351
-     - -2.036
-     - 0.342
-     - 0.095
-   * - ``capture``
-     - 11.928
-     - 22.713
-     - 0.342
-     - 0.095
-   * - ``shift``
-     - 3.923
-     - 7.486
-     - 0.364
-     - 0.095
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Result
-     - Limit
-   * - Router violations, antenna violations
-     - 0, 0
-     - 0
-   * - Macro clock offset, slow and fast
-     - 1.031 ns, 0.454 ns
-     - 0.8 ns, 0.35 ns at least
-   * - Utilization
-     - 56.43%
-     - 56% +/- 3 points
-   * - Standard-cell area
-     - 1.325 mm2
-     -
-   * - Hold cells
-     - 0.53% of cell area
-     - 10%
-   * - Static drop at the workload
-     - 0.62% on VDD, 0.63% on VSS
-     - 1.6%
-   * - LVS
-     - clean: 208,424 instances, 62,645 nets, 79 ports
-     - clean
-   * - DRC
-     - no marker in any deck, the density deck included
-     - no marker
-
-The only setup misses are the 14 SRAM read-data endpoints (``sram_dq`` to
-``u_xsram_if.capture_q``) in ``func`` and ``mbist``. The limits' board
-driver needs 10.6 ns to charge the 10 pF board load, and the pad's input
-stage is then slow, so the path misses by 17.35 ns at the slow corner.
-Every register-to-register path meets setup, and hold is met in every mode
-at every corner.
+The figures of release 2.0 come from its first full sign-off, run 023. The
+hand-over results (``doc/handover.rst``) are generated from that run and
+give the IR drop, hold slack, scan shift and MBIST simulations, dead time
+and I/O bounce. The table of runs in ``runs/`` gives its stage, slacks,
+DRC count and area. The trial layouts of run 021 give the first slacks of
+the gated design on the routed wires. Release 1.0's results are in the
+record of run 017 and release 1.1's in that of run 019.

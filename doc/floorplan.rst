@@ -12,12 +12,16 @@ central band.
 Die and core
 ~~~~~~~~~~~~
 
-The core is sized so that standard cells and macros fill 56% of it. The
-floorplan stage adds up the synthesized cell area, multiplies it by 1.30 for
-the scan flops, the clock tree and timing repair, adds the macro area and
-divides by 0.56. The side is rounded up to whole sites (0.48 um) and rows
-(3.78 um). The table gives the figures of the netlist at RTL freeze, at
-``POST_WIDTH`` 7.
+The core is fixed at 2363.52 x 2366.28 um (5.593 mm2), the outline of
+release 1.x, so that a new synthesis changes the utilization and not the
+die, the pads or the macro columns. It was sized for release 1.0's
+synthesis, for standard cells and macros to fill 56% of it. The synthesized
+cell area was multiplied by 1.30 for the scan flops, the clock tree and
+timing repair, the macro area was added, and the sum was divided by 0.56,
+with each side rounded up to whole sites (0.48 um) and rows (3.78 um). The
+table gives the figures of the netlist at RTL freeze, at ``POST_WIDTH`` 7.
+Release 1.0's final synthesis was slightly smaller, and its core, 1.44 um
+narrower than the one in the table, is the core that is kept.
 
 .. list-table::
    :header-rows: 1
@@ -39,17 +43,25 @@ divides by 0.56. The side is rounded up to whole sites (0.48 um) and rows
      - 5.60 mm2
      - 2364.96 x 2366.28 um
 
-Outside the core you find, in order, 70.56 um for the core ring, the pad
-row (180 um), 7 um of exit metal on TopMetal2, the bond pads (70 um) and
-70 um to the die edge for the seal ring. The die is therefore about 0.8 mm
-wider than the core, 3160 x 3165 um since run 013. The exit metal is the
-kit's recommended 7 um from a pad opening (rule Pad.fR), because the I/O
-cell's own pad pin is only 3 um deep, with another net on TopMetal2 5.5 um
-behind it. The bond pad's abstract, ``flow/bondpad_70x77.lef``, holds the
-opening and the exit metal, so that it abuts the I/O cell and the pad ring
-script joins it to the pad's net as before. The core's corner is snapped to
-the site and row grid, and the routing tracks of Metal1 to Metal5 lie on
-that grid (0.48 um in x, 0.42 um in y) from the die origin.
+The floorplan stage prints the utilization that the current synthesis gives
+the fixed core after the same growth, and the floorplan check holds the
+placed design to within 1 point of 56%. Release 2.0's synthesis has
+966,097 um2 of cells against release 1.1's 997,700 um2 (run 022). Its
+functional clock gates need a clock tree below each gate, which is why the
+LDPC lanes' new message and minimum rings stay shift registers (Back end,
+Clock gates).
+
+Outside the core you find, in order, 70.56 um for the core ring, the pad row
+(180 um), 7 um of exit metal on TopMetal2, the bond pads (70 um) and 70 um
+to the die edge for the seal ring. The die is therefore about 0.8 mm wider
+than the core, 3159 x 3165 um. The exit metal is the kit's recommended 7 um
+from a pad opening (rule Pad.fR), because the I/O cell's own pad pin is only
+3 um deep, with another net on TopMetal2 5.5 um behind it. The bond pad's
+abstract, ``flow/bondpad_70x77.lef``, holds the opening and the exit metal,
+so that it abuts the I/O cell and the pad ring script joins it to the pad's
+net as before. The core's corner is snapped to the site and row grid, and
+the routing tracks of Metal1 to Metal5 lie on that grid (0.48 um in x, 0.42
+um in y) from the die origin.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -225,11 +237,12 @@ Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
 ``core_clk`` enters at the north end of the west side and reaches the logic
-through the four group clock gates in ``clk_rst``. The macro clock gates
-(``u_mem_gate``, ``u_bist_gate``) must sit on an early branch of the tree
-that arrives at least 0.8 ns (slow corner) and 0.35 ns (fast corner) before
-the mean register arrival. The clock tree is built after detailed placement
-by the next stage of the flow.
+through the four group clock gates in ``clk_rst``. Below the group gates,
+406 functional clock gates in the units each drive a tree of their own (Back
+end, Clock gates). The macro clock gates (``u_mem_gate``, ``u_bist_gate``)
+must sit on an early branch of the tree that arrives at least 0.8 ns (slow
+corner) and 0.35 ns (fast corner) before the mean register arrival. The
+clock tree is built after detailed placement by the next stage of the flow.
 
 Scan chains
 ~~~~~~~~~~~
@@ -346,7 +359,7 @@ Floorplan check
 ``scripts/check_floorplan.py`` reads the placed DEF, the chain list and the
 flow's settings, and fails on any of these:
 
-* utilization of cells and macros more than 3 points from 56%,
+* utilization of cells and macros more than 1 point from 56%,
 * a macro count that differs from the plan, a macro turned other than R0 or
   MX, outside the core or within 40 um of another,
 * a macro without its 40 um keep-out, or a cell inside one,

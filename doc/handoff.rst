@@ -11,32 +11,30 @@ views is committed. Each rebuild of the layout needs a new hand-off.
 Making the views
 ----------------
 
-You build the views of release 1.1 from the ECO's layout in
-``build/eco/layout``, with the patched constraints of
-``build/eco/src/sdc``, with:
+You build the views of the current release from its layout in
+``build/layout``, with the constraints in ``sdc/``, with:
 
 .. code-block:: sh
 
-   make handoff HANDOFF_RUN=018
+   make handoff HANDOFF_RUN=023
 
-For release 1.0, name its layout and its own constraints:
-
-.. code-block:: sh
-
-   make handoff HANDOFF_RUN=017 HANDOFF_LAYOUT_DIR=build/layout HANDOFF_SDC=sdc/func.sdc
-
-``HANDOFF_LAYOUT_DIR`` names another layout folder (for example
-``HANDOFF_LAYOUT_DIR=build/run017``), ``HANDOFF_SDC`` the functional
-constraints, beside which the other modes' files are taken,
-``HANDOFF_DIR`` another output folder, and
-``HANDOFF_RUN`` the run name that goes into the manifest (``unrecorded``
-by default). The target never starts the layout flow: it stops if
-``final.odb`` or ``final.gds`` is missing from the layout folder, so a
-hand-off from a recorded run leaves that run's folder as it is. The
-commands are in ``tools/handoff.mk``, the logs go to
+``make signoff`` writes the same views itself (``make handoff-views``, with
+its ``RUN`` as the run name) and runs the read-back check among its own
+checks. ``HANDOFF_LAYOUT_DIR`` names another layout folder, such as a
+saved copy of a run's layout, ``HANDOFF_SDC`` the functional
+constraints, beside which the other modes' files are taken, ``HANDOFF_DIR``
+another output folder, and ``HANDOFF_RUN`` the run name that goes into the
+manifest (``unrecorded`` by default). The target never starts the layout
+flow. It stops if ``final.odb`` or ``final.gds`` is missing from the layout
+folder, so a hand-off from a recorded run leaves that run's folder as it
+is. The commands are in ``tools/handoff.mk``, the logs go to
 ``build/handoff/logs`` and the extraction rules of each corner to
-``build/handoff/rules``. The figures on this page come from release 1.0's
-hand-off of run 017.
+``build/handoff/rules``.
+
+The views of releases 1.0 and 1.1 are made by the ``make handoff`` of
+their own commits, in the work trees that ``make release`` builds (Back
+end, Earlier releases). The figures on this page come from release 1.0's
+hand-off of run 017. Run 023 makes the hand-off of release 2.0.
 
 .. list-table:: Views in ``build/handoff``
    :header-rows: 1

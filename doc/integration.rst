@@ -11,13 +11,14 @@ or if you put the chip into a system. The behaviour at the pins and the
 registers is specified in the Chepstow-FEC interface description, and this
 note repeats only what you need to connect and start the chip.
 
-This note describes release 1.1, a functional ECO of release 1.0 that
-changes only the SRAM bus cycle, the ``sram_dq`` pad enable in test mode and
-the stream outputs' launch edge. The figures marked run 018 are release
-1.1's. The others come from run 017 (release 1.0, commit ``e733037``),
-which run 018 repeated, and the ECO leaves them as they were but for
-fractions of a nanosecond at the SRAM pins. Neither release is signed off.
-The open items are listed at the end, each with its figure.
+This note describes release 2.0. At its pins and registers it behaves as
+release 1.1, and inside the core it adds functional clock gates. It is laid
+out anew on release 1.1's die, pad ring and macro columns. Its first full
+sign-off is run 023, whose figures are generated into the Chepstow-FEC
+hand-over results (``doc/handover.rst``). The tables of this note that hold
+figures of a run are included from there. Releases 1.0 (commit ``e733037``,
+run 017) and 1.1 (commit ``ec21b10``, run 019) are rebuilt from their own
+commits. The open items are listed at the end.
 
 Pinout and bond pads
 --------------------
@@ -42,14 +43,14 @@ edge.
      - ``sram_dq[15:0]``, enabled only in SRAM write cycles
      - 16 mA
 
+The core is fixed at the outline of release 1.x, so the die stays
+3159 x 3165 um whatever the synthesis gives, and the pads keep their places
+along each side.
+
 The tables below are generated from the layout, so a pad that moves in
 the layout moves in them too. Order numbers run along each side in the
 direction given in the first table, and the bond pad coordinates are
 those of the opening's centre. Use them for the bond diagram.
-
-The core is sized from the synthesized cell area, which fell slightly with
-the RTL changes after run 015. The die of run 017 is therefore 1 um
-narrower than that of run 015, and no bond pad has moved by more than 1 um.
 
 .. include:: bond_pads.rst
 
@@ -90,10 +91,11 @@ No order of applying the supplies is specified by the project. Follow the
 kit's I/O documentation for the power-up sequence.
 
 Power at the sustained workload (continuous 64QAM blocks near threshold at
-seven iterations) is 217.7 mW at the typical corner, of which 65.0 mW is
-in the pads (run 017). The sign-off command takes the activity from a
-simulation without cell delays, so glitch power is left out. Scan shift
-takes 45.9 mW without the pads (run 017).
+seven iterations) is measured by the sign-off command at the typical corner,
+pads included, and release 2.0 must stay at or below 195 mW there. The
+hand-over results give the figure of run 023 and the power of a scan shift
+without the pads (Static IR drop). The sign-off command takes the activity
+from a simulation without cell delays, so glitch power is left out.
 
 Clocks
 ------
@@ -133,10 +135,9 @@ Clocks
      - forwarded to the stream receiver
 
 The constraints give every input clock a 50% duty cycle, and no other duty
-cycle has been timed. At 115 MHz the least pulse-width slack of the core
-clock is 3.30 ns at the slow corner (run 017). Timing allows 260 ps of
-clock uncertainty for setup and 50 ps for hold on every clock, and the
-jitter of your clock sources must fit in it.
+cycle has been timed. Timing allows 260 ps of clock uncertainty for setup
+and 50 ps for hold on every clock, and the jitter of your clock sources must
+fit in it.
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
@@ -267,21 +268,18 @@ a stand-in for the SRAM's output stage.
      - 1.74
      - 1.62
 
-In run 017 the read data meets setup with 0.150 ns of slack at the slow
-corner (``sram_dq[3]``, in func and mbist). The chip keeps no more margin
-than that beyond the 8.7 ns and the edges above, so they must hold as
-given.
+The chip is timed to the 8.7 ns and the edges above, so they must hold as
+given. The slack that it keeps beyond them is in the sign-off command's
+timing report of each run.
 
-In run 017 the chip's SRAM outputs were valid at the pins at most 5.82 ns
-after the rising ``sram_clk`` edge (3.770 ns of output setup slack on
-``sram_dq[10]``, slow corner), and changed at least 0.22 ns after it
-(0.219 ns of output hold slack on ``sram_dq[3]``, fast corner). Both
-figures come from the enable of the data drivers. If the ``sram_clk``
-trace is longer than the address, control and data traces, the difference
-is taken from the 0.22 ns of hold margin. If it is shorter, the difference
-is taken from the 3.77 ns of setup margin. In run 018 (release 1.1) the same figures are 3.897 ns of setup slack
-at the slow corner and 0.162 ns of hold slack at the fast corner, so the
-hold margin for a longer ``sram_clk`` trace is 0.16 ns.
+The chip's SRAM outputs change shortly after the rising ``sram_clk`` edge at
+the pins. If the ``sram_clk`` trace is longer than the address, control and
+data traces, the difference is taken from the chip's output hold slack at
+the fast corner. If it is shorter, the difference is taken from the output
+setup slack at the slow corner. The hand-over results give the worst hold
+slack at the output pins of each mode and corner (Hold slack). It has been a
+fraction of a nanosecond in every release, so keep the ``sram_clk`` trace
+matched to the others.
 
 Bus cycles and turnaround
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -363,33 +361,10 @@ chip nor the SRAM drives ``sram_dq``:
   write, plus tCLZ, because the SRAM drives only in the cycle after it
   samples the read.
 
-``make eco-dead-time`` takes both from the timer on the routed layout, one
+``make dead-time`` takes both from the timer on the routed layout, one
 corner a run (``scripts/dead_time.tcl``), and ``scripts/dead_time.py``
-requires at least 0.5 ns at both corners.
-
-.. list-table:: Dead time on ``sram_dq`` (run 018)
-   :header-rows: 1
-
-   * - Layout
-     - Corner
-     - Read to write
-     - Write to read
-   * - Release 1.1
-     - slow
-     - 12.042 ns
-     - 15.026 ns
-   * - Release 1.1
-     - fast
-     - 12.018 ns
-     - 17.274 ns
-   * - Release 1.0 (no gap)
-     - slow
-     - -5.379 ns
-     - 14.343 ns
-   * - Release 1.0 (no gap)
-     - fast
-     - -5.380 ns
-     - 16.959 ns
+requires at least 0.5 ns at both corners. The hand-over results give the
+figures of the run (SRAM bus dead time).
 
 A negative dead time is the overlap. If the ``sram_clk`` trace to the SRAM
 is longer than the data traces, the SRAM's edge comes later and the read to
@@ -434,13 +409,13 @@ edge is given in the SRAM section. Keep each load at or below 10 pF,
 trace and receiver included. The delay tables of the bidirectional pad
 end at 10 pF. With the pad's own input capacitance (0.27 pF at the slow
 corner) each ``sram_dq`` pin sees 10.28 to 10.29 pF, so the pad's delay at
-the board load is extrapolated by up to 0.29 pF (run 017).
+the board load is extrapolated by up to 0.29 pF.
 
-The I/O bounce is an estimate made by ``scripts/ssn_estimate.py``. It
-takes the worst core edge, the one that raises ``sram_clk`` and
-``ts_clk`` together, at which every SRAM and stream output and
-``spi_miso`` may switch. It assumes the following of the package and the
-board:
+The I/O bounce is an estimate made by ``scripts/ssn_estimate.py`` for
+each class of core edge in each mode, such as the start of an SRAM read or
+the stream edge. The outputs of a class switch at their own times, taken
+from the timer on the final layout at the fast corner. It assumes the
+following of the package and the board:
 
 * 2 nH of bond wire for each I/O supply pad, the bond wires of one rail in
   parallel, and no other inductance in the package or the board,
@@ -451,25 +426,21 @@ board:
   over that pad's own output edge.
 
 The limit of 0.4 V is the noise margin of 3.3 V LVCMOS (VOL 0.4 V against
-VIL 0.8 V). The "plan" rows are the pads of the original plan (30 mA
-outputs, three IOVDD and two IOVSS pads), kept for comparison.
+VIL 0.8 V).
 
 .. include:: handover.rst
    :start-after: .. start of the bounce table
    :end-before: .. end of the bounce table
 
-The table takes every output as switching at once. Taken at the switching
-times of the run 017 layout instead, 51 outputs switch within 1.82 ns of
-each other at the fast corner, and the estimate stays at 0.51 V on
-``IOVSS`` and 0.77 V on ``IOVDD``. Three attempts have not brought it under
+The scan capture edge and the datapath reset edge, at which every SRAM
+address and control register and every stream register can change at once,
+stand open. In release 1.1 they were over 0.4 V on ``IOVDD``, and every
+other class stayed within the limit. Release 1.0 took every output as
+switching on one edge, and three attempts did not bring that estimate under
 0.4 V: 16 mA pads in place of 30 mA, a third ``IOVSS`` pad, and outputs
-launched in groups 2.6 ns apart by delay cells (trial layout 016b). The
-last one reached 0.22 V and 0.35 V but missed the SRAM output budget by
-3.56 ns at the slow corner, because delay cells are 2.3 times slower there
-while the budget is fixed. The estimate is over its limit at the fast
-corner, so the SRAM outputs or the I/O supply pads may still change. Take
-the pad order and coordinates from the bond pad table of the layout that
-you receive.
+launched in groups by delay cells. The SRAM outputs or the I/O supply pads
+may therefore still change. Take the pad order and coordinates from the bond
+pad table of the layout that you receive.
 
 Test mode
 ---------
@@ -517,9 +488,11 @@ stagger counter opens the four group clock gates in turn, so each group
 shifts at 25 MHz and the groups take their edges 10 ns apart. Group 0 takes
 the first ``core_clk`` edge after the one at which scan enable was sampled
 high, then groups 1, 2 and 3 the next three edges, and so on. One shift
-cycle is therefore 40 ns, and loading the longest chain (1,775 flip-flops
-in run 017) takes 71 us. Each chain runs from group 3 at its scan input to
-group 0 at its scan output.
+cycle is therefore 40 ns, and loading the chains takes 40 ns for each
+flip-flop of the longest chain in the table above. Each chain runs from
+group 3 at its scan input to group 0 at its scan output. The units' own
+clock gates take scan enable as their test enable, so all of them are open
+while you shift.
 
 Every pin is timed with a tester budget of 0 to 10 ns against the group
 that launches or captures it. Change the scan inputs within 10 ns after
@@ -532,9 +505,10 @@ Capture
 ~~~~~~~
 
 You capture with scan enable low and ``core_clk`` at 40 ns (25 MHz). All
-four group gates are open, so every register takes the same edge. Every
-pin is timed with a budget of 0 to 10 ns against ``core_clk``. No capture
-patterns have been generated, and only the shift has been simulated.
+four group gates are open, so every register takes the same edge, and each
+of the units' clock gates follows its own enable, as in the functional mode.
+Every pin is timed with a budget of 0 to 10 ns against ``core_clk``. No
+capture patterns have been generated, and only the shift has been simulated.
 
 The tester may drive ``sram_dq`` in shift and in capture, within the same
 budget of 0 to 10 ns. The read-data capture registers never load in test
@@ -583,8 +557,8 @@ ignored.
      - [4] ``mbist_busy``, [3] ``dp_in_reset``, which is also high during
        MBIST
 
-The MBIST simulation on the final netlist of run 017 passes, and its
-result is given in the hand-over results.
+The hand-over results give the MBIST simulation on the final netlist of
+the run.
 
 Open items and estimates
 ------------------------
@@ -598,33 +572,32 @@ Open items and estimates
      - Run
      - What it means for you
    * - Sign-off verdict
-     - OPEN: 27 checks pass, ``routing`` and ``electrical`` are open.
-       Every setup and hold check passes in every mode and corner (worst
-       setup 0.150 ns, worst hold 0.085 ns)
-     - 017
-     - the chip is not signed off
+     - the verdict of run 023 is given in the hand-over results
+     - 023
+     - the chip is signed off only when that verdict is SIGNOFF PASS
    * - Load on ``sram_dq``
      - 10.28 to 10.29 pF on each of the 16 pins, the board's 10 pF and the
        pad's own 0.27 pF, against the bidirectional pads' tables, which end
        at 10 pF
-     - 017
+     - every run
      - the pad's delay at the board load is extrapolated by up to 0.29 pF,
        because no bidirectional pad of the kit is characterized beyond
        10 pF. Keep the board load at or below 10 pF
-   * - I/O ground bounce
-     - 0.51 V on ``IOVSS`` and 0.77 V on ``IOVDD`` at the fast corner
-       against 0.4 V, after three attempts (estimate)
-     - 017
-     - see Board loads and I/O bounce. The pad ring may still change
+   * - I/O bounce
+     - the scan capture edge and the datapath reset edge over 0.4 V on
+       ``IOVDD`` at the fast corner (estimate)
+     - 019 (release 1.1)
+     - see Board loads and I/O bounce. The SRAM outputs or the pad ring may
+       still change
    * - Routing layers
      - the sign-off command counts the 75 signal pins on the bond pads'
        TopMetal2 openings as wiring above Metal5. No signal wire lies
        above Metal5
-     - 017
+     - every run
      - none
    * - ``sram_dq`` in test mode
      - the read-data capture registers never load in test mode
-     - 017
+     - every run
      - scan patterns cannot test the ``sram_dq`` input paths
    * - LDPC code tables
      - the decoder runs codes of the standard's dimensions and degree
@@ -637,7 +610,7 @@ Open items and estimates
        the netlist and the layout
    * - Power
      - the figure in Supplies leaves out glitch power (estimate)
-     - 017
+     - every run
      - allow for glitch power when you size the supplies
    * - Not analysed
      - the SRAM's turn-off time against the chip's write drive, the skew

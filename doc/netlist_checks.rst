@@ -41,6 +41,10 @@ files go to ``build/netlist`` (``NETLIST_BUILD``).
      - ``scripts/shift_ir_drop.py`` and ``scripts/shift_ir_drop.tcl``
      - layout DEF (``IR_DEF``) with its netlist and chain list
      - 3 to 6 minutes
+   * - ``make scan-shift``, ``make scan-shift-gates-closed``
+     - ``scripts/scan_shift_sim.py``
+     - ``final.v`` and ``chains.txt`` of the current layout
+     - as ``make scan-sim``
    * - ``make netlist-checks``
      - all four
      - as above
@@ -53,21 +57,22 @@ MBIST checks take the synthesized netlist ``build/synth/chepstow.v`` by
 default, and you can name a layout netlist instead, for example
 ``make mbist-sim MBIST_NETLIST=build/layout/final.v``.
 
-Release 1.1's checks run in the patched copy ``build/eco/src``, whose
-testbenches know the new bus cycle, on the ECO's netlist, chains and layout
-in ``build/eco/layout``, with work files in ``build/eco/netlist``. The reset
-check takes the patched copy's synthesized netlist and the ECO's
-``final.v``. ``make eco-signoff-checks`` runs them all, together with the
-ECO's equivalence, contention, dead time, bounce and hand-off checks, and
-``make eco-faults`` runs the scan shift check on release 1.0's netlist,
-where it must fail. Every check runs to its end whatever the others give,
-and the summary names each one that passed, failed as listed, or failed.
+``make signoff`` runs every check on the current release's layout in
+``build/layout`` beside the sign-off command (``make signoff-checks``).
+These are the scan shift on ``final.v`` (``make scan-shift``) and the same
+shift with the gates closed (``make scan-shift-gates-closed``), the reset
+check on the synthesized netlist and ``final.v``, MBIST on ``final.v`` and
+the shift IR drop of the routed layout. With them run the back-end,
+equivalence, contention (``make contention``), dead time
+(``make dead-time``), bounce (``make ssn`` and ``make ssn-unlisted``),
+floorplan, fill, antenna and hand-off checks. Every check runs to its end
+whatever the others give, and the summary names each one that passed, failed
+as listed, or failed.
 
-The contention, dead time, bounce, scan shift and hand-off checks are also
-declared to the sign-off command as faults of ``signoff/chepstow_eco.toml``.
-The command plants each in a copy of the project and its build, where the
-check runs on the built files as they stand, and it must fail there with
-its own message:
+Five of these checks are also declared to the sign-off command as faults of
+``signoff/chepstow.toml``. The command plants each fault in a copy of the
+project and its build, where the check runs on the built files as they
+stand, and the check must fail there with its own message:
 
 .. list-table::
    :header-rows: 1
@@ -76,25 +81,27 @@ its own message:
      - Planted
      - Check, message
    * - ``early_pad_enable``
-     - ``tests/faults/early_pad_enable.patch`` on ``build/eco/src``: the
-       pad enable turns on at the turnaround edge
-     - ``make eco-contention``, ``contention on sram_dq``
-   * - ``release_1_0_dead_time``
-     - release 1.0's routed database in place of the ECO's, and no gap
-       cycle (``tests/faults/dead_time_no_gap.patch``)
-     - ``make eco-dead-time-run``, ``dead_time: FAIL``
+     - ``tests/faults/early_pad_enable.patch`` turns the pad enable on at
+       the turnaround edge in ``rtl/xsram_if.sv``
+     - ``make contention``, ``contention on sram_dq``
+   * - ``dead_time_no_gap``
+     - ``tests/faults/dead_time_no_gap.patch`` gives the check release
+       1.0's bus cycle, without the gap cycle
+     - ``make dead-time-run``, ``dead_time: FAIL``
    * - ``ssn_write_address``
      - the write address in the write start class
        (``tests/faults/ssn_write_address.patch``)
-     - ``make eco-ssn-unlisted``, ``over 0.4 V``
-   * - ``release_1_0_test_mode_drive``
-     - release 1.0's routed netlist and chains in place of the ECO's
-     - ``make eco-scan-shift``, ``sram_dq: driven by the chip``
+     - ``make ssn-unlisted``, ``over 0.4 V``
+   * - ``test_mode_drive``
+     - ``tests/faults/test_mode_drive.py`` rewires the 16 ``sram_dq`` pad
+       enables of ``build/layout/final.v`` to the enable register
+       ``u_xsram_if.sram_dq_oe``, as release 1.0 had them
+     - ``make scan-shift``, ``sram_dq: driven by the chip``
    * - ``handoff_single_rc``
      - typical parasitics at the slow and fast corners, with a new manifest
      - ``make handoff-check``, ``check_handoff: FAILED``
 
-``make eco-ssn-unlisted`` is the bounce estimate without the datapath reset
+``make ssn-unlisted`` is the bounce estimate without the datapath reset
 and scan capture classes, which stand in ``signoff/pending``, because a
 fault must turn a passing check into a failing one.
 
@@ -113,14 +120,22 @@ the output repeats the input, over at least 128 compared bits. The chain
 passes when that number equals its length in the chain list. The script
 prints each chain's length and result.
 
+Every chain through gated registers must shift through the gates' test
+enable alone. The script therefore ties the enable (``GATE``) of every
+functional clock gate (``sg13g2_slgcp_1``) to 0 in its copy of the netlist,
+``held_netlist.v``, and prints how many gates it held. Only ``scan_en`` on
+the test enable (``SCE``) can then open them, so a pass does not depend on
+what the units' enable logic does during shift.
+
 The testbench also looks at ``sram_dq`` at every falling ``core_clk`` edge
 while ``test_mode`` is high, and fails when any of the 16 pads drives it,
 because the tester owns those pins in capture and shift. It prints
 ``sram_dq: released on every tester cycle in test mode: PASS``, or the
 number of tester cycles on which the chip drove the bus. Release 1.0's
-netlist drives ``sram_dq`` on 4,279 tester cycles, since its pad enable is a
-scan flop that shifts random data, and release 1.1's on none (Design
-review, row 17). Release 1.0's testbench had no such check.
+netlist drove ``sram_dq`` on 4,279 tester cycles, since its pad enable was
+a scan flop that shifted random data, and release 1.1's on none (Design
+review, row 17). The fault ``test_mode_drive`` puts release 1.0's pad
+enables back into the final netlist, and the check must then fail.
 
 A chain stitched in rising group order moves a bit through two segments in
 one shift cycle at every rising hand-off, so it comes out early. A cut chain
@@ -133,6 +148,13 @@ chain 6 to 0:
 
    make scan-sim SCAN_OPTIONS='--rising-order 2'
    make scan-sim SCAN_OPTIONS='--break-chain 6'
+
+With ``--gates-closed`` the script ties the gates' test enables low as well,
+and the chains through gated registers must then break.
+``make scan-shift-gates-closed`` runs this on the final netlist, with its
+work in ``build/netlist/gates_closed``, and passes only when the simulation
+fails with ``pattern never comes out: FAIL``. It shows that the check sees a
+gate that shift does not open.
 
 The check does not cover capture, the timing of the hand-offs (the models
 have no delays), or flops that no chain contains. The layout's own check of
@@ -241,14 +263,14 @@ writes from the final layout in a session that holds the fast corner alone,
 in ns from the forwarded clock's rising edge at its pad. An output then adds
 its ramp only from its earliest change to its latest change plus its edge,
 and the figure is the highest sum over time. ``spi_miso``, which is
-asynchronous, is counted at every time. ``make signoff`` runs it this way.
+asynchronous, is counted at every time.
 
 With ``--classes`` the script sums each class of core edge alone, with its
 own outputs and their switching windows in each mode from
-``scripts/edge_times.tcl``. The classes of each release are listed in
-``scripts/ssn_classes_1.0.toml`` and ``scripts/ssn_classes_1.1.toml``,
-those of release 1.1 as the chip testbench checks them (Verification, Edge
-classes). ``make eco-ssn`` runs it on the ECO's layout.
+``scripts/edge_times.tcl``. The classes are listed in
+``scripts/ssn_classes.toml`` as the chip testbench checks them
+(Verification, Edge classes). ``make ssn`` runs it this way on the final
+layout, as part of ``make signoff``.
 
 The timed estimate was seen to tell the two cases apart on two layouts of
 ``tests/cases/ssn_times``. On ``no_offsets.txt`` (trial layout 016a, every
@@ -312,11 +334,19 @@ size, with 13,850 scan flops in eight chains of 1,730 to 1,733.
      - routed layout of run 008, 46.0 mW without pads
      - Pass: VDD 2.75 mV and VSS 2.31 mV at 1.25 times the activity, and
        every supply pad reaches the grid
+   * - Scan shift, 406 functional gates with their enables held at 0
+     - first layout of release 2.0's RTL (``final.v``)
+     - Pass, all 8 chains
+   * - Scan shift, the gates' test enables also held low
+     - the same layout, scratch copy
+     - Fail, as it must (chain 0 never brings its pattern out)
 
 The first IR figures came from a placed design without a clock tree, where
 each group clock gate drives its whole group; the routed figures replace
 them. Run 008 is the sign-off run of ``runs/008-signoff.rst``, made by
-``make signoff`` from a clean checkout.
+``make signoff`` from a clean checkout. The results of release 2.0's final
+netlist and layout come from run 023 and are given in the hand-over
+results.
 
 Equivalence
 -----------
@@ -496,15 +526,16 @@ included, took 36 s. With the budgets above, the two units take at most 12
 minutes even when neither is decided, and a time-out stops a checker that
 overruns its budget by two minutes.
 
-Release 1.1
-~~~~~~~~~~~
+The final netlist
+~~~~~~~~~~~~~~~~~
 
-``make eco-equivalence`` runs the check in the patched copy, on the ECO's
-routed netlist (``build/eco/layout/final.v``) against the patched RTL, with
-``test_mode`` held at 0 and its work in ``build/eco/equivalence``. Both the
-core and the pad ring unit are proved equal. The core unit holds
-``test_mode`` at 0, so it does not cover the gating of the ``sram_dq`` pad
-enable in test mode, which the scan shift check covers.
+``make signoff`` runs the check on ``build/layout/final.v`` with
+``test_mode`` held at 0. Scan enable is then 0 in the core unit, so every
+functional clock gate follows its enable, as the gate cell that the RTL
+instantiates does, and the gates' test enables are not covered. Neither is
+the gating of the ``sram_dq`` pad enable in test mode. The scan shift check
+covers both. Release 1.1's check of its ECO netlist stands with its other
+scripts at commit ``ec21b10``.
 
 Seeing the check fail
 ~~~~~~~~~~~~~~~~~~~~~

@@ -405,6 +405,29 @@ closed during shift, and their BIST clock pins by the BIST gate that the MBIST
 controller opens. Both are placed on an early branch of the tree (see
 Floorplan and clock tree).
 
+Clock gating
+------------
+
+Inside the units, registers that keep their value for many cycles take
+their clock through functional clock gates, 406 in all. Each is a
+``scan_clock_gate`` (the kit's ``sg13g2_slgcp_1``) below its unit's group
+clock gate, and it opens only while its unit or bank has work, so idle
+registers take no clock edges. The gates change nothing that you can see
+at the pins. The ports keep their budgets, every register reads and writes
+over SPI as before, and the chip testbench of release 1.1 runs unchanged.
+
+The registers at the ports stay on their group clock: the SRAM address,
+write data and read-data capture registers and the stream outputs. Every
+synchronizer stays on an ungated clock too. While a reset is asserted, the
+gates ahead of the registers that it clears are open, so every register
+takes its reset value as before.
+
+The shift signal (scan enable, ``test_mode`` and ``sym_valid`` both high)
+is the test enable of every gate and opens all of them, so each chain
+shifts through gated registers as through any other. In capture, scan
+enable is low and each gate follows its own enable, as in the functional
+modes.
+
 Resets
 ------
 
