@@ -134,9 +134,9 @@ reason = "The symbol FIFO's Gray write and read pointers, the read side's ready 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_sym_in.storage_q"]
+from = ["u_core.u_sym_in.g_storage[*].entry_q"]
 to = ["u_core.u_sym_in.out_data_q"]
-reason = "A FIFO word is written one sym_clk edge before the Gray write pointer that covers it, and is read only once that pointer has passed its synchronizer."
+reason = "A FIFO word, which has a clock gate of its own, is written one sym_clk edge before the Gray write pointer that covers it, and is read only once that pointer has passed its synchronizer."
 
 [[crossing]]
 scheme = "qualified"
