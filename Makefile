@@ -160,11 +160,13 @@ antenna-check: $(LAYOUT_DIR)/final.gds
 # alone. The pages describe the current release, its layout and its sign-off.
 RUN ?= unrecorded
 CHECKS_LOG ?= build/signoff.log
+# The commit the run was made at, if the checkout has moved on since
+RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
 
 integration-docs:
 	python3 scripts/bond_pads.py --def $(LAYOUT_DIR)/final_pads.def --run $(RUN) --out doc/bond_pads.rst
 	python3 scripts/handover_report.py --release 2.0 --report build/signoff/chepstow/report.json \
-	  --checks $(CHECKS_LOG) --run $(RUN) --commit $$(git rev-parse --short HEAD) --out doc/handover.rst \
+	  --checks $(CHECKS_LOG) --run $(RUN) --commit $(RUN_COMMIT) --out doc/handover.rst \
 	  $(if $(CHECKS_FROM),--checks-from '$(CHECKS_FROM)')
 
 # Earlier releases

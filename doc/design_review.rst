@@ -271,3 +271,67 @@ and 18. Row 19 is a fault of release 1.1's testbench, mended when release
      - ``make eco-contention`` (four states), the sign-off fault
        ``early_pad_enable``, ``make eco-faults`` on release 1.0's RTL;
        power 227.0 mW in run 019
+   * - 20
+     - Release 2.0 reads each lane's rings at six positions (old rings at
+       stage 1, minimum and new rings at stage 0, records at stages 7, 0,
+       1 and 2). A registered multiplexer at each read, 32 gates a lane
+       and a hold multiplexer on all 240 old-ring bits under whole-entry
+       gates would add about 0.18 to 0.26 mm2 over 16 lanes, which takes
+       the fixed 5.593 mm2 core from 56.3% to about 60%
+     - High
+     - A gate serves the bits written together, so no bit needs a hold
+       multiplexer: the old rings load half a ring at a time, one plane
+       group a gate. No read is registered. Only the old rings are kept
+       in place: with the new rings too, the trial layout filled the core
+       to 58.1% (trial 021d). The utilization check allows one point
+     - Cell area by unit at synthesis against release 1.1's
+       (``runs/021-trials.rst``): 974,564 um2 against 997,700 um2 at the
+       first synthesis (trial 021c), and 966,097 um2 at the release's RTL
+       (``runs/022-area-by-unit.rst``). Utilization 56.69%
+       on the routed layout of run 023, checked at one point by
+       ``backend_check`` and ``floorplan_rules``
+   * - 21
+     - ``spi_regs`` idles in 99.8% of cycles. A gate on the whole unit
+       would also stop its toggle synchronizer, which then never sees an
+       SPI write flip ``write_toggle``, so the gate never opens and a read
+       returns the previous byte
+     - High
+     - Every synchronizer and the register that takes its output stay on
+       the ungated clock, and each gate opens on the synchronized event
+     - Bench runs ``spi``, ``resets`` and ``resets_together`` (writes and
+       reads at 10 MHz, an access in the first transfer after each
+       reset) with the gates in, and the sign-off's ``crossings`` check
+       on the gated netlist: 16 of 16 in run 024. Run 023 failed it on the
+       symbol FIFO's renamed words, which the configuration now names
+   * - 22
+     - A spare flip-flop is an unclocked register, and a spare gate with
+       tied inputs drives a constant, so spare cells fail the constrained,
+       structure and scan checks
+     - Medium
+     - Release 2.0 has no spare cells
+     - None needed
+   * - 23
+     - ``clock_gate`` wraps ``sg13g2_lgcp_1``, which has no test enable. A
+       functional gate whose enable is 0 in a shift cycle would stop its
+       registers and break every chain through them
+     - Low
+     - Functional gates are ``scan_clock_gate``, a wrapper around
+       ``sg13g2_slgcp_1`` with its test enable on the shift signal. The
+       old wrapper stays for the group, memory and BIST gates
+     - Scan shift simulation through every chain of the routed netlist
+       with the enables of all 406 functional gates held at 0
+       (``scan_shift``), and the same with their test enables low too,
+       which must break a chain (``scan_shift_gates_closed``), run 023
+   * - 24
+     - Release 1.1's scan capture and datapath reset edges reach 0.53 V on
+       IOVDD. Keeping release 1.1's port values cycle for cycle rules out
+       the fix, which is to keep the output registers out of the datapath
+       reset
+     - Medium
+     - The two edges stay listed with their figure, and every other class
+       holds at 0.4 V
+     - Bounce estimate by edge class on the layout of run 023
+       (``ssn_estimate``, listed, and ``ssn_unlisted_classes``):
+       every class of func, mbist and shift at 0.38 V or less on IOVDD,
+       the capture and datapath reset edges at 0.53 V on IOVDD and 0.36 V
+       on IOVSS (fast corner), as in release 1.1

@@ -2,9 +2,65 @@ Release notes
 =============
 
 Chepstow-FEC is released as a routed layout together with the sign-off
-verdict of the run that built it. Release 1.0 is the frozen design, and
-release 1.1 is a functional ECO on release 1.0's routed layout. ``make``
-rebuilds both from one checkout. The newest release comes first.
+verdict of the run that built it. Release 1.0 is the frozen design,
+release 1.1 is a functional ECO on release 1.0's routed layout, and release
+2.0 is release 1.1's function with functional clock gates, laid out anew.
+``make`` builds the current release, and ``make release RELEASE=1.0`` or
+``1.1`` rebuilds an earlier one from its own commit. The newest release
+comes first.
+
+Release 2.0
+-----------
+
+Release 2.0 recovers power by clock gating. It is release 1.1's function at
+the pins, cycle for cycle, laid out anew from synthesis to GDS on release
+1.x's outline, pads and macro columns. Its sign-off configuration is
+``signoff/chepstow.toml``, with a goal of 195 mW at the sustained workload
+beside the locked limits.
+
+* Release 1.1's RTL, constraints and testbench are the sources in
+  ``rtl/``, ``sdc/`` and ``tb/``. The testbench and its case data are
+  locked, and release 2.0 runs them as they are. Releases 1.0 and 1.1 are
+  rebuilt from their own commits with ``make release RELEASE=1.0`` or
+  ``1.1``. Run 020 rebuilt release 1.1 to its recorded final DEF
+  (``b0f80926...``) and GDS (``aac4858d...``).
+* Each LDPC lane keeps its two old message rings in place as register
+  files, written through 20 clock gates of 12 bits each and read through
+  8-to-1 multiplexers where the rotation would have brought an entry. The
+  new message and running minimum rings stay shift registers, because the
+  core has no room for their read logic and gate trees (58.1% in trial
+  021d against 57% at most).
+* 86 more gates serve the units and register banks that load in fewer
+  than one cycle in four, from the deinterleaver's pointer words to the
+  LDPC control's schedule registers. Every functional gate is a
+  ``scan_clock_gate`` around ``sg13g2_slgcp_1`` whose test enable is the
+  shift signal. Synchronizers and the port registers keep ungated clocks.
+* The core is fixed at release 1.x's 2363.52 x 2366.28 um, and the
+  utilization checks allow one point around 56%.
+* The project's checks are release 1.0's and release 1.1's together, on
+  the current layout, and the five faults of release 1.1's checks are
+  faults of ``signoff/chepstow.toml``. The scan shift simulation holds the
+  enables of all 406 gates at 0.
+* The cause of the ``short_frame`` failure in four states is known: it is
+  in the locked testbench (Verification, Known weaknesses).
+
+Run 023, one ``make -j3 --output-sync=target signoff`` from a clean
+checkout of commit ``6fa7c27``, built release 2.0 and failed ``crossings``,
+because the configuration still named the symbol FIFO's words by their
+release 1.1 register. Run 024, the same command in that checkout at commit
+``f6fa9b9``, found every build stage up to date and judged it
+(``runs/023-signoff.rst``)::
+
+    SIGNOFF OPEN chepstow (not signed off): 28 passed; open: routing,
+    electrical; not applicable: frozen, rebuilt, levels, record
+
+Both open checks and the bounce estimate at the capture and datapath reset
+edges stand in ``signoff/pending`` as in release 1.1. The power goal is
+met with 181.4 mW, and every project check passes.
+
+The power budget of release 2.0 against release 1.1 is in
+``runs/023-power-budget.rst``, and the trial layouts that decided which
+rings stay shift registers are in ``runs/021-trials.rst``.
 
 Release 1.1, re-issued
 ----------------------
@@ -44,6 +100,10 @@ checkout of commit ``3a2838d``, judged the re-issued release::
 Release 1.1
 -----------
 
+The files and ``make`` targets named below, for releases 1.1 and 1.0, are
+those of their commits (``ec21b10`` and ``e733037``), where ``make release``
+runs them.
+
 Release 1.1 is a functional ECO of release 1.0's routed layout for two
 faults at the external SRAM interface. Release 1.0 turned its ``sram_dq``
 drivers on at the edge that ended each read's turnaround cycle, while the
@@ -57,7 +117,7 @@ changes. The change is ``eco/release-1.1.patch`` (RTL, constraints and
 testbenches), which ``make eco-src`` applies to a copy of release 1.0's
 sources. Those sources stay as they are, and ``make`` still rebuilds
 release 1.0 with the same final DEF. The ECO stage is explained in
-``doc/backend.rst`` (Functional ECO), and the new bus cycle, the SRAM
+the back end notes of commit ``ec21b10`` (Functional ECO), and the new bus cycle, the SRAM
 requirements and the dead time in ``doc/integration.rst``. Rows 15 to 18 of
 ``doc/design_review.rst`` give the faults and the review findings of the
 change.

@@ -221,3 +221,33 @@ table.
      - sign-off ``drc`` and ``lvs`` pass for both; verdicts OPEN (routing, electrical); ``faults`` 5 of 5 for 1.1
      - 1,315,959 (1.0); 1,316,808 (1.1)
      - ``019-release-1.1-reissue.rst``, ``019-power-budget.rst``
+   * - 020
+     - ``c02431b``
+     - release 1.1 rebuilt by ``make release RELEASE=1.1`` in a work tree of ``ec21b10``
+     - as run 019
+     - as run 019
+     - as run 019
+     - none
+     - not judged
+     - 1,316,808
+     - ``020-release-1.1-rebuild.rst``
+   * - 021a to 021d
+     - ``82130ff`` to ``d330665``
+     - trial layouts of the gated RTL to the routed, filled database
+     - +0.306 to -0.088
+     - -0.353 at worst
+     - -3.521 (021c, capture)
+     - none
+     - 0 router markers
+     - 1,341,353 (021c), 1,415,515 (021d)
+     - ``021-trials.rst``
+   * - 023, 024
+     - ``6fa7c27``, ``f6fa9b9``
+     - release 2.0: ``make -j3 --output-sync=target signoff`` in a clean checkout, empty build (023), again in it with every stage up to date (024)
+     - +0.159
+     - 0
+     - +0.072
+     - none
+     - sign-off ``drc`` and ``lvs`` pass; 023 failed ``crossings`` (stale name); 024 verdict OPEN (routing, electrical)
+     - 1,339,327
+     - ``023-signoff.rst``, ``023-power-budget.rst``, ``signoff.csv``
