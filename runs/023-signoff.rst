@@ -59,7 +59,9 @@ The project's checks ran to their end in both runs with the same result::
     antenna_strict, handoff, handoff_bad
     signoff-checks: 1 failed as listed in signoff/pending: ssn_estimate
 
-``doc/handover.rst`` is generated from run 024's log and report.
+``doc/handover.rst`` is generated from run 024's log and report. Its
+header says that run 024 built the GDS: run 023 built it, and run 024
+found it up to date, with the same SHA-256 (``1ec8f76f...``).
 
 Figures
 -------
