@@ -18,7 +18,8 @@ module bch
   output logic        out_valid,
   output logic        out_bit,
   output logic        out_block_start,
-  output logic        out_frame_start,
+  output logic [1:0]  out_block_index,
+  output logic [1:0]  out_block_rate,
   input  logic        out_ready,
 
   output logic        bch_corrected,
@@ -60,7 +61,8 @@ module bch
   } step_t;
 
   step_t       step_q;
-  logic        first_q;
+  logic [1:0]  index_q;
+  logic [1:0]  rate_q;
   logic [2:0]  sub_q;
   logic [2:0]  last_sub_q;
   logic [3:0]  fetch_word_q;
@@ -88,7 +90,8 @@ module bch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_q     <= STEP_IDLE;
-      first_q    <= 1'b0;
+      index_q    <= '0;
+      rate_q     <= '0;
       sub_q      <= '0;
       last_sub_q <= '0;
     end else begin
@@ -96,7 +99,8 @@ module bch
         STEP_IDLE: begin
           if (blk_avail) begin
             step_q  <= STEP_SYNDROME;
-            first_q <= blk_info.first;
+            index_q <= blk_info.index;
+            rate_q  <= blk_info.rate;
             sub_q   <= '0;
             case (blk_info.rate)
               RATE04: last_sub_q <= 3'd3;
@@ -199,7 +203,8 @@ module bch
   assign out_valid = available && info_bit;
   assign out_bit = shift_q[0] ^ flip;
   assign out_block_start = (sub_q == 3'd0) && (position_q == 10'd0);
-  assign out_frame_start = out_block_start && first_q;
+  assign out_block_index = index_q;
+  assign out_block_rate = rate_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

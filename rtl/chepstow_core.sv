@@ -159,6 +159,7 @@ module chepstow_core
     .clk         (group_clk[1]),
     .scan_en     (scan_en),
     .rst_n       (dp_rst_n),
+    .pin_rst_n   (core_rst_n),
     .sram_phase  (sram_phase),
     .test_mode   (test_mode),
     .req_valid   (sram_req_valid),
@@ -329,7 +330,8 @@ module chepstow_core
   logic       info_valid;
   logic       info_bit;
   logic       info_block_start;
-  logic       info_frame_start;
+  logic [1:0] info_block_index;
+  logic [1:0] info_block_rate;
   logic       info_ready;
   logic       bch_corrected;
   logic       bch_failed;
@@ -352,7 +354,8 @@ module chepstow_core
     .out_valid       (info_valid),
     .out_bit         (info_bit),
     .out_block_start (info_block_start),
-    .out_frame_start (info_frame_start),
+    .out_block_index (info_block_index),
+    .out_block_rate  (info_block_rate),
     .out_ready       (info_ready),
     .bch_corrected   (bch_corrected),
     .bch_failed      (bch_failed)
@@ -362,12 +365,14 @@ module chepstow_core
     .clk            (group_clk[2]),
     .scan_en        (scan_en),
     .rst_n          (dp_rst_n),
+    .pin_rst_n      (core_rst_n),
     .ts_phase       (ts_phase),
     .ts_launch      (ts_launch),
     .in_valid       (info_valid),
     .in_bit         (info_bit),
     .in_block_start (info_block_start),
-    .in_frame_start (info_frame_start),
+    .in_block_index (info_block_index),
+    .in_block_rate  (info_block_rate),
     .in_ready       (info_ready),
     .ts_data        (stream_data),
     .ts_valid       (ts_valid),

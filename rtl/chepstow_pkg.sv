@@ -37,10 +37,12 @@ package chepstow_pkg;
   } frame_cfg_t;
 
   // Travels with each block from the LLR ring to the stream output
+  // The index is the block's place in its frame, and 3 marks any later block
+  // of a frame whose next mark was lost.
   typedef struct packed {
     logic [1:0] rate;
     logic [3:0] iter;
-    logic       first;
+    logic [1:0] index;
   } block_info_t;
 
   // Deinterleaved symbol: [5:0] I, [11:6] Q, [13:12] channel state, [14] frame mark

@@ -275,6 +275,11 @@ module demap
     end
   end
 
+  // Count the blocks of a frame, holding at 3
+  logic [1:0] next_index;
+
+  assign next_index = (wr_blk_info_q.index == 2'd3) ? 2'd3 : wr_blk_info_q.index + 2'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_valid_q     <= 1'b0;
@@ -290,7 +295,7 @@ module demap
       if (llr_valid && start_block) begin
         wr_blk_info_q.rate  <= rate_q;
         wr_blk_info_q.iter  <= iter_q;
-        wr_blk_info_q.first <= frame_start;
+        wr_blk_info_q.index <= frame_start ? 2'd0 : next_index;
       end
     end
   end

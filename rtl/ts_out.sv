@@ -1,15 +1,19 @@
 // Transport stream output
-module ts_out (
+module ts_out
+  import chepstow_pkg::*;
+(
   input  logic       clk,
   input  logic       scan_en,
   input  logic       rst_n,
+  input  logic       pin_rst_n,
   input  logic       ts_phase,
   input  logic       ts_launch,
 
   input  logic       in_valid,
   input  logic       in_bit,
   input  logic       in_block_start,
-  input  logic       in_frame_start,
+  input  logic [1:0] in_block_index,
+  input  logic [1:0] in_block_rate,
   output logic       in_ready,
 
   output logic [7:0] ts_data,
@@ -26,6 +30,28 @@ module ts_out (
   // r1 in bit 0 to r15 in bit 14
   localparam logic [14:0] SCRAMBLER_SEED = 15'b000000010101001;
 
+  // States 3,008 to 12,032 bits after the seed
+  // Block k of a frame starts k x 752 x n bits into the sequence, with n
+  // sub-blocks a block, so that each block starts at its own place even
+  // when a block before it was discarded.
+  localparam logic [14:0] STATE_3008 = 15'b000010110001101;
+  localparam logic [14:0] STATE_4512 = 15'b000110111111000;
+  localparam logic [14:0] STATE_6016 = 15'b000010011111000;
+  localparam logic [14:0] STATE_9024 = 15'b001100000011111;
+  localparam logic [14:0] STATE_12032 = 15'b100101101011110;
+
+  function automatic logic [14:0] block_state(input logic [1:0] rate, input logic [1:0] index);
+    case ({index, rate})
+      {2'd1, RATE04}: return STATE_3008;
+      {2'd1, RATE06}: return STATE_4512;
+      {2'd1, RATE08}: return STATE_6016;
+      {2'd2, RATE04}: return STATE_6016;
+      {2'd2, RATE06}: return STATE_9024;
+      {2'd2, RATE08}: return STATE_12032;
+      default: return SCRAMBLER_SEED;
+    endcase
+  endfunction
+
   typedef struct packed {
     logic       last;
     logic       sync;
@@ -34,6 +60,7 @@ module ts_out (
 
   logic [14:0] scrambler_q;
   logic [14:0] scrambler;
+  logic        restart;
   logic        prbs;
   logic        plain;
   logic [2:0]  bit_count_q;
@@ -58,8 +85,10 @@ module ts_out (
   assign accept = in_valid && in_ready;
   assign push = accept && (bit_count_q == 3'd7);
 
-  // Descramble with 1 + x^14 + x^15, reseeded on the first bit of a frame
-  assign scrambler = in_frame_start ? SCRAMBLER_SEED : scrambler_q;
+  // Descramble with 1 + x^14 + x^15, restarted on the first bit of a block
+  // A fourth or later block of a frame runs on from the block before it.
+  assign restart = in_block_start && (in_block_index != 2'd3);
+  assign scrambler = restart ? block_state(in_block_rate, in_block_index) : scrambler_q;
   assign prbs = scrambler[13] ^ scrambler[14];
   assign plain = in_bit ^ prbs;
 
@@ -149,9 +178,11 @@ module ts_out (
   // Update the pins one edge after the edge that raises ts_clk
   // That edge lowers sram_clk, so no SRAM pin switches with the stream pins.
   // These port registers keep the ungated clock, as their skew and insertion
-  // delay are held as in release 1.x.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // delay are held as in release 1.x. A datapath reset empties the queue, so
+  // the pins go to 0 at the next launch edge. Only the chip reset clears them
+  // at once.
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
       ts_data  <= '0;
       ts_valid <= 1'b0;
       ts_sync  <= 1'b0;
@@ -185,8 +216,8 @@ module ts_out (
   logic       ts_launch_q;
   logic       started_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
       pins_q      <= '0;
       ts_phase_q  <= 1'b0;
       ts_launch_q <= 1'b0;
@@ -199,10 +230,10 @@ module ts_out (
     end
   end
 
-  a_launch_after_phase : assert property (@(posedge clk) disable iff (!rst_n)
+  a_launch_after_phase : assert property (@(posedge clk) disable iff (!pin_rst_n)
     started_q |-> (ts_launch == ts_phase_q));
 
-  a_pins_on_launch : assert property (@(posedge clk) disable iff (!rst_n)
+  a_pins_on_launch : assert property (@(posedge clk) disable iff (!pin_rst_n)
     ({ts_data, ts_valid, ts_sync} != pins_q) |-> ts_launch_q);
 
 endmodule

@@ -3,6 +3,7 @@ module xsram_if (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        rst_n,
+  input  logic        pin_rst_n,
   input  logic        sram_phase,
   input  logic        test_mode,
 
@@ -87,31 +88,51 @@ module xsram_if (
   // Step the bus at edges that raise sram_clk
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bus_q          <= BUS_IDLE;
-      sram_addr      <= '0;
-      sram_ce_n      <= 1'b1;
-      sram_we_n      <= 1'b1;
-      sram_oe_n      <= 1'b1;
-      sram_dq_out    <= '0;
-      sram_dq_oe     <= 1'b0;
+      bus_q <= BUS_IDLE;
+    end else if (sram_phase) begin
+      case (bus_q)
+        BUS_READ: bus_q <= BUS_TURN;
+        BUS_TURN: bus_q <= BUS_GAP;
+        BUS_GAP: bus_q <= BUS_WRITE;
+        default: bus_q <= pending_q ? BUS_READ : BUS_IDLE;
+      endcase
+    end
+  end
+
+  // Drive the pins at the same edges
+  // A datapath reset brings them to rest at the next edge that raises
+  // sram_clk, so that the SRAM never sees them change inside its setup
+  // window. Only the chip reset clears them at once.
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
+      sram_addr   <= '0;
+      sram_ce_n   <= 1'b1;
+      sram_we_n   <= 1'b1;
+      sram_oe_n   <= 1'b1;
+      sram_dq_out <= '0;
+      sram_dq_oe  <= 1'b0;
+    end else if (sram_phase && !rst_n) begin
+      sram_addr   <= '0;
+      sram_ce_n   <= 1'b1;
+      sram_we_n   <= 1'b1;
+      sram_oe_n   <= 1'b1;
+      sram_dq_out <= '0;
+      sram_dq_oe  <= 1'b0;
     end else if (sram_phase) begin
       case (bus_q)
         BUS_READ: begin
           // Keep oe_n low while the SRAM drives the data
-          bus_q      <= BUS_TURN;
-          sram_ce_n  <= 1'b1;
-          sram_we_n  <= 1'b1;
-          sram_oe_n  <= 1'b0;
+          sram_ce_n <= 1'b1;
+          sram_we_n <= 1'b1;
+          sram_oe_n <= 1'b0;
         end
         BUS_TURN: begin
           // Deselect and release the bus for one cycle
-          bus_q      <= BUS_GAP;
-          sram_ce_n  <= 1'b1;
-          sram_we_n  <= 1'b1;
-          sram_oe_n  <= 1'b1;
+          sram_ce_n <= 1'b1;
+          sram_we_n <= 1'b1;
+          sram_oe_n <= 1'b1;
         end
         BUS_GAP: begin
-          bus_q       <= BUS_WRITE;
           sram_ce_n   <= 1'b0;
           sram_we_n   <= 1'b0;
           sram_oe_n   <= 1'b1;
@@ -122,12 +143,10 @@ module xsram_if (
           sram_we_n  <= 1'b1;
           sram_dq_oe <= 1'b0;
           if (pending_q) begin
-            bus_q          <= BUS_READ;
-            sram_addr      <= pending_addr_q;
-            sram_ce_n      <= 1'b0;
-            sram_oe_n      <= 1'b0;
+            sram_addr <= pending_addr_q;
+            sram_ce_n <= 1'b0;
+            sram_oe_n <= 1'b0;
           end else begin
-            bus_q     <= BUS_IDLE;
             sram_ce_n <= 1'b1;
             sram_oe_n <= 1'b1;
           end
@@ -188,8 +207,8 @@ module xsram_if (
   assign rsp_data = capture_q;
 
   // The capture register is timed as a two-cycle path from the sram_clk edge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
       phase_q  <= 1'b0;
       phase_qq <= 1'b0;
     end else begin
@@ -212,18 +231,19 @@ module xsram_if (
     test_mode |-> !sram_dq_en);
 
   // Pins change only at edges that raise sram_clk
-  // This backs the two-cycle path to the SRAM pins in the constraints.
+  // This backs the two-cycle path to the SRAM pins in the constraints, and
+  // holds through a datapath reset.
   logic [39:0] pins_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
       pins_q <= {20'd0, 3'b111, 16'd0, 1'b0};
     end else begin
       pins_q <= {sram_addr, sram_ce_n, sram_we_n, sram_oe_n, sram_dq_out, sram_dq_oe};
     end
   end
 
-  a_pins_on_phase : assert property (@(posedge clk) disable iff (!rst_n)
+  a_pins_on_phase : assert property (@(posedge clk) disable iff (!pin_rst_n)
     ({sram_addr, sram_ce_n, sram_we_n, sram_oe_n, sram_dq_out, sram_dq_oe} != pins_q) |-> phase_q);
 
 endmodule

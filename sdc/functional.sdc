@@ -43,8 +43,10 @@ set_input_delay -clock sram_clk -min 0.0 [get_ports {sram_dq[*]}]
 
 # SRAM pins launch every other core edge
 # xsram_if loads its pin registers only at an edge that closes a cycle with
-# sram_phase high, which is the edge that raises sram_clk, as the assertion
-# a_pins_on_phase in xsram_if checks.
+# sram_phase high, which is the edge that raises sram_clk, in a datapath
+# reset too, as the assertion a_pins_on_phase in xsram_if checks. Their
+# clear pins take only the chip reset, whose synchronizer output falls with
+# rst_n alone and rises at a clock edge without changing a pin.
 set_multicycle_path -setup -start 2 -to $sram_outputs
 set_multicycle_path -hold -start 1 -to $sram_outputs
 
@@ -66,8 +68,9 @@ set_output_delay -clock ts_clk -min 0.0 $stream_outputs
 # (the edge that lowers sram_clk), so the pins are captured at the next
 # rising edge of ts_clk seven core periods after their launch. The
 # assertions a_launch_after_phase and a_pins_on_launch in ts_out check
-# both halves in every bench run. The later launch keeps the stream pins
-# off the core edges at which SRAM pins switch.
+# both halves in every bench run, datapath resets included. As at the SRAM
+# pins, only the chip reset reaches their clear pins. The later launch
+# keeps the stream pins off the core edges at which SRAM pins switch.
 set_multicycle_path -setup -start 7 -to $stream_outputs
 set_multicycle_path -hold -start 6 -to $stream_outputs
 

@@ -41,7 +41,8 @@ module bch_tb;
   logic        out_valid;
   logic        out_bit;
   logic        out_block_start;
-  logic        out_frame_start;
+  logic [1:0]  out_block_index;
+  logic [1:0]  out_block_rate;
   logic        out_ready;
   logic        bch_corrected;
   logic        bch_failed;
@@ -92,7 +93,8 @@ module bch_tb;
     .out_valid       (out_valid),
     .out_bit         (out_bit),
     .out_block_start (out_block_start),
-    .out_frame_start (out_frame_start),
+    .out_block_index (out_block_index),
+    .out_block_rate  (out_block_rate),
     .out_ready       (out_ready),
     .bch_corrected   (bch_corrected),
     .bch_failed      (bch_failed)
@@ -113,12 +115,14 @@ module bch_tb;
   ts_out u_ts_out (
     .clk            (clk),
     .rst_n          (rst_n),
+    .pin_rst_n      (rst_n),
     .ts_phase       (ts_phase),
     .ts_launch      (ts_launch),
     .in_valid       (out_valid),
     .in_bit         (out_bit),
     .in_block_start (out_block_start),
-    .in_frame_start (out_frame_start),
+    .in_block_index (out_block_index),
+    .in_block_rate  (out_block_rate),
     .in_ready       (out_ready),
     .ts_data        (ts_data),
     .ts_valid       (ts_valid),
@@ -130,7 +134,7 @@ module bch_tb;
   // Expected bits and counts
   logic expected_bits [$];
   logic expected_block_start [$];
-  logic expected_frame_start [$];
+  logic [3:0] expected_place [$];
   int   expected_corrected = 0;
   int   expected_failed = 0;
   int   corrected = 0;
@@ -146,15 +150,15 @@ module bch_tb;
         errors++;
       end else begin
         if ((out_bit != expected_bits[0]) || (out_block_start != expected_block_start[0]) ||
-            (out_frame_start != expected_frame_start[0])) begin
-          $display("ERROR: output bit %0d is %b (starts %b %b), expected %b (%b %b)", bits_out, out_bit,
-                   out_block_start, out_frame_start, expected_bits[0], expected_block_start[0],
-                   expected_frame_start[0]);
+            (out_block_start && ({out_block_index, out_block_rate} != expected_place[0]))) begin
+          $display("ERROR: output bit %0d is %b (start %b, index and rate %b), expected %b (%b %b)", bits_out,
+                   out_bit, out_block_start, {out_block_index, out_block_rate}, expected_bits[0],
+                   expected_block_start[0], expected_place[0]);
           errors++;
         end
         void'(expected_bits.pop_front());
         void'(expected_block_start.pop_front());
-        void'(expected_frame_start.pop_front());
+        void'(expected_place.pop_front());
       end
       bits_out++;
     end
@@ -192,7 +196,7 @@ module bch_tb;
   endfunction
 
   // Build a block, put errors in it and write it to the store
-  task automatic write_block(input int rate, input logic first, input int error_position [$]);
+  task automatic write_block(input int rate, input int index, input int error_position [$]);
     int          subs;
     logic        info [INFO_BITS];
     logic        codeword [SUB_BITS];
@@ -234,7 +238,7 @@ module bch_tb;
       for (int position = 0; position < INFO_BITS; position++) begin
         expected_bits.push_back(info[position]);
         expected_block_start.push_back((sub == 0) && (position == 0));
-        expected_frame_start.push_back(first && (sub == 0) && (position == 0));
+        expected_place.push_back({2'(index), 2'(rate)});
       end
       for (int position = 0; position < SUB_BITS; position++) begin
         bit_index = SUB_BITS * sub + position;
@@ -255,7 +259,7 @@ module bch_tb;
     end
     wr_en = 1'b0;
     wr_blk_done = 1'b1;
-    wr_blk_info = '{rate: 2'(rate), iter: 4'd7, first: first};
+    wr_blk_info = '{rate: 2'(rate), iter: 4'd7, index: 2'(index)};
     tick();
     wr_blk_done = 1'b0;
   endtask
@@ -270,7 +274,7 @@ module bch_tb;
 
     $display("bch: rate 0.8 block, one error class a sub-block");
     start_cycle = cycle;
-    write_block(2, 1'b1, '{-1, 0, 751, 752, 761, 127, 64, 900});
+    write_block(2, 0, '{-1, 0, 751, 752, 761, 127, 64, 900});
     while (releases < 1) begin
       tick();
     end
@@ -282,8 +286,8 @@ module bch_tb;
     end
 
     $display("bch: rate 0.4 and 0.6 blocks, two blocks in the store");
-    write_block(0, 1'b0, '{5, 300, -1, 1000});
-    write_block(1, 1'b1, '{62, 63, 126, 700, 760, 1022});
+    write_block(0, 1, '{5, 300, -1, 1000});
+    write_block(1, 2, '{62, 63, 126, 700, 760, 1022});
     while (releases < 3 || expected_bits.size() != 0) begin
       tick();
     end

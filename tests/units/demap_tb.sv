@@ -114,7 +114,7 @@ module demap_tb;
       $display("ERROR: block of %0d words and %0d LLRs", words_in_block, block_llrs.size());
       errors++;
     end
-    expected_info.first = (frame_block == 0);
+    expected_info.index = 2'((frame_block > 3) ? 3 : frame_block);
     if (open_info != expected_info) begin
       $display("ERROR: block info %b, expected %b", open_info, expected_info);
       errors++;

@@ -63,7 +63,7 @@ compile bch "${gate[@]}" "${macros[@]}" "$rtl/chepstow_pkg.sv" "$rtl/sram_1p.sv"
     "$rtl/ts_out.sv" &&
   run bch
 
-compile ts_out "${gate[@]}" "$rtl/ts_out.sv" &&
+compile ts_out "${gate[@]}" "$rtl/chepstow_pkg.sv" "$rtl/ts_out.sv" &&
   run ts_out
 
 if [ "$ran" -eq 0 ]; then

@@ -84,6 +84,7 @@ module tdi_tb;
   xsram_if u_xsram_if (
     .clk         (clk),
     .rst_n       (rst_n),
+    .pin_rst_n   (rst_n),
     .sram_phase  (sram_phase),
     .test_mode   (test_mode),
     .req_valid   (req_valid),

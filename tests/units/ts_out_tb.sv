@@ -7,13 +7,15 @@ module ts_out_tb;
 
   logic       clk = 1'b0;
   logic       rst_n = 1'b0;
+  logic       pin_rst_n = 1'b0;
   logic [2:0] phase_count_q = '0;
   logic       ts_phase;
   logic       ts_launch;
   logic       in_valid = 1'b0;
   logic       in_bit = 1'b0;
   logic       in_block_start = 1'b0;
-  logic       in_frame_start = 1'b0;
+  logic [1:0] in_block_index = '0;
+  logic [1:0] in_block_rate = '0;
   logic       in_ready;
   logic [7:0] ts_data;
   logic       ts_valid;
@@ -36,8 +38,8 @@ module ts_out_tb;
     #1;
   endtask
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
       phase_count_q <= '0;
     end else begin
       phase_count_q <= phase_count_q + 3'd1;
@@ -52,12 +54,14 @@ module ts_out_tb;
   ts_out dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .pin_rst_n      (pin_rst_n),
     .ts_phase       (ts_phase),
     .ts_launch      (ts_launch),
     .in_valid       (in_valid),
     .in_bit         (in_bit),
     .in_block_start (in_block_start),
-    .in_frame_start (in_frame_start),
+    .in_block_index (in_block_index),
+    .in_block_rate  (in_block_rate),
     .in_ready       (in_ready),
     .ts_data        (ts_data),
     .ts_valid       (ts_valid),
@@ -74,11 +78,11 @@ module ts_out_tb;
   always @(posedge clk) begin
     launch_q <= ts_launch;
     pins_q <= {ts_valid, ts_sync, ts_data};
-    if (rst_n && !launch_q && ({ts_valid, ts_sync, ts_data} != pins_q)) begin
+    if (pin_rst_n && !launch_q && ({ts_valid, ts_sync, ts_data} != pins_q)) begin
       $display("ERROR: stream pins changed away from the edge after a rising ts_clk");
       errors++;
     end
-    if (rst_n && launch_q && ({ts_valid, ts_sync, ts_data} != pins_q)) begin
+    if (pin_rst_n && launch_q && ({ts_valid, ts_sync, ts_data} != pins_q)) begin
       launches++;
     end
     if (rst_n && ts_phase && ts_valid) begin
@@ -116,14 +120,24 @@ module ts_out_tb;
     return prbs;
   endfunction
 
+  // Start the scrambler at a block's place in its frame
+  // Block k of a frame starts k x 752 x n bits after the seed, with n
+  // sub-blocks a block. A fourth or later block runs on.
+  task automatic place_scrambler(input int rate, input int place);
+    if (place < 3) begin
+      scrambler = 15'b000000010101001;
+      repeat (place * 752 * (4 + 2 * rate)) void'(next_prbs());
+    end
+  endtask
+
   // The first bytes of `typed` are sent as zero bits and expected as typed
-  task automatic send_block(input logic first, input int packet_count, input int typed [$]);
+  task automatic send_block(input int rate, input int place, input int typed [$]);
     logic [7:0] value;
     logic       zero;
     logic       prbs;
-    if (first) begin
-      scrambler = 15'b000000010101001;
-    end
+    int         packet_count;
+    packet_count = 2 + rate;
+    place_scrambler(rate, place);
     for (int index = 0; index < packet_count * PACKET_BYTES; index++) begin
       zero = (index < typed.size());
       if (zero) begin
@@ -140,7 +154,8 @@ module ts_out_tb;
         prbs = next_prbs();
         in_bit = zero ? 1'b0 : (value[bit_index] ^ prbs);
         in_block_start = (index == 0) && (bit_index == 7);
-        in_frame_start = first && (index == 0) && (bit_index == 7);
+        in_block_index = 2'(place);
+        in_block_rate = 2'(rate);
         #1;
         while (!in_ready) begin
           tick();
@@ -148,7 +163,8 @@ module ts_out_tb;
         tick();
         in_valid = 1'b0;
         in_block_start = 1'b0;
-        in_frame_start = 1'b0;
+        in_block_index = 2'($urandom);
+        in_block_rate = 2'($urandom);
         repeat ($urandom_range(1)) tick();
       end
     end
@@ -156,14 +172,17 @@ module ts_out_tb;
 
   initial begin
     int zeros [$];
+    int busy;
+    logic [9:0] pins;
 
     #20;
     rst_n = 1'b1;
+    pin_rst_n = 1'b1;
     repeat (2) tick();
 
     $display("ts_out: descrambler first bytes from an all-zero block");
     zeros = '{'h03, 'hF6, 'h08, 'h34, 'h30, 'hB8, 'hA3, 'h93};
-    send_block(1'b1, 2, zeros);
+    send_block(0, 0, zeros);
     wait (expected_bytes.size() == 0);
     tick();
     if (sync_errors != 1) begin
@@ -171,32 +190,73 @@ module ts_out_tb;
       errors++;
     end
 
-    $display("ts_out: blocks of 3 and 4 packets, descrambler running on");
+    $display("ts_out: three blocks of a rate 0.6 frame");
     zeros.delete();
-    send_block(1'b0, 3, zeros);
-    send_block(1'b0, 4, zeros);
-    $display("ts_out: new frame reseeds the descrambler");
-    send_block(1'b1, 2, zeros);
+    for (int place = 0; place < 3; place++) send_block(1, place, zeros);
+    $display("ts_out: rate 0.8 frame without its block 1");
+    send_block(2, 0, zeros);
+    send_block(2, 2, zeros);
+    $display("ts_out: rate 0.4 frame of five blocks, the last two running on");
+    for (int place = 0; place < 5; place++) send_block(0, (place > 3) ? 3 : place, zeros);
     wait (expected_bytes.size() == 0);
     repeat (20) tick();
-    if (packets != 11 || sync_errors != 1) begin
-      $display("ERROR: %0d packets and %0d sync errors, expected 11 and 1", packets, sync_errors);
+    if (packets != 29 || sync_errors != 1) begin
+      $display("ERROR: %0d packets and %0d sync errors, expected 29 and 1", packets, sync_errors);
       errors++;
     end
 
-    $display("ts_out: datapath reset clears the pins");
+    $display("ts_out: datapath reset brings the pins to 0 at the next launch edge");
+    busy = 0;
+    for (int offset = 0; offset < 16; offset++) begin
+      fork
+        send_block(0, 0, zeros);
+        begin
+          repeat (300 + offset) tick();
+        end
+      join_any
+      disable fork;
+      in_valid = 1'b0;
+      expected_bytes.delete();
+      expected_sync.delete();
+      pins = {ts_valid, ts_sync, ts_data};
+      busy += int'(pins != 10'd0);
+      rst_n = 1'b0;
+      #0.1;
+      if ({ts_valid, ts_sync, ts_data} != pins) begin
+        $display("ERROR: stream pins changed as the datapath reset asserted at offset %0d", offset);
+        errors++;
+      end
+      while (!ts_launch) tick();
+      tick();
+      if (ts_valid || ts_sync || (ts_data != 8'd0)) begin
+        $display("ERROR: stream pins not 0 from the launch edge after a datapath reset at offset %0d", offset);
+        errors++;
+      end
+      repeat (10) tick();
+      rst_n = 1'b1;
+      repeat (3) tick();
+    end
+    if (busy == 0) begin
+      $display("ERROR: the stream pins were 0 at every datapath reset");
+      errors++;
+    end
+
+    $display("ts_out: chip reset clears the pins at once");
     fork
-      send_block(1'b1, 1, zeros);
+      send_block(0, 0, zeros);
       begin
         repeat (300) tick();
       end
     join_any
     disable fork;
     in_valid = 1'b0;
+    while (!ts_valid) tick();
+    #2;
     rst_n = 1'b0;
-    tick();
+    pin_rst_n = 1'b0;
+    #0.1;
     if (ts_valid || ts_sync || (ts_data != 8'd0)) begin
-      $display("ERROR: stream pins not 0 in reset");
+      $display("ERROR: stream pins not 0 at once in the chip reset");
       errors++;
     end
 
