@@ -27,10 +27,10 @@ edge-times: $(LAYOUT_DIR)/final.odb
 ssn: edge-times
 	python3 scripts/ssn_estimate.py --classes scripts/ssn_classes.toml --edge-times $(LAYOUT_DIR)
 
-# The same estimate without the two classes that signoff/pending lists
+# The same estimate without the class that signoff/pending lists
 ssn-unlisted:
 	python3 scripts/ssn_estimate.py --classes scripts/ssn_classes.toml --edge-times $(LAYOUT_DIR) \
-	  --except "datapath reset" --except "capture edge"
+	  --except "capture edge"
 
 # Checks on the files as they stand
 # These take no make prerequisite, so that the sign-off command's faults,
