@@ -203,7 +203,9 @@ You start the chip in this order:
 #. Apply the supplies and start ``core_clk`` and ``sym_clk``. Hold
    ``test_mode`` low and ``rst_n`` low.
 #. Keep ``rst_n`` low for at least 100 ns with both clocks running, then
-   raise it. ``sram_clk`` and ``ts_clk`` start at once.
+   raise it. ``sram_clk`` and ``ts_clk`` start a few ``core_clk`` cycles
+   later, once the core reset synchronizer has released (see the interface
+   description, Resets at the pins).
 #. An SPI transfer may start as soon as ``rst_n`` rises, and its first bit
    counts.
 #. ``MODE`` resets to 64QAM, rate 0.8 and a deinterleaver depth of 720.

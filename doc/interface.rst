@@ -193,13 +193,23 @@ bit of the write that clears ``CTRL.sym_reset``, symbols up to the 7th rising
 edge of ``sym_clk`` are ignored and a symbol is accepted from the 12th. At
 the 8th to 11th edges acceptance depends on the phase of the clocks, because
 the register write and the reset release each cross a synchronizer first.
+After the ``core_clk`` edge at which ``MBIST_STATUS.busy`` clears, symbols up
+to the 7th rising edge of ``sym_clk`` are ignored and a symbol is accepted
+from the 9th. At the 8th edge acceptance depends on the phase of the clocks.
 Once a symbol is accepted, every later one is.
+
+As the datapath reset ends, a symbol sampled at the pins 4 or more
+``core_clk`` cycles before the edge at which the write that clears
+``CTRL.dp_reset`` takes effect is discarded. One sampled less than 2 cycles
+before that edge, or later, reaches the deinterleaver, and a frame mark on it
+starts decoding. In between it depends on the phase of the clocks.
 
 External SRAM
 -------------
 
 The chip expects a 1M x 16 flow-through synchronous SRAM on ``sram_clk``,
-which runs whenever ``rst_n`` is high. At each rising edge of ``sram_clk``
+which starts a few ``core_clk`` cycles after ``rst_n`` rises (see Resets at
+the pins) and runs until ``rst_n`` falls. At each rising edge of ``sram_clk``
 with ``sram_ce_n`` low, the SRAM samples ``sram_addr`` and ``sram_we_n``:
 
 * with ``sram_we_n`` low it writes ``sram_dq``, which the chip drives in that
@@ -257,7 +267,8 @@ are high and ``sram_dq`` is released. ``sram_addr`` is 0.
 Transport stream
 ----------------
 
-``ts_clk`` runs whenever ``rst_n`` is high. Each rising edge of ``ts_clk``
+``ts_clk`` starts a few ``core_clk`` cycles after ``rst_n`` rises (see Resets
+at the pins) and runs until ``rst_n`` falls. Each rising edge of ``ts_clk``
 with ``ts_valid`` high delivers the byte on ``ts_data``. ``ts_sync`` is high
 with the first byte of each 188-byte packet. A block's packets are sent as
 soon as its BCH decoding ends, one byte a ``ts_clk`` cycle, with gaps
@@ -297,10 +308,12 @@ and its first bit counts.
 Registers
 ---------
 
-Registers are 8 bits. Unlisted addresses read 0 and ignore writes. Writes to
-read-only registers are ignored. Counters are 16 bits, saturate at 0xFFFF and
-are read low byte first: reading the low byte latches the high byte, and the
-next read of the high byte returns the latched value.
+Registers are 8 bits. Unlisted addresses read 0 and ignore writes, and so do
+bits that the table does not list. Writes to read-only registers are ignored.
+Counters are 16 bits, saturate at 0xFFFF and are read low byte first: reading
+the low byte latches the high byte, and the next read of the high byte returns
+the latched value. A high-byte read returns the pair's latch, which resets
+to 0.
 
 .. list-table::
    :header-rows: 1
@@ -371,12 +384,14 @@ next read of the high byte returns the latched value.
      - ``PACKETS``
      - r
      - 0
-     - Transport packets sent
+     - Transport packets sent, each counted at the ``core_clk`` edge after
+       the one that launches its last byte
    * - 0x1A, 0x1B
      - ``SYNC_ERRORS``
      - r
      - 0
-     - Packets whose first byte was not 0x47
+     - Packets whose first byte was not 0x47, each counted at the
+       ``core_clk`` edge after the one that launches that byte
    * - 0x1C, 0x1D
      - ``BLOCK_CYCLES``
      - r
@@ -389,7 +404,7 @@ next read of the high byte returns the latched value.
      - Largest ``BLOCK_CYCLES`` since the last clear
    * - 0x20
      - ``MBIST_CTRL``
-     - w
+     - w, reads 0
      - 0x00
      - [0] ``start``: write 1 to start MBIST; ignored while it runs
    * - 0x21
@@ -414,10 +429,15 @@ distance between two copies. The throughput figure ``ldpc_block_cycles`` is
 Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
 
-``MODE`` constellation and rate, and ``ITER``, are taken at each frame mark as
-it leaves the deinterleaver, and hold for that frame's blocks. ``MODE`` depth
-is taken when the datapath reset ends. A write between two frame marks
-therefore applies to the next frame.
+``MODE`` constellation and rate, and ``ITER``, are sampled once a frame and
+hold for that frame's blocks. The frame's marked symbol is written to the SRAM
+in a visit, and the registers are sampled at the 3rd rising ``core_clk`` edge
+after the edge that captures that visit's read data (the rising ``sram_clk``
+edge that ends its turnaround cycle). While the demapper still holds the
+symbols before it, the sampling comes later, at the 7th edge at most. A write
+that takes effect before the sampling edge applies to the frame, and one that
+takes effect at that edge or later applies to the next frame. ``MODE`` depth
+is taken when the datapath reset ends.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -465,7 +485,11 @@ Resets at the pins
    * - ``rst_n`` low
      - Every output 0, except ``sram_ce_n``, ``sram_we_n``, ``sram_oe_n`` high
        and ``sram_dq`` released. ``sram_clk`` and ``ts_clk`` stop low. Every
-       register to its reset value
+       register to its reset value. After ``rst_n`` rises, ``sram_clk``
+       first rises at the 4th rising ``core_clk`` edge and ``ts_clk`` at the
+       10th, because the clock divider waits for the core reset
+       synchronizer. Where ``rst_n`` rises close to a ``core_clk`` edge,
+       both can rise one edge later
    * - Datapath reset
      - SRAM and stream pins as stated above; ``sram_clk`` and ``ts_clk`` keep
        running. Deinterleaver pointers to 0, so the deinterleaver needs 170 or

@@ -258,12 +258,22 @@ The decoder is bit-exact to this description. W is ``POST_WIDTH``.
   - P(b_e) = sat(Q(e) + R(l, r, e)).
 
 * After the configured number of iterations (7 unless changed), bit b is
-  decoded as 1 where P(b) is negative. No early stop is made, so every block
-  of a rate takes the same time.
+  decoded as 1 where P(b) is negative. No early stop is made, so the
+  iterations take the same number of cycles for every block of one rate and
+  iteration count.
 
 Because the rows of a layer touch distinct bits, and the pipeline never reads
 a posterior before the write-back that updates it (see the LDPC unit), the
 hardware gives exactly these values.
+
+The iterations start at a boundary of the decoder's eight-cycle slot.
+``BLOCK_CYCLES`` counts from the first cycle of the copy, so it includes the
+wait for that boundary and takes one of eight consecutive values, set by the
+slot phase at which the copy starts. At 7 iterations these are 16,016 to
+16,023 (rate 0.4), 17,232 to 17,239 (0.6) and 18,408 to 18,415 (0.8). The copy
+also waits a cycle for the LLR writer at most once for each ring word written
+during it. Where such waits put off the start of the iterations by a slot or
+more, ``BLOCK_CYCLES`` is 8 more for each slot.
 
 BCH and descrambler
 ~~~~~~~~~~~~~~~~~~~

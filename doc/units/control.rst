@@ -185,9 +185,9 @@ The register file runs on ``group_clk[3]`` with ``core_rst_n``. Its contents
 are those of the interface description. The points below settle what that
 table leaves to the design.
 
-* ``MODE`` reads back as written. Towards the units, constellation code 3 and
-  rate code 3 are sent as 64QAM and rate 0.8. ``ITER`` is sent as written, and
-  the decoder treats 0 as 1.
+* ``MODE`` bits 4:0 read back as written, codes 3 included. Towards the
+  units, constellation code 3 and rate code 3 are sent as 64QAM and rate 0.8.
+  ``ITER`` is sent as written, and the decoder treats 0 as 1.
 * Each 16-bit register pair (0x10 to 0x1F) has its own high-byte latch. The
   latch is loaded when the low byte is sampled, which happens during the SPI
   byte before the one that carries it. A burst that ends after a high byte
