@@ -458,14 +458,16 @@ Where requests meet
        MBIST and the bit release it
    * - MBIST started during decoding
      - The datapath and symbol input are reset (as by the register bits), the
-       stream stops at once, possibly mid-packet, and decoding restarts at the
-       first frame mark after MBIST ends. The external SRAM is not tested
+       stream stops at the next launch edge, possibly mid-packet, and decoding
+       restarts at the first frame mark after MBIST ends. The external SRAM is
+       not tested
    * - The LLR ring's writer and the decoder's copy on the single-port ring
      - The writer has priority and the copy waits a cycle. The copy never
        overtakes the writer, because a block is only copied once complete
    * - The LLR ring full when the demapper has a word to write
      - The word is dropped, ``STATUS.llr_overflow`` is set, and that block is
-       discarded whole
+       discarded whole. The later blocks of the frame are descrambled from
+       their own places in the frame's sequence
    * - The symbol FIFO full when a symbol arrives
      - The symbol is dropped and ``STATUS.sym_overflow`` is set
    * - Posterior read and write of one word in one cycle
@@ -491,8 +493,11 @@ Resets at the pins
        synchronizer. Where ``rst_n`` rises close to a ``core_clk`` edge,
        both can rise one edge later
    * - Datapath reset
-     - SRAM and stream pins as stated above; ``sram_clk`` and ``ts_clk`` keep
-       running. Deinterleaver pointers to 0, so the deinterleaver needs 170 or
+     - The SRAM pins reach the values above at the next rising edge of
+       ``sram_clk``, and the stream pins at the next stream launch edge (one
+       ``core_clk`` period after a rising edge of ``ts_clk``), so neither
+       receiver sees a change inside its setup window and the two groups
+       never switch together. ``sram_clk`` and ``ts_clk`` keep running. Deinterleaver pointers to 0, so the deinterleaver needs 170 or
        510 frames to refill, and blocks decoded before then carry stale data.
        The symbol FIFO keeps running, and its symbols are discarded.
        Registers and counters keep their values. ``STATUS.frame_lock`` clears

@@ -293,7 +293,13 @@ the sequence of 1 + x^14 + x^15. Its registers r1 to r15 start at
 1 0 0 1 0 1 0 1 0 0 0 0 0 0 0 for the first bit of the first block of each
 frame and run on through the frame's blocks. For each bit, p = r14 xor r15,
 the output is the input xor p, every register moves up by one place and
-r1 takes p.
+r1 takes p. Block k of a frame (k = 0, 1, 2) is therefore descrambled from
+bit k x 752 x n of the sequence, with n = 4, 6 or 8 sub-blocks at rates 0.4,
+0.6 and 0.8. Each block carries its place in the frame from the demapper, and
+the descrambler starts each block at the state for that place, so a block
+that the LLR ring discards leaves the later blocks of its frame in place. A
+fourth or later block, which only a lost frame mark can give, runs on from
+the block before it.
 
 The descrambled bits form bytes, the first bit of each byte its most
 significant bit, and the bytes of a block form 188-byte transport packets.

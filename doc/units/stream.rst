@@ -194,14 +194,22 @@ requirements and dead time).
        high and the drive register is off
    * - ``a_no_drive_in_test_mode``
      - ``sram_dq_en`` is low while ``test_mode`` is high
+   * - ``a_pins_on_phase``
+     - The SRAM pins change only at an edge that closes a ``sram_phase``
+       cycle, also in a datapath reset
 
 A request costs four ``sram_clk`` cycles, eight core cycles, and a new read may
 follow a write at once. A one-entry request register lets the deinterleaver
 prepare the next address during the visit, so the pair sustains one symbol
-every 8.0 core cycles against the 15.2 needed at 7.56 Msymbols/s. While the
-datapath is in reset the pins hold their reset values: ``sram_ce_n``,
-``sram_we_n`` and ``sram_oe_n`` high, ``sram_dq`` released and ``sram_addr``
-at 0.
+every 8.0 core cycles against the 15.2 needed at 7.56 Msymbols/s.
+
+The pin registers are cleared at once only by the chip reset
+(``core_rst_n``). When a datapath reset starts, the bus state returns to
+``BUS_IDLE`` at once, but the pins go to rest at the next edge that raises
+``sram_clk``: ``sram_ce_n``, ``sram_we_n`` and ``sram_oe_n`` high,
+``sram_dq`` released and ``sram_addr`` at 0. A write cycle on the pins
+therefore ends at the edge where the SRAM samples it, and the SRAM never
+sees a pin change inside its setup window.
 
 Release 1.0 had no gap cycle. Its write followed the turnaround at once, so
 a visit took three cycles and six core cycles, and its pad enable was the
@@ -229,8 +237,9 @@ above them. The block framing uses four registered pulses to the ring:
    * - Signal
      - Meaning
    * - ``wr_blk_start`` with ``wr_blk_info``
-     - A block opens with the next word. ``first`` is set for the first block
-       after a frame mark
+     - A block opens with the next word. ``index`` is the block's place in
+       its frame: 0 for the block after a frame mark, then 1 and 2, and 3
+       for any later block of a frame whose next mark was lost
    * - ``wr_valid``, ``wr_data``
      - One word of the open block
    * - ``wr_blk_end``
@@ -294,17 +303,22 @@ even word and bits 0 to 62 of an odd word.
    ``bch_corrected`` if the locator met S, and ``bch_failed`` if it did not.
 
 After the last sub-block (4, 6 or 8 by the block's rate) the block is released.
-The output carries ``out_block_start`` with the first bit of a block and
-``out_frame_start`` with it when the block information has ``first`` set. A rate
+The output carries ``out_block_start`` with the first bit of a block, and
+``out_block_index`` and ``out_block_rate`` from the block information. A rate
 0.8 block takes 12,547 cycles with the stream output attached, against the
 21,296-cycle budget.
 
 Stream output
 ~~~~~~~~~~~~~
 
-``ts_out`` takes one bit a cycle. It descrambles with 1 + x^14 + x^15, loading
-the seed 100101010000000 (r1 to r15) for the bit that carries
-``in_frame_start``, and assembles bytes with the first bit as the MSB. Packets
+``ts_out`` takes one bit a cycle. It descrambles with 1 + x^14 + x^15 and
+assembles bytes with the first bit as the MSB. For the bit that carries
+``in_block_start`` it loads the register state for the block's place: the seed
+100101010000000 (r1 to r15) for block 0 of a frame, and the state k x 752 x n
+bits on for block k, with n sub-blocks a block (4, 6 or 8 by the rate). Each
+block thus starts at its own place in the frame's sequence, even when the LLR
+ring discarded a block before it. A block with index 3 runs on from the block
+before it. Packets
 are counted from each ``in_block_start``, so the first byte of a block starts a
 packet. Bytes wait in a four-entry queue with a sync flag (first byte of a
 packet) and a last flag (byte 188). At each edge that closes a ``ts_launch``
@@ -325,7 +339,11 @@ seven-cycle multicycle path, which two assertions back:
        the cycle after a ``ts_phase`` cycle
    * - ``a_pins_on_launch``
      - ``ts_data``, ``ts_valid`` and ``ts_sync`` change only at an edge
-       that closes a ``ts_launch`` cycle
+       that closes a ``ts_launch`` cycle, also in a datapath reset
+
+The pin registers are cleared at once only by the chip reset. A datapath
+reset empties the queue, so the pins go to 0 at the next launch edge, possibly
+in the middle of a packet.
 
 A packet is counted (``packet_sent``) when its last byte goes to the pins, and
 a first byte other than 0x47 pulses ``sync_error`` as it goes to the pins.
