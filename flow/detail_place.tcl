@@ -9,8 +9,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Place the read-data capture beside its pads
 # Global placement gathers the capture registers in one spot, up to 1.2 mm
 # from their pads, and the SRAM read has no time for that wire. Each
-# register and the cell in front of its D input move to the core edge facing
-# their pad, and detailed placement legalizes them.
+# register and the gates between its pad and its D input move to the core
+# edge facing their pad, and detailed placement legalizes them. Synthesis
+# may put two gates there, and a gate left behind was pulled 800 um away by
+# the capture enable that it shares.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set capture_margin [ord::microns_to_dbu 15.0]
@@ -34,7 +36,38 @@ proc input_driver {inst pin} {
   return NULL
 }
 
+# Find the gates on the paths from a pad to an input pin
+proc pad_path_gates {inst pin pad depth} {
+  set driver [input_driver $inst $pin]
+  if {$driver eq "NULL" || [[$driver getMaster] isSequential]} {
+    return {}
+  }
+  if {$driver eq $pad} {
+    return {}
+  }
+  if {$depth == 0} {
+    return -code error "no pad within reach"
+  }
+  set gates {}
+  set reached 0
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set source [input_driver $driver [[$iterm getMTerm] getName]]
+    if {$source eq $pad} {
+      set reached 1
+    } elseif {![catch {pad_path_gates $driver [[$iterm getMTerm] getName] $pad [expr {$depth - 1}]} found]} {
+      set reached 1
+      set gates [concat $gates $found]
+    }
+  }
+  if {!$reached} {
+    return -code error "no pad within reach"
+  }
+  return [lsort -unique [concat [list $driver] $gates]]
+}
+
 # Bits 14 and 15 are never read, so synthesis leaves them no register.
+set capture_depth 3
 set placed 0
 for {set bit 0} {$bit < 16} {incr bit} {
   set pad [$block findInst u_pad_sram_dq_$bit]
@@ -45,11 +78,10 @@ for {set bit 0} {$bit < 16} {incr bit} {
   if {[llength $register] == 0} {
     continue
   }
-  set cells [list $register]
-  set driver [input_driver $register D]
-  if {$driver ne "NULL" && ![[$driver getMaster] isPad]} {
-    lappend cells $driver
+  if {[catch {pad_path_gates $register D $pad $capture_depth} gates]} {
+    stop_stage "sram_dq\[$bit\] reaches no capture register within $capture_depth gates"
   }
+  set cells [concat [list $register] $gates]
   set box [$pad getBBox]
   set pad_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pad_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -59,6 +91,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }
+  puts "sram_dq\[$bit\]: [llength $cells] cells beside the pad"
   incr placed
 }
 if {$placed != 14} {
