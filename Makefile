@@ -47,6 +47,7 @@ units:
 	tests/control/run.sh
 	tests/ldpc/run.sh
 	tests/lane/run.sh
+	tests/pins/run.sh build/pins
 
 # Chip testbench, every run
 bench:

@@ -75,8 +75,13 @@ def channel(rng, i, q, axis_bits, snr_db, csi_weights):
 class Receiver:
     """The chip from the deinterleaver output to the transport stream."""
 
-    def __init__(self, post_width=7):
+    def __init__(self, post_width=7, discard=()):
+        """discard holds (frame, block) pairs, counted from 0, of blocks that the
+        chip loses whole, such as a block that finds the LLR ring full. The
+        model cannot tell which block that is, because the chip's timing
+        decides it."""
         self.post_width = post_width
+        self.discard = set(discard)
         self.counts = dict(frames=0, blocks=0, bch_corrected=0, bch_failed=0,
                            packets=0, sync_errors=0)
         self.output = []
@@ -99,6 +104,7 @@ class Receiver:
             self.frame(words[start:end], modes[frame], iters[frame])
 
     def frame(self, words, mode, iter_value):
+        frame_index = self.counts["frames"]
         self.counts["frames"] += 1
         axis_bits, rate = mode_fields(mode)
         code = ldpc.code(rate)
@@ -115,6 +121,11 @@ class Receiver:
         decoded = code.decode(llrs, iteration_count(iter_value), self.post_width)
         self.scrambler.restart()
         for block in range(blocks):
+            # Step the descrambler over a lost block, which still counts in its frame
+            if (frame_index, block) in self.discard:
+                info_bits = code.systematic_bits // bch.SUBBLOCK_BITS * bch.INFO_BITS
+                self.scrambler.apply(np.zeros(info_bits, dtype=np.uint8))
+                continue
             self.block(decoded[block, :code.systematic_bits], rate)
 
     def block(self, systematic, rate):

@@ -74,6 +74,7 @@ class Case:
     dp_reset_before_frame: int = None
     error_blocks: tuple = None
     single_errors: int = 0
+    discard: tuple = ()
 
 
 CASES = {
@@ -99,6 +100,17 @@ CASES = {
     "clean": Case(
         depth=240, seed=6,
         frames=[Frame(QAM64, RATE08, "clean")]),
+    # At 15 iterations a block takes the decoder 38,634 cycles, and a block
+    # arrives every 18,985 cycles within a frame. The ring holds one waiting
+    # block and 212 words of the next, so block 2 of the first frame finds it
+    # full while block 0 is still decoding. Block 1 of the second frame finds
+    # it full about 360 cycles before the decoder takes block 0 out, and block
+    # 2 then has room. The chip's timing picks these blocks, so the case names
+    # them for the model.
+    "ring_overflow": Case(
+        depth=240, seed=7,
+        frames=[Frame(QAM64, RATE08, iterations=15), Frame(QAM64, RATE08, iterations=15)],
+        discard=((0, 2), (1, 1))),
 }
 
 
@@ -106,7 +118,7 @@ def transmit(case, rng):
     """Make the deinterleaver output that the case wants, one list a frame."""
     frames = []
     sent = []
-    for frame in case.frames:
+    for frame_index, frame in enumerate(case.frames):
         mode = frame.mode(case.depth)
         axis_bits, _ = model.mode_fields(mode)
         i, q, systematic, _ = model.transmit_frame(rng, mode)
@@ -114,7 +126,8 @@ def transmit(case, rng):
         words = qam.pack_symbol(i, q, csi)[:frame.symbols]
         frames.append(words)
         whole_blocks = frame.symbols * 2 * axis_bits // ldpc.BLOCK_LLRS
-        sent.extend(systematic[:whole_blocks])
+        sent.extend(bits for block, bits in enumerate(systematic[:whole_blocks])
+                    if (frame_index, block) not in case.discard)
     return frames, sent
 
 
@@ -122,7 +135,7 @@ def receive(case, frames, post_width):
     words = np.concatenate(frames)
     marks = np.zeros(len(words), dtype=bool)
     marks[np.cumsum([0] + [len(f) for f in frames[:-1]])] = True
-    receiver = model.Receiver(post_width)
+    receiver = model.Receiver(post_width, case.discard)
     receiver.receive(words, marks,
                      [f.mode(case.depth) for f in case.frames],
                      [f.iterations for f in case.frames])
@@ -243,7 +256,7 @@ def build(name, case, post_width):
     words, out_marks = replay(case, marks, values, resets, preload)
     if not np.array_equal(words, wanted[wanted >= 0]):
         raise RuntimeError(f"{name}: deinterleaver output differs from the wanted frames")
-    check = model.Receiver(post_width)
+    check = model.Receiver(post_width, case.discard)
     check.receive(words, out_marks,
                   [f.mode(case.depth) for f in case.frames],
                   [f.iterations for f in case.frames])
@@ -299,6 +312,11 @@ def write_case(folder, data, post_width):
              f"bytes {len(data.receiver.output)}"]
     if case.dp_reset_before_frame is not None:
         lines.append(f"dp_reset_before_frame {case.dp_reset_before_frame}")
+    if case.discard:
+        lines.append("# Blocks lost whole to a full LLR ring, as frame and block counted from 0.")
+        lines.append("# The chip's decoder timing decides which blocks these are, not the model.")
+    for frame, block in case.discard:
+        lines.append(f"discarded_block {frame} {block}")
     (folder / "case.txt").write_text("\n".join(lines) + "\n")
 
 
