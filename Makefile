@@ -9,7 +9,7 @@ CI_CORES ?= 12
 # --record for a run whose figures go into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: release area-table all tables vectors model-test units bench test signoff-quick mutants early ci signoff signoff-build signoff-checks signoff-command core-paths antenna-check handoff integration-docs clean FORCE
+.PHONY: release area-table all tables vectors model-test units bench test signoff-quick mutants early ci signoff signoff-build signoff-checks signoff-command core-paths antenna-check signal-layers signal-layers-bad handoff integration-docs clean FORCE
 
 all: test
 
@@ -123,6 +123,8 @@ signoff-checks: $(LAYOUT_DIR)/final.gds
 	-$(LISTED) ssn_estimate $(MAKE) --no-print-directory ssn
 	-$(LISTED) ssn_unlisted_classes $(MAKE) --no-print-directory ssn-unlisted
 	-$(LISTED) floorplan_rules python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/chains.txt
+	-$(LISTED) signal_layers $(MAKE) --no-print-directory signal-layers
+	-$(LISTED) signal_layers_bad $(MAKE) --no-print-directory signal-layers-bad
 	-$(LISTED) fill_rules klayout -b -r scripts/fill_check.py -rd gds=$(LAYOUT_DIR)/final.gds
 	-$(LISTED) antenna_strict $(MAKE) --no-print-directory antenna-check
 	-$(LISTED) handoff $(MAKE) --no-print-directory handoff-check
@@ -163,6 +165,17 @@ RUN ?= unrecorded
 CHECKS_LOG ?= build/signoff.log
 # The commit the run was made at, if the checkout has moved on since
 RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+# Signal wiring of the routed layout, Metal1 to Metal5 only
+signal-layers:
+	python3 scripts/check_signal_layers.py --def $(LAYOUT_DIR)/final.def
+
+# The same check must fail on a copy with one signal wire on TopMetal1
+signal-layers-bad:
+	python3 scripts/add_top_metal_wire.py --def $(LAYOUT_DIR)/final.def --out $(LAYOUT_DIR)/top_metal_wire.def
+	scripts/expect_failure.sh signal_layers_bad "signal nets routed above Metal5" $(LAYOUT_DIR)/top_metal_wire.log \
+	  python3 scripts/check_signal_layers.py --def $(LAYOUT_DIR)/top_metal_wire.def
+	@rm -f $(LAYOUT_DIR)/top_metal_wire.def
 
 integration-docs:
 	python3 scripts/bond_pads.py --def $(LAYOUT_DIR)/final_pads.def --run $(RUN) --out doc/bond_pads.rst

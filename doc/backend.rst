@@ -323,6 +323,19 @@ judged like any other. Detailed routing runs to the end on Metal1 to
 Metal5. If nets still break an antenna rule, the stage adds diodes with a
 margin of 10% and routes again, for two rounds at most.
 
+``scripts/check_signal_layers.py`` (``make signal-layers``) holds the routed
+layout to Metal1 to Metal5. It reads every wire, via and patch of the signal
+and clock nets in ``final.def``, with the vias of the kit's tech LEF and of
+the DEF itself, and fails on any of them above Metal5. The port pins on the
+bond pads' TopMetal2 openings are the only signal shapes allowed there. They
+stand in the DEF's PINS section, and the check reports their number (75
+signal pins) apart from the wiring. The check also fails on a DEF that it
+cannot read to the end, and on one without signal nets or without wiring on
+each of Metal1 to Metal5. ``make signal-layers-bad`` adds one TopMetal1 wire
+to a signal net in a copy of ``final.def``, and the check must fail on the
+copy. The sign-off command's ``routing:top_layer`` item counts those port
+pins as wiring, so this check stands in for it (see ``signoff/pending``).
+
 ECO on the routed layout
 ------------------------
 

@@ -230,8 +230,10 @@ the mesh straps, with TopVia2 cuts where they cross the VSS wire. The VDD
 and VSS pads that feed the ring sit at the middle of each side, and all
 eight now reach it. The macros' ``VDD!`` and ``VDDARRAY!`` pins are on
 VDD, and ``VSS!`` on VSS. Signals route on Metal1 to Metal5 only, and
-TopMetal1 and TopMetal2 carry supplies alone. Sign-off's ``ir`` check and
-``scripts/shift_ir_drop.py`` give the static drop (see the README).
+TopMetal1 and TopMetal2 carry supplies alone. ``make signal-layers`` checks
+this on the routed layout (see Routing in ``doc/backend.rst``). Sign-off's
+``ir`` check and ``scripts/shift_ir_drop.py`` give the static drop (see the
+README).
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
@@ -369,6 +371,7 @@ flow's settings, and fails on any of these:
 * other than 8 chains, chains that differ by more than 5%, a group with over
   30% of the flops, a chain that visits the groups out of falling order or
   ends on a synchronizer's first stage,
-* signal or clock routing layers outside Metal1 to Metal5.
+* signal or clock routing layers outside Metal1 to Metal5 in the flow's
+  settings.
 
 You run it with ``make layout-check``.

@@ -594,7 +594,7 @@ Open items and estimates
    * - Routing layers
      - the sign-off command counts the 75 signal pins on the bond pads'
        TopMetal2 openings as wiring above Metal5. No signal wire lies
-       above Metal5
+       above Metal5 (``scripts/check_signal_layers.py`` on the final DEF)
      - every run
      - none
    * - ``sram_dq`` in test mode

@@ -340,9 +340,8 @@ in ``signoff/pending`` with its figure.
 * ``routing``. The command counts the chip's ports as wiring. On a padded
   die every port pin is a bond pad opening on TopMetal2, so 75 nets stand
   above Metal5. This is a ``tool:`` row. No signal is routed above Metal5,
-  because the router's layers end there and ``scripts/check_floorplan.py``
-  holds the flow to that. The command's own wire lengths on TopMetal1 and
-  TopMetal2 are 0.
+  because the router's layers end there. The command's own wire lengths on
+  TopMetal1 and TopMetal2 are 0.
 * I/O bounce (``scripts/ssn_estimate.py``, a project check). The estimate
   is 0.51 V on the I/O ground and 0.77 V on the I/O supply at the fast
   corner, against 0.4 V. Three attempts missed: 16 mA pads, a third IOVSS
