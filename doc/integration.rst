@@ -434,10 +434,12 @@ VIL 0.8 V).
    :start-after: .. start of the bounce table
    :end-before: .. end of the bounce table
 
-The scan capture edge and the datapath reset edge, at which every SRAM
-address and control register and every stream register can change at once,
-stand open. In release 1.1 they were over 0.4 V on ``IOVDD``, and every
-other class stayed within the limit. Release 1.0 took every output as
+The scan capture edge, at which every SRAM address and control register
+and every stream register can change at once, stands open over 0.4 V on
+``IOVDD``, and every other class stays within the limit. A datapath reset
+brings the SRAM pins to rest at an edge that raises ``sram_clk`` and the
+stream pins at a stream launch edge, so its two groups never switch
+together. Release 1.0 took every output as
 switching on one edge, and three attempts did not bring that estimate under
 0.4 V: 16 mA pads in place of 30 mA, a third ``IOVSS`` pad, and outputs
 launched in groups by delay cells. The SRAM outputs or the I/O supply pads
@@ -586,9 +588,9 @@ Open items and estimates
        because no bidirectional pad of the kit is characterized beyond
        10 pF. Keep the board load at or below 10 pF
    * - I/O bounce
-     - the scan capture edge and the datapath reset edge over 0.4 V on
-       ``IOVDD`` at the fast corner (estimate)
-     - 019 (release 1.1)
+     - the scan capture edge over 0.4 V on ``IOVDD`` at the fast corner
+       (estimate)
+     - 025
      - see Board loads and I/O bounce. The SRAM outputs or the pad ring may
        still change
    * - Routing layers

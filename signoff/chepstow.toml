@@ -1,6 +1,6 @@
-# Chepstow-FEC release 2.0 sign-off
-# Release 2.0 is release 1.1's function with functional clock gates, laid
-# out anew on the same outline, pads and macro columns. The limits are the
+# Chepstow-FEC release 2.1 sign-off
+# Release 2.1 is release 2.0 with two faults at the pins mended, laid out
+# anew on the same outline, pads and macro columns. The limits are the
 # locked ones.
 include = "signoff/chepstow.limits.toml"
 design = "design.json"
@@ -33,7 +33,7 @@ netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"
 [power]
 workload = "test=sustained,verilator+rand+reset+2,verilator+seed+14"
 
-# Release 2.0 recovers at least 32 mW of release 1.1's 227.0 mW (run 019)
+# Releases 2.0 and 2.1 recover at least 32 mW of release 1.1's 227.0 mW (run 019)
 [[goal]]
 figure = "power_mw"
 max = 195
