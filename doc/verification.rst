@@ -1,7 +1,7 @@
 Verification
 ============
 
-The chip is verified at its pins by one self-checking testbench,
+The chip is verified at its pins by a self-checking testbench,
 ``chepstow_tb``, written from the specification and the interface
 description alone. It instantiates ``chepstow`` once as ``dut`` with its
 default parameters, models the board around it, and never looks inside the
@@ -248,7 +248,7 @@ each run's result and time. Set ``BENCH_BUILD`` to choose the build folder,
 take the place of the design files and runs of ``design.json``.
 
 The testbench files and the case data are locked: they are release 1.1's,
-and release 2.0 runs them as they are.
+and releases 2.0 and 2.1 run them as they are.
 
 Unit testbenches
 ----------------
@@ -272,6 +272,44 @@ the lanes' gates rely on (``a_ring_phase``, ``a_load_on_half``), and
 closed. The chip testbench is built without assertions, so these run in the
 LDPC unit testbench and the four-state runs.
 
+Testbench at the pins
+---------------------
+
+``tests/pins`` runs the chip's RTL with the chip testbench's SRAM, SPI and
+stream models in two tests, each under 20 s, as part of ``make units``.
+Because the simulator has no drive strengths, it reads whether the chip
+drives ``sram_dq`` from the enables of the 16 data pads, its only look
+inside the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it does and checks
+   * - ``ring_overflow``
+     - Two 64QAM rate 0.8 frames at the peak symbol rate with ``ITER`` =
+       15. The LLR ring fills twice, and block 2 of the first frame and block
+       1 of the second are lost whole (the second by about 360 cycles).
+       ``STATUS.llr_overflow`` must rise inside each of those blocks. Every
+       other block must come out as the model gives it, with the descrambler
+       stepped over the lost blocks, so that block 2 of the second frame is
+       descrambled from bit 12,032. The case data come from
+       ``model/make_vectors.py`` (``tests/cases/ring_overflow``), which is
+       told the lost blocks because the chip's timing decides them
+   * - ``dp_reset_pins``
+     - One-block 64QAM frames at ``ITER`` = 1, with a datapath reset by
+       ``CTRL`` and by ``MBIST_CTRL`` at each of the eight ``core_clk``
+       edges of a ``ts_clk`` period. A monitor judges every ``core_clk``
+       edge of the run: the SRAM pins change only at an edge that raises
+       ``sram_clk``, the stream pins only at the launch edge after a rising
+       ``ts_clk``, never both at one edge, and in a reset each group rests at
+       its first such edge. ``rst_n`` low must put every output at rest at
+       once
+
+Release 2.0's RTL fails both tests: block 2 of the second frame comes out
+descrambled from bit 6,016 (first byte 0xE6, four sync errors), and its
+datapath reset moves both pin groups at one core edge.
+
 Reading the rules
 -----------------
 
@@ -289,7 +327,10 @@ readings.
 * A datapath reset may idle the SRAM and stream outputs all at one edge.
   The edge class monitor takes such an edge as the datapath reset class
   from the start of a write that sets ``CTRL.dp_reset`` or
-  ``MBIST_CTRL.start`` until 50 ``core_clk`` cycles after its end.
+  ``MBIST_CTRL.start`` until 50 ``core_clk`` cycles after its end. This
+  reading is wider than the interface, which gives each group its own
+  launch edge in a datapath reset, so the pin testbench below holds the
+  chip to the interface there.
 * The MBIST start write and a status read may each take effect one
   ``core_clk`` edge late, so the run length is checked with a cycle of play
   on each side. The testbench counts ``core_clk`` edges from the start
@@ -301,9 +342,9 @@ readings.
 Not checked
 -----------
 
-Counter saturation at 0xFFFF, ``STATUS.llr_overflow`` being set, and the
-outcomes of ``CTRL.clear`` meeting a counter increment or a sticky event in
-the same cycle are not exercised. The scan and capture modes are left to the
+Counter saturation at 0xFFFF and the outcomes of ``CTRL.clear`` meeting a
+counter increment or a sticky event in the same cycle are not exercised.
+``STATUS.llr_overflow`` is exercised only by the pin testbench. The scan and capture modes are left to the
 scan shift simulation. Only ``FRAMES`` is compared in ``mbist``, and the BCH
 counters are not compared in ``resets``, because their streams are cut. The
 steps of the MBIST sequence are not timed one by one at the macro pins. Only
