@@ -335,3 +335,45 @@ and 18. Row 19 is a fault of release 1.1's testbench, mended when release
        every class of func, mbist and shift at 0.38 V or less on IOVDD,
        the capture and datapath reset edges at 0.53 V on IOVDD and 0.36 V
        on IOVSS (fast corner), as in release 1.1
+   * - 25
+     - Release 2.0 at ``ITER`` = 15 with whole 64QAM frames at the peak
+       rate: the full LLR ring discards block 1 of the second frame, and
+       block 2 comes out descrambled from bit 6,016 of the frame instead of
+       12,032 (first byte 0xE6, all four packets sync errors), because the
+       descrambler reseeded only on a frame's first block and ran on from
+       whatever block it was given last
+     - High
+     - Each block carries its index in the frame from the demapper, and the
+       descrambler starts every block at the state for that place
+     - Pin testbench ``ring_overflow`` (two lost blocks, every other block
+       exact, ``llr_overflow`` inside each lost block); unit testbench
+       ``ts_out`` with a frame missing its block 1
+   * - 26
+     - Release 2.0: a write of ``CTRL.dp_reset`` or ``MBIST_CTRL.start``
+       cleared the SRAM and stream pin registers asynchronously, at
+       whatever core edge the reset landed on, so the SRAM pins could change
+       0.9 ns before the SRAM sampled them, the stream pins inside the
+       receiver's 30 ns, and both groups together. The two output
+       multicycle paths rested on pins that change only at their launch
+       edges, which the datapath reset broke
+     - High
+     - The pin registers' clear takes only the chip reset. In a datapath
+       reset the SRAM pins rest at the next edge that raises ``sram_clk``
+       and the stream pins at the next launch edge. The pin assertions
+       behind the multicycle paths now hold through datapath resets
+     - Pin testbench ``dp_reset_pins`` (both reset sources at each of the
+       eight core edges of a ``ts_clk`` period, every edge judged); unit
+       testbench ``ts_out`` at 16 offsets; bounce class ``datapath reset``
+       at 0.38 V on the layout of run 025
+   * - 27
+     - The own check that stood in for the sign-off command's
+       ``routing:top_layer`` compared the router's layer settings and read
+       no wire, so a signal wire drawn on TopMetal1 by an ECO patch would
+       have passed both the check and the pending row
+     - Medium
+     - ``scripts/check_signal_layers.py`` reads every wire, via and patch
+       of the signal and clock nets in the final DEF and fails on any above
+       Metal5
+     - ``signal_layers`` on the final layout of run 025, and
+       ``signal_layers_bad``, which must fail on a copy with one TopMetal1
+       wire
