@@ -425,3 +425,50 @@ iteration, and catches it.
 On release 1.1's patched RTL the sign-off command measures 99.655% of
 lines and 99.334% of branches covered, and the testbench catches 30 of 30
 mutants over all modules and 20 of 20 in control logic.
+
+On release 2.1's RTL the sign-off mutant check passes and names four
+mutants that the chip testbench does not catch. Each is caught by a unit
+testbench, as follows.
+
+Inverse rotator, slot 29. The inverse rotator fills every slot outside its
+17 placed lanes with 0. A mutant that lets slot 29 take the shifted value
+while bit 3 of the offset is clear changes only slot 13 of the high-half
+register, and only at offsets 5 to 7. The merge takes a high-half slot only
+below the offset, or at the offset once lane 0 has wrapped, so that slot is
+never written at these offsets and decoding is unchanged. The register is on
+a scan chain, so scan capture shows the difference. The LDPC unit testbench
+compares the inverse rotator with a plain placement of the lanes in every
+cycle, and fails with ``inverse rotator at offset 7 gives ...``.
+
+Symbol clock mux in test mode. In test mode the ``sym_clk`` and ``spi_clk``
+domains take group clock 3 through their clock muxes. A mutant that inverts
+group clock 3 at the ``sym_clk`` mux moves every flip-flop of the
+``sym_clk`` domain to the falling edge of the test clock, in capture and in
+shift. The functional mode and MBIST select the ``sym_clk`` pin, so the chip
+testbench cannot see it. The clock and reset unit testbench checks in
+capture mode that ``sym_clk`` equals group clock 3 just after a rising edge,
+and fails with ``sym_clk does not follow group 3``.
+
+Merge mask at phase 1. The merge mask register of ``ldpc_ctrl`` loads at
+phase 1, where the wrap of lane 0 ends for the word read first. A mutant
+without that load keeps the mask of lane cycle 7 for one more cycle. The
+word read first then takes its slot at the offset from lane 15 of lane cycle
+7 instead of lane 0 of lane cycle 0. Lane 15 of lane cycle 7 handles row
+127, which does not exist, and it lands on column position (127 + s) mod 127
+= s in every circulant, as row 0 does. Its messages and new posterior are
+therefore those of row 0, and decoding is unchanged. The mask register holds
+a different value, which scan capture shows. The LDPC unit testbench keeps
+an ungated copy of the mask and compares it with the register in every
+cycle, and fails with ``merge mask 0007 at phase 2, expected 0003``.
+
+Sign placement, bit 4 of ``sign_start0``. The sign words of each rate are
+divided among the three check macros at the circulant indices
+``sign_start1`` and ``sign_start0``. Bit 4 of ``sign_start0`` is 0 at every
+rate. A mutant that inverts it moves the sign words of 16 circulants from
+macro 0 to free words of macro 1, above that rate's records and signs (words
+474 to 505 at rate 0.4). Reads and write-backs use the same placement, so
+decoding is unchanged, but the check store's macro and address registers
+capture different values. The LDPC unit testbench reads from the schedule
+report how many words each rate uses in each check macro, and fails on any
+access above that, with ``check macro 1 word 474 used at rate code 0, which
+has 474 words``.

@@ -367,3 +367,10 @@ fewer. The testbench models the LLR ring, refusing one read in 16 and holding
 back the sixth block, and the decoded-bit store with a slow reader. It
 compares every decoded word with the model and prints the block cycles of
 each rate. All nine blocks match at each width, with the assertions enabled.
+
+Three checks in the testbench look at registers whose values decoding does
+not show, but scan capture does. In every cycle the inverse rotator's output
+is compared with a plain placement of the lanes, the merge mask register
+with an ungated copy, and every check store access with the number of words
+that the schedule report gives its rate in that macro. Set ``RTL_DIR`` to
+run the testbench on another copy of the RTL.

@@ -73,6 +73,7 @@ module ldpc_tb;
   logic [127:0] ring_mem [MAX_BLOCKS * RING_WORDS];
   logic [7:0]   info_mem [MAX_BLOCKS];
   logic [63:0]  expected_mem [MAX_BLOCKS * DEC_WORDS];
+  logic [9:0]   check_words [9];
   int           blocks;
   string        folder;
 
@@ -86,6 +87,7 @@ module ldpc_tb;
     $readmemh({folder, "/ring.memh"}, ring_mem);
     $readmemh({folder, "/info.memh"}, info_mem);
     $readmemh({folder, "/expected.memh"}, expected_mem);
+    $readmemh({folder, "/check_words.memh"}, check_words);
   end
 
   // Ring model: blocks in order, one arriving late, reads refused now and then
@@ -102,7 +104,7 @@ module ldpc_tb;
   end
 
   assign blk_avail = rst_n && ring_block < blocks && !(ring_block == LATE_BLOCK && cycle < late_from);
-  assign blk_info = block_info_t'(info_mem[ring_block][6:0]);
+  assign blk_info = block_info_t'(info_mem[ring_block]);
   assign ring_rd_gnt = ring_rd_req && (lfsr[3:0] != 4'd0);
   assign ring_rd_valid = grant_q[1];
   assign ring_rd_data = ring_mem[ring_block * RING_WORDS + 32'(grant_idx_q[1])][124:0];
@@ -187,7 +189,7 @@ module ldpc_tb;
     int columns;
     int errors;
     block_info_t info;
-    info = block_info_t'(info_mem[index][6:0]);
+    info = block_info_t'(info_mem[index]);
     columns = (info.rate == RATE04) ? 24 : (info.rate == RATE06) ? 36 : 48;
     errors = 0;
     for (int word = 0; word < 2 * columns; word++) begin
@@ -214,7 +216,7 @@ module ldpc_tb;
 
   task automatic report_cycles(input int index);
     block_info_t info;
-    info = block_info_t'(info_mem[index][6:0]);
+    info = block_info_t'(info_mem[index]);
     $display("ldpc_tb: block %0d took %0d cycles", index, block_cycles);
     if (info.iter == 4'd7) begin
       if (int'(block_cycles) > worst[info.rate]) begin
@@ -222,6 +224,64 @@ module ldpc_tb;
       end
     end
   endtask
+
+  // Compare the inverse rotator with a plain placement of the lanes
+  // Slots outside the 17 placed lanes must be 0. The merge never takes them,
+  // but the high-half register holds them and scan capture shows it.
+  function automatic logic [32*POST_WIDTH-1:0] unrotated(input logic [16*POST_WIDTH-1:0] lanes,
+                                                         input logic [3:0] offset,
+                                                         input logic [15:0] wrap);
+    logic [32*POST_WIDTH-1:0] slots;
+    int source;
+    slots = '0;
+    for (int place = 0; place < 17; place++) begin
+      source = (place == 16 || (place > 0 && wrap[place])) ? place - 1 : place;
+      slots[(int'(offset) + place)*POST_WIDTH +: POST_WIDTH] = lanes[source*POST_WIDTH +: POST_WIDTH];
+    end
+    return slots;
+  endfunction
+
+  always @(negedge clk) begin
+    if (rst_n && dut.u_unrotator.slots !== unrotated(dut.u_unrotator.lanes, dut.u_unrotator.offset,
+                                                      dut.u_unrotator.wrap)) begin
+      $error("ldpc_tb: inverse rotator at offset %0d gives %x", dut.u_unrotator.offset,
+             dut.u_unrotator.slots);
+    end
+  end
+
+  // Shadow the gated merge mask on the free clock
+  // The merge gate must open at every change of the mask, or scan capture
+  // sees a stale mask.
+  logic [15:0] merge_shadow;
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 16; slot++) begin
+      merge_shadow[slot] <= (4'(slot) < dut.u_ctrl.merge_source[3:0])
+                            || (dut.u_ctrl.merge_wrap && 4'(slot) == dut.u_ctrl.merge_source[3:0]);
+    end
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && cycle > 32 && dut.merge_high !== merge_shadow) begin
+      $error("ldpc_tb: merge mask %04x at phase %0d, expected %04x", dut.merge_high,
+             dut.u_ctrl.phase, merge_shadow);
+    end
+  end
+
+  // Keep the check store inside the words of the schedule report
+  // Sign words placed outside the layout still decode correctly, so only
+  // this check sees them.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int macro = 0; macro < 3; macro++) begin
+        automatic int limit = int'(check_words[3 * int'(dut.u_ctrl.current_info_q.rate) + macro]);
+        if (dut.check_en[macro] && int'(dut.check_addr[macro]) >= limit) begin
+          $error("ldpc_tb: check macro %0d word %0d used at rate code %0d, which has %0d words",
+                 macro, dut.check_addr[macro], dut.u_ctrl.current_info_q.rate, limit);
+        end
+      end
+    end
+  end
 
   // Run, then report
   initial begin

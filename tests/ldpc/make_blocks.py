@@ -2,12 +2,14 @@
 # LDPC unit-test blocks from the reference model
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
 import numpy as np
 
-sys.path.insert(0, str(Path(__file__).resolve().parent.parent.parent / "model"))
+MODEL = Path(__file__).resolve().parent.parent.parent / "model"
+sys.path.insert(0, str(MODEL))
 import ldpc  # noqa: E402
 
 RING_LLRS = 25
@@ -61,6 +63,19 @@ def dec_words(bits):
     return words
 
 
+def check_words():
+    report_path = MODEL / "tables" / "schedule_report.txt"
+    report = report_path.read_text()
+    words = []
+    for rate in ("0.4", "0.6", "0.8"):
+        match = re.search(rf"^Rate {re.escape(rate)}\n(?:  .*\n)*?  check macros 0, 1, 2: (\d+), (\d+), (\d+) of",
+                          report, re.M)
+        if match is None:
+            sys.exit(f"make_blocks: no check macro words for rate {rate} in {report_path}")
+        words += [int(value) for value in match.groups()]
+    return words
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write LLR blocks and expected decoded words")
     parser.add_argument("--out", required=True, type=Path)
@@ -75,7 +90,7 @@ def main():
         llrs, bits, errors_in, errors_out = make_block(
             rng, name, iterations, deviation, scale, arguments.post_width)
         ring += ring_words(llrs)
-        info.append((rate << 5) | (iterations << 1) | int(index == 0))
+        info.append((rate << 6) | (iterations << 2) | (index % 4))
         expected += dec_words(bits)
         print(f"block {index}: rate 0.{name[1]}, {iterations} iterations, "
               f"{errors_in} channel errors, {errors_out} after decoding", flush=True)
@@ -87,6 +102,8 @@ def main():
         header + "\n" + "\n".join(f"{value:02x}" for value in info) + "\n")
     (arguments.out / "expected.memh").write_text(
         header + "\n" + "\n".join(f"{word:016x}" for word in expected) + "\n")
+    (arguments.out / "check_words.memh").write_text(
+        header + "\n" + "\n".join(f"{value:03x}" for value in check_words()) + "\n")
     (arguments.out / "blocks.txt").write_text(f"{len(BLOCKS)}\n")
 
 

@@ -4,25 +4,26 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${LDPC_BUILD:-/var/cache/chepstow/ldpc}
+rtl=${RTL_DIR:-$root/rtl}
 widths=${LDPC_WIDTHS:-"7 6 8"}
 threads=${LDPC_THREADS:-4}
 sram=/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 sources=(
-  "$root/rtl/chepstow_pkg.sv"
-  "$root/rtl/sram_1p.sv"
-  "$root/rtl/sram_2p.sv"
+  "$rtl/chepstow_pkg.sv"
+  "$rtl/sram_1p.sv"
+  "$rtl/sram_2p.sv"
   "$root/tests/models/sg13g2_slgcp_1.sv"
-  "$root/rtl/scan_clock_gate.sv"
-  "$root/rtl/ldpc_schedule_rom.sv"
-  "$root/rtl/ldpc_lane.sv"
-  "$root/rtl/ldpc_rotator.sv"
-  "$root/rtl/ldpc_unrotator.sv"
-  "$root/rtl/ldpc_copy.sv"
-  "$root/rtl/ldpc_readout.sv"
-  "$root/rtl/ldpc_check_store.sv"
-  "$root/rtl/ldpc_ctrl.sv"
-  "$root/rtl/ldpc.sv"
+  "$rtl/scan_clock_gate.sv"
+  "$rtl/ldpc_schedule_rom.sv"
+  "$rtl/ldpc_lane.sv"
+  "$rtl/ldpc_rotator.sv"
+  "$rtl/ldpc_unrotator.sv"
+  "$rtl/ldpc_copy.sv"
+  "$rtl/ldpc_readout.sv"
+  "$rtl/ldpc_check_store.sv"
+  "$rtl/ldpc_ctrl.sv"
+  "$rtl/ldpc.sv"
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
   "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
@@ -47,7 +48,7 @@ for width in $widths; do
     || { echo "ldpc: build failed, see $folder/build.log"; status=1; continue; }
 
   echo "ldpc: running POST_WIDTH $width"
-  "$folder/obj/ldpc_tb" +vectors="$folder" +blocks="$blocks" | tee "$folder/run.log"
+  "$folder/obj/ldpc_tb" +vectors="$folder" +blocks="$blocks" | tee "$folder/run.log" || status=1
   if ! grep -q "^ldpc_tb: PASS" "$folder/run.log"; then
     status=1
   fi
