@@ -11,10 +11,13 @@ or if you put the chip into a system. The behaviour at the pins and the
 registers is specified in the Chepstow-FEC interface description, and this
 note repeats only what you need to connect and start the chip.
 
-This note describes release 2.0. At its pins and registers it behaves as
-release 1.1, and inside the core it adds functional clock gates. It is laid
-out anew on release 1.1's die, pad ring and macro columns. Its first full
-sign-off is run 023, whose figures are generated into the Chepstow-FEC
+This note describes release 2.1. At its pins and registers it behaves as
+release 1.1, except that a block lost to a full LLR ring no longer moves the
+descrambler for the rest of its frame, and a datapath reset brings the SRAM
+and stream pins to rest at their own launch edges. Inside the core it has
+release 2.0's functional clock gates. It is laid out anew on release 1.1's
+die, pad ring and macro columns. Its full sign-off is run 025, whose
+figures are generated into the Chepstow-FEC
 hand-over results (``doc/handover.rst``). The tables of this note that hold
 figures of a run are included from there. Releases 1.0 (commit ``e733037``,
 run 017) and 1.1 (commit ``ec21b10``, run 019) are rebuilt from their own
@@ -92,8 +95,8 @@ kit's I/O documentation for the power-up sequence.
 
 Power at the sustained workload (continuous 64QAM blocks near threshold at
 seven iterations) is measured by the sign-off command at the typical corner,
-pads included, and release 2.0 must stay at or below 195 mW there. The
-hand-over results give the figure of run 023 and the power of a scan shift
+pads included, and release 2.1 must stay at or below 195 mW there. The
+hand-over results give the figure of run 025 and the power of a scan shift
 without the pads (Static IR drop). The sign-off command takes the activity
 from a simulation without cell delays, so glitch power is left out.
 
@@ -576,8 +579,8 @@ Open items and estimates
      - Run
      - What it means for you
    * - Sign-off verdict
-     - the verdict of run 023 is given in the hand-over results
-     - 023
+     - the verdict of run 025 is given in the hand-over results
+     - 025
      - the chip is signed off only when that verdict is SIGNOFF PASS
    * - Load on ``sram_dq``
      - 10.28 to 10.29 pF on each of the 16 pins, the board's 10 pF and the

@@ -3,11 +3,57 @@ Release notes
 
 Chepstow-FEC is released as a routed layout together with the sign-off
 verdict of the run that built it. Release 1.0 is the frozen design,
-release 1.1 is a functional ECO on release 1.0's routed layout, and release
-2.0 is release 1.1's function with functional clock gates, laid out anew.
+release 1.1 is a functional ECO on release 1.0's routed layout, release
+2.0 is release 1.1's function with functional clock gates, laid out anew,
+and release 2.1 mends two faults of release 2.0 that are seen at the pins.
 ``make`` builds the current release, and ``make release RELEASE=1.0`` or
-``1.1`` rebuilds an earlier one from its own commit. The newest release
-comes first.
+``1.1`` rebuilds an earlier one from its own commit. Release 2.0 is commit
+``f775525``, whose own ``make signoff`` builds it. The newest release comes
+first.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with two faults mended at their cause, and laid
+out anew from synthesis to GDS on the same outline, pads and macro columns.
+
+* A block that the full LLR ring discards no longer moves the descrambler
+  for the rest of its frame. Release 2.0 reseeded the descrambler only for
+  a frame's first block and ran on from the last block it was given, so at
+  ``ITER`` = 15 with whole 64QAM frames, block 2 of a frame whose block 1 was
+  lost came out descrambled from bit 6,016 instead of 12,032, every byte
+  wrong. Each block now carries its index in the frame from the demapper,
+  and the descrambler starts every block at the state for its place.
+* A datapath reset (``CTRL.dp_reset`` or an MBIST start) no longer moves
+  the SRAM and stream pins at whatever core edge it lands on. Release 2.0
+  cleared those pin registers asynchronously, so the SRAM pins could change
+  0.9 ns before the SRAM sampled them, and the stream pins inside the
+  receiver's setup time, both groups at once. Only the chip reset clears
+  them now. In a datapath reset the SRAM pins rest at the next rising edge
+  of ``sram_clk`` and the stream pins at the next launch edge, which is what
+  the two output multicycle paths assume. Their assertions now hold through
+  datapath resets.
+* The placement stage moves every gate between a read-data pad and its
+  capture register beside the pad, not only the last one. With release
+  2.1's netlist the SRAM read path of bit 7 otherwise missed setup.
+* ``scripts/check_signal_layers.py`` reads the routed wiring of every
+  signal and clock net and stands in for the sign-off command's
+  ``routing:top_layer`` item, in place of a comparison of the router's
+  settings.
+* A testbench at the pins (``tests/pins``) covers both faults, and fails on
+  release 2.0's RTL.
+
+Run 025, one ``make -j3 --output-sync=target signoff`` in a clean checkout
+of commit ``646bf52`` with an empty build folder, built release 2.1 and
+judged it (``runs/025-signoff.rst``)::
+
+    SIGNOFF OPEN chepstow (not signed off): 28 passed; open: routing,
+    electrical; not applicable: frozen, rebuilt, levels, record
+
+Both open checks stand in ``signoff/pending`` as in release 2.0. The bounce
+estimate is over 0.4 V only at the scan capture edge now, since the
+datapath reset class gives 0.38 V. Setup is +0.231 ns and hold +0.059 ns,
+the power goal is met with 181.9 mW, and every project check passes.
 
 Release 2.0
 -----------

@@ -251,3 +251,13 @@ table.
      - sign-off ``drc`` and ``lvs`` pass; 023 failed ``crossings`` (stale name); 024 verdict OPEN (routing, electrical)
      - 1,339,327
      - ``023-signoff.rst``, ``023-power-budget.rst``, ``signoff.csv``
+   * - 025
+     - ``646bf52``
+     - release 2.1: ``make -j3 --output-sync=target signoff`` in a clean checkout, empty build
+     - +0.231
+     - 0
+     - +0.059
+     - none
+     - sign-off ``drc`` and ``lvs`` pass; verdict OPEN (routing, electrical)
+     - 1,341,260
+     - ``025-signoff.rst``, ``025-signoff-excerpt.txt``, ``signoff.csv``
