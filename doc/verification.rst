@@ -310,6 +310,11 @@ Release 2.0's RTL fails both tests: block 2 of the second frame comes out
 descrambled from bit 6,016 (first byte 0xE6, four sync errors), and its
 datapath reset moves both pin groups at one core edge.
 
+The lost blocks of ``ring_overflow`` are set by the decoder's timing, and
+the second finds the ring full only about 360 cycles before the decoder
+frees it. A change of the decoder's timing can therefore move the lost
+blocks, and the case must then be generated again with the new ones.
+
 Reading the rules
 -----------------
 
