@@ -497,10 +497,13 @@ Resets at the pins
        ``sram_clk``, and the stream pins at the next stream launch edge (one
        ``core_clk`` period after a rising edge of ``ts_clk``), so neither
        receiver sees a change inside its setup window and the two groups
-       never switch together. ``sram_clk`` and ``ts_clk`` keep running. Deinterleaver pointers to 0, so the deinterleaver needs 170 or
+       never switch together. ``sram_clk`` and ``ts_clk`` keep running.
+       Deinterleaver pointers go to 0, so the deinterleaver needs 170 or
        510 frames to refill, and blocks decoded before then carry stale data.
        The symbol FIFO keeps running, and its symbols are discarded.
-       Registers and counters keep their values. ``STATUS.frame_lock`` clears
+       Registers and counters keep their values. A stream byte that is on
+       the pins as the reset begins stays there for the receiver, and
+       ``PACKETS`` and ``SYNC_ERRORS`` count it. ``STATUS.frame_lock`` clears
    * - Symbol-input reset
      - Symbols in the FIFO are dropped; ``sym_valid`` is ignored as stated
        under Symbol input. The deinterleaver sees a short frame and realigns

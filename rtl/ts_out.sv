@@ -194,8 +194,11 @@ module ts_out
   end
 
   // Count packets and check their sync bytes as they leave
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // These report what the pins took at the launch edge, so they take the
+  // same reset as the pins: a byte that a datapath reset leaves on the pins
+  // reaches the receiver and is counted.
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
       packet_sent_q <= 1'b0;
       sync_error_q  <= 1'b0;
     end else begin

@@ -347,8 +347,9 @@ in the middle of a packet.
 
 A packet is counted (``packet_sent``) when its last byte goes to the pins, and
 a first byte other than 0x47 pulses ``sync_error`` as it goes to the pins.
-Release 1.0 loaded the pins at the edge that raises ``ts_clk``, an edge at
-which the SRAM pins switch too, with an eight-cycle path.
+The two pulse registers take the chip reset, as the pin registers do, because
+a byte that is on the pins when a datapath reset begins stays there for the
+receiver and must be counted.
 
 Ports
 ~~~~~
