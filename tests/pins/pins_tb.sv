@@ -14,6 +14,7 @@ module pins_tb;
   localparam int MaxSymbols = 65536;
   localparam int MbistCycles = 10270;
   localparam int Positions = 8;
+  localparam int PacketBytes = 188;
 
   // A datapath reset may first act at the edge at which its write takes
   // effect (W) or up to this many edges later, for a hold register between
@@ -26,6 +27,7 @@ module pins_tb;
   localparam logic [6:0] RegMode = 7'h03;
   localparam logic [6:0] RegStatus = 7'h08;
   localparam logic [6:0] RegFrames = 7'h10;
+  localparam logic [6:0] RegPackets = 7'h18;
   localparam logic [6:0] RegMbistCtrl = 7'h20;
   localparam logic [6:0] RegMbistStatus = 7'h21;
 
@@ -196,6 +198,7 @@ module pins_tb;
     bit              launch;
     bit              sram_rest;
     bit              stream_rest;
+    int              packet_byte;
     sram_pins_t      sram;
     stream_pins_t    stream;
   } edge_record_t;
@@ -218,6 +221,9 @@ module pins_tb;
   int unsigned     stream_change_edges = 0;
   int unsigned     rule_faults = 0;
   int unsigned     rest_faults = 0;
+  int              launch_byte = 0;
+  longint unsigned packet_starts[$];
+  longint unsigned packet_ends[$];
   string           phase_label = "start";
   bit              hold_rest = 0;
   edge_record_t    history[$];
@@ -265,6 +271,7 @@ module pins_tb;
       have_last = 0;
       position = -1;
       ts_rose_last = 0;
+      launch_byte = 0;
       return;
     end
 
@@ -305,6 +312,18 @@ module pins_tb;
       record.stream = stream_now;
       record.sram_rest = sram_now == SramRest;
       record.stream_rest = stream_now == StreamRest;
+
+      // number the launched bytes of each packet from its sync byte
+      if (launch && stream_now.valid === 1'b1) begin
+        if (stream_now.sync === 1'b1) launch_byte = 1;
+        else if (launch_byte != 0 && launch_byte < PacketBytes) launch_byte++;
+        else launch_byte = 0;
+        if (launch_byte == 1) packet_starts.push_back(index);
+        if (launch_byte == PacketBytes) packet_ends.push_back(index);
+        if (packet_starts.size() > 8) void'(packet_starts.pop_front());
+        if (packet_ends.size() > 8) void'(packet_ends.pop_front());
+      end
+      record.packet_byte = launch && stream_now.valid === 1'b1 ? launch_byte : 0;
       history.push_back(record);
       if (history.size() > 256) void'(history.pop_front());
     end
@@ -768,30 +787,38 @@ module pins_tb;
   endtask
 
   // Start a one-byte write so that its last rising spi_sclk edge falls half a
-  // core period after the edge three before the given position, so that it
-  // takes effect at an edge of that position.
-  task automatic write_at_position(logic [6:0] address, logic [7:0] value, int target, output longint unsigned effect_edge);
-    realtime lead;
+  // core period after the edge three before the given one, so that it takes
+  // effect at that edge.
+  task automatic write_at_edge(logic [6:0] address, logic [7:0] value, longint unsigned effect_edge);
     realtime start;
-    longint unsigned base;
-    realtime base_time;
-    int base_position;
 
     u_spi.wait_idle();
     wait (sampled_position >= 0);
-    base = sampled_edge;
-    base_time = sampled_time;
-    base_position = sampled_position;
-    lead = u_spi.rise_delay(15);
-    effect_edge = base + longint'($ceil((lead + 2.0 * core_period) / core_period)) + 3;
-    while ((base_position + int'(effect_edge - base)) % Positions != target) effect_edge++;
-    start = base_time + real'(effect_edge - 3 - base) * core_period + core_period / 2.0 - lead;
+    start = sampled_time + real'(longint'(effect_edge) - 3 - longint'(sampled_edge)) * core_period + core_period / 2.0 -
+            u_spi.rise_delay(15);
     if (start < $realtime) begin
       fail("a timed write starts too late");
       return;
     end
     #(start - $realtime);
     u_spi.write_reg(address, value);
+  endtask
+
+  // Time a one-byte write to take effect at the first edge of the given
+  // position that leaves it room to start.
+  task automatic write_at_position(logic [6:0] address, logic [7:0] value, int target, output longint unsigned effect_edge);
+    realtime lead;
+    longint unsigned base;
+    int base_position;
+
+    u_spi.wait_idle();
+    wait (sampled_position >= 0);
+    base = sampled_edge;
+    base_position = sampled_position;
+    lead = u_spi.rise_delay(15);
+    effect_edge = base + longint'($ceil((lead + 2.0 * core_period) / core_period)) + 3;
+    while ((base_position + int'(effect_edge - base)) % Positions != target) effect_edge++;
+    write_at_edge(address, value, effect_edge);
   endtask
 
   // A conditional between two string literals pads the shorter one, so choose here.
@@ -865,6 +892,17 @@ module pins_tb;
                sram_at - first, stream_at - first, fitting);
   endtask
 
+  // Let the pins go from the edge that samples the release's last bit.
+  task automatic release_datapath();
+    fork
+      u_spi.write_reg(RegCtrl, 8'h00);
+      begin
+        repeat (16) @(posedge spi_sclk);
+        hold_rest = 0;
+      end
+    join
+  endtask
+
   int unsigned covered[2][Positions];
 
   task automatic reset_trial(bit by_mbist, int target, int attempt, output bit active);
@@ -897,15 +935,7 @@ module pins_tb;
       #(real'($urandom_range(3000, 500)));
       read_reg(RegStatus, status);
       if (!status[3]) fail($sformatf("%s: STATUS.dp_in_reset not set during the reset", what));
-
-      // Let the pins go from the edge that samples the release's last bit.
-      fork
-        u_spi.write_reg(RegCtrl, 8'h00);
-        begin
-          repeat (16) @(posedge spi_sclk);
-          hold_rest = 0;
-        end
-      join
+      release_datapath();
     end
     u_sram.quiet = 0;
 
@@ -996,6 +1026,184 @@ module pins_tb;
     end
   endtask
 
+  // dp_reset_counts: PACKETS and SYNC_ERRORS against the pins across a datapath reset
+
+  // Count packets and wrong sync bytes as the receiver takes them
+  int unsigned received_byte = 0;
+  int unsigned packets_seen = 0;
+  int unsigned sync_errors_seen = 0;
+
+  always @(negedge rst_n) begin
+    received_byte = 0;
+    packets_seen = 0;
+    sync_errors_seen = 0;
+  end
+
+  always @(posedge ts_clk) begin
+    if (rst_n === 1'b1 && ts_valid === 1'b1) begin
+      if (ts_sync === 1'b1) begin
+        received_byte = 1;
+        if (ts_data !== 8'h47) sync_errors_seen++;
+      end else if (received_byte != 0) begin
+        received_byte++;
+      end
+      if (received_byte == PacketBytes) begin
+        packets_seen++;
+        received_byte = 0;
+      end
+    end
+  end
+
+  // counter shortfall left by the trials so far
+  int packets_short = 0;
+  int sync_errors_short = 0;
+
+  function automatic string edge_offset(int offset);
+    return offset == 0 ? "L" : $sformatf("L%0d", offset);
+  endfunction
+
+  function automatic string launch_text(int slot);
+    if (!history[slot].launch) return "no launch";
+    if (history[slot].stream_rest) return "nothing";
+    return $sformatf("byte %0d of a packet (ts_sync %b, ts_data %02h)", history[slot].packet_byte, history[slot].stream.sync,
+                     history[slot].stream.data);
+  endfunction
+
+  // Wait for the first or last bytes of three packets of the next block.
+  task automatic wait_for_packets(string what, bit first_byte, output bit found);
+    realtime limit;
+    limit = $realtime + 600000.0;
+    found = 0;
+    packet_starts.delete();
+    packet_ends.delete();
+    while ($realtime < limit) begin
+      @(posedge ts_clk);
+      if ((first_byte ? packet_starts.size() : packet_ends.size()) >= 3) begin
+        found = 1;
+        return;
+      end
+    end
+    fail($sformatf("%s: no three packets within 600 us", what));
+  endtask
+
+  // Judge from the edge history whether the target byte was launched at L.
+  // A reset acting at L - 1 keeps it off the pins, so for a write at L - 2
+  // the pins must rest at L. At L - 8 they carry byte 187 before a last byte
+  // and rest before a first byte, which follows a pause.
+  task automatic judge_target(string what, bit first_byte, int offset, longint last_edge, output bit hit);
+    int prior;
+    int due;
+
+    hit = 0;
+    prior = find_edge(last_edge - 8);
+    due = find_edge(last_edge);
+    if (prior < 0 || due < 0) begin
+      fail($sformatf("%s: the pin monitor holds no record of edges L - 8 and L", what));
+      return;
+    end
+    if (offset < -1 && first_byte) hit = history[due].stream_rest && history[prior].stream_rest;
+    else if (offset < -1) hit = history[due].stream_rest && history[prior].packet_byte == PacketBytes - 1;
+    else if (first_byte) hit = history[due].packet_byte == 1 && history[due].stream.data != 8'h47;
+    else hit = history[due].packet_byte == PacketBytes;
+    hit = hit && history[due].launch;
+    $display("PINS %0t ns: %s: L - 8 launched %s, L launched %s%s", $realtime, what, launch_text(prior), launch_text(due),
+             pick(hit, ", as planned", "; target missed, so the trial is repeated"));
+  endtask
+
+  task automatic count_trial(bit first_byte, int offset, int attempt, output bit hit);
+    string what;
+    bit found;
+    bit steady;
+    longint spacing;
+    longint last_edge;
+    logic [7:0] values[$];
+    int unsigned packets;
+    int unsigned sync_errors;
+
+    what = $sformatf("%s, write effect at %s, attempt %0d", pick(first_byte, "wrong first byte", "last byte"), edge_offset(offset),
+                     attempt);
+    phase_label = what;
+    hit = 0;
+    wait_for_packets(what, first_byte, found);
+    if (!found) return;
+
+    // The queue runs dry for a launch now and then, so a launch edge does
+    // not follow from an earlier byte of the packet. Packets of a block leave
+    // at a steady spacing set by the BCH decoder, so L is predicted from the
+    // three packets before the target instead.
+    if (first_byte) begin
+      spacing = longint'(packet_starts[2] - packet_starts[1]);
+      steady = spacing == longint'(packet_starts[1] - packet_starts[0]);
+      last_edge = longint'(packet_starts[2]) + spacing;
+    end else begin
+      spacing = longint'(packet_ends[2] - packet_ends[1]);
+      steady = spacing == longint'(packet_ends[1] - packet_ends[0]);
+      last_edge = longint'(packet_ends[2]) + spacing;
+    end
+    $display("PINS %0t ns: %s: packets 1 to 3 %s %0d edges apart, so L = edge %0d", $realtime, what, pick(steady, "are", "are not"),
+             spacing, last_edge);
+
+    // assert the reset around L
+    write_at_edge(RegCtrl, 8'h01, last_edge + offset);
+    wait (sampled_edge >= last_edge + 8);
+    judge_target(what, first_byte, offset, last_edge, hit);
+    hit = hit && steady;
+
+    // read the counters with the pins at rest
+    hold_rest = 1;
+    u_sram.quiet = 1;
+    #(real'($urandom_range(3000, 500)));
+    u_spi.read_regs(RegPackets, 4, values);
+    packets = {values[1], values[0]};
+    sync_errors = {values[3], values[2]};
+    $display("PINS %0t ns: %s: PACKETS %0d, pins %0d; SYNC_ERRORS %0d, pins %0d", $realtime, what, packets, packets_seen,
+             sync_errors, sync_errors_seen);
+    if (packets != packets_seen || sync_errors != sync_errors_seen)
+      fail($sformatf("%s: PACKETS %0d and SYNC_ERRORS %0d, but %0d packets and %0d wrong sync bytes reached the receiver (%0d and %0d missed in this trial)",
+                     what, packets, sync_errors, packets_seen, sync_errors_seen,
+                     int'(packets_seen - packets) - packets_short, int'(sync_errors_seen - sync_errors) - sync_errors_short));
+    packets_short = int'(packets_seen - packets);
+    sync_errors_short = int'(sync_errors_seen - sync_errors);
+
+    // release and restart the traffic
+    release_datapath();
+    u_sram.quiet = 0;
+    #(2000.0);
+    traffic_restart = 1;
+  endtask
+
+  task automatic test_dp_reset_counts();
+    int missing;
+    string line;
+
+    deadline = $realtime + 8.0e6;
+    phase_label = "dp_reset_counts setup";
+    configure(8'h0A, 8'h01);
+    u_ts.enabled = 1;
+    u_ts.compare = 0;
+    traffic_on = 1;
+    traffic_restart = 1;
+    fork
+      traffic();
+    join_none
+
+    // resets acting one edge before, at and after the launch of each target
+    missing = 0;
+    line = "";
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = -2; offset <= 0; offset++) begin
+        bit hit;
+        hit = 0;
+        for (int attempt = 0; attempt < 4 && !hit; attempt++) count_trial(kind == 1, offset, attempt, hit);
+        line = {line, $sformatf("%s %s %s", pick(line == "", "", ","), pick(kind == 1, "first byte", "last byte"),
+                                edge_offset(offset)), pick(hit, "", " (missed)")};
+        if (!hit) missing++;
+      end
+    end
+    $display("PINS %0t ns: targets hit:%s", $realtime, line);
+    if (missing != 0) fail($sformatf("%0d of 6 reset timings never hit their target byte", missing));
+  endtask
+
   // Run selection
 
   initial begin
@@ -1013,6 +1221,7 @@ module pins_tb;
     case (test_name)
       "ring_overflow": test_ring_overflow();
       "dp_reset_pins": test_dp_reset_pins();
+      "dp_reset_counts": test_dp_reset_counts();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();

@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${1:-$root/build/pins}
 only=${2:-}
 rtl=${RTL_DIR:-$root/rtl}
-tests=(ring_overflow dp_reset_pins)
+tests=(ring_overflow dp_reset_pins dp_reset_counts)
 failed=0
 
 if [ -n "$only" ]; then

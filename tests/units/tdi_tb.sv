@@ -9,6 +9,7 @@ module tdi_tb;
 
   logic                   clk = 1'b0;
   logic                   rst_n = 1'b0;
+  logic                   pin_rst_n = 1'b0;
   logic                   sram_clk_q = 1'b0;
   logic                   sram_phase;
   logic                   depth_720;
@@ -52,8 +53,9 @@ module tdi_tb;
   always #4.348 clk = !clk;
 
   // Forwarded sram_clk, raised by the edge that closes a phase cycle
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The divider takes the chip reset, so sram_clk runs on through a datapath reset.
+  always @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
       sram_clk_q <= 1'b0;
     end else begin
       sram_clk_q <= !sram_clk_q;
@@ -84,7 +86,7 @@ module tdi_tb;
   xsram_if u_xsram_if (
     .clk         (clk),
     .rst_n       (rst_n),
-    .pin_rst_n   (rst_n),
+    .pin_rst_n   (pin_rst_n),
     .sram_phase  (sram_phase),
     .test_mode   (test_mode),
     .req_valid   (req_valid),
@@ -165,9 +167,9 @@ module tdi_tb;
   } cycle_t;
 
   cycle_t      last_cycle = CYCLE_IDLE;
+  logic        rest_set = 1'b0;
   logic [19:0] last_read_addr = '0;
   logic [15:0] read_word;
-  logic        reset_seen = 1'b0;
   logic        sram_driving = 1'b0;
   int          contentions = 0;
   int          test_mode_writes = 0;
@@ -177,27 +179,45 @@ module tdi_tb;
     errors++;
   endtask
 
+  // Name the cycle on the pins, given the one before it
+  function automatic cycle_t pins_cycle(input cycle_t previous);
+    if (!sram_ce_n && sram_we_n) begin
+      return CYCLE_READ;
+    end else if (!sram_ce_n) begin
+      return CYCLE_WRITE;
+    end else if (!sram_oe_n) begin
+      return CYCLE_TURN;
+    end else if (previous == CYCLE_TURN) begin
+      return CYCLE_GAP;
+    end
+    return CYCLE_IDLE;
+  endfunction
+
+  function automatic string cycle_name(input cycle_t value);
+    case (value)
+      CYCLE_READ: return "read";
+      CYCLE_TURN: return "turnaround";
+      CYCLE_GAP: return "gap";
+      CYCLE_WRITE: return "write";
+      default: return "idle";
+    endcase
+  endfunction
+
+  function automatic logic pins_at_rest();
+    return sram_ce_n && sram_we_n && sram_oe_n && !sram_dq_en && (sram_addr == 20'd0) && (sram_dq_out == 16'd0);
+  endfunction
+
   always @(posedge clk) begin
     cycle_t now;
     cycle++;
-    reset_seen <= !rst_n;
-    if (!rst_n && reset_seen) begin
-      if (!sram_ce_n || !sram_we_n || !sram_oe_n || sram_dq_en || (sram_addr != 20'd0)) begin
-        bus_error("SRAM pins not idle in reset");
-      end
-    end else if (rst_n && sram_phase) begin
+    if (!pin_rst_n) begin
+      last_cycle <= CYCLE_IDLE;
+      rest_set <= 1'b0;
+    end else if (sram_phase) begin
       // name the cycle that ends at this edge
-      if (!sram_ce_n && sram_we_n) begin
-        now = CYCLE_READ;
-      end else if (!sram_ce_n) begin
-        now = CYCLE_WRITE;
-      end else if (!sram_oe_n) begin
-        now = CYCLE_TURN;
-      end else if (last_cycle == CYCLE_TURN) begin
-        now = CYCLE_GAP;
-      end else begin
-        now = CYCLE_IDLE;
-      end
+      // Pins set by an edge inside a datapath reset end any visit, so that
+      // cycle counts as idle whatever came before it.
+      now = rest_set ? CYCLE_IDLE : pins_cycle(last_cycle);
 
       // check its pins
       if (sram_dq_en && (now != CYCLE_WRITE) && !test_mode) begin
@@ -277,25 +297,63 @@ module tdi_tb;
         default: begin
         end
       endcase
-      if (last_cycle == CYCLE_READ && now != CYCLE_TURN) begin
+      if (last_cycle == CYCLE_READ && now != CYCLE_TURN && !rest_set) begin
         bus_error("read not followed by a turnaround");
       end
-      if (last_cycle == CYCLE_TURN && now != CYCLE_GAP) begin
+      if (last_cycle == CYCLE_TURN && now != CYCLE_GAP && !rest_set) begin
         bus_error("turnaround not followed by a gap cycle");
       end
       last_cycle <= now;
+      rest_set <= !rst_n;
+    end
+  end
+
+  // Pins at rest in a reset
+  // The chip reset clears them at once. A datapath reset brings them to
+  // rest at the first edge with sram_phase high after it asserts, and they
+  // stay there until it ends.
+  logic rest_due = 1'b0;
+
+  always @(posedge clk) begin
+    rest_due <= !rst_n && (rest_due || sram_phase);
+  end
+
+  always @(negedge clk) begin
+    if (!pin_rst_n && !pins_at_rest()) begin
+      bus_error("SRAM pins not at rest in the chip reset");
+    end else if (pin_rst_n && rest_due && !pins_at_rest()) begin
+      bus_error("SRAM pins not at rest in a datapath reset");
+    end
+  end
+
+  // Pins change only at edges that raise sram_clk
+  // The time of every change is held against the last core_clk edge. Test
+  // mode is skipped, as it masks the pad enable at once.
+  realtime edge_time = 0.0;
+  logic    edge_phase = 1'b0;
+
+  always @(posedge clk) begin
+    edge_time = $realtime;
+    edge_phase = sram_phase;
+  end
+
+  always @(sram_addr or sram_ce_n or sram_we_n or sram_oe_n or sram_dq_out or sram_dq_en) begin
+    if (pin_rst_n && !test_mode && !(($realtime == edge_time) && edge_phase)) begin
+      $display("ERROR: SRAM pins changed at %0.3f ns, away from an edge with sram_phase high (rst_n %b)",
+               $realtime, rst_n);
+      errors++;
     end
   end
 
   // The chip and the SRAM never drive sram_dq at once, and the chip never
   // drives it in test mode.
   always @(sram_driving or sram_dq_en or test_mode) begin
-    if (rst_n && sram_driving && sram_dq_en) begin
+    if (pin_rst_n && sram_driving && sram_dq_en) begin
       $display("ERROR: contention on sram_dq at %0.3f ns", $realtime);
       contentions++;
       errors++;
     end
-    if (rst_n && test_mode && sram_dq_en) begin
+    if (pin_rst_n && test_mode && sram_dq_en) begin
       $display("ERROR: sram_dq driven in test mode at %0.3f ns", $realtime);
       errors++;
     end
@@ -353,6 +411,62 @@ module tdi_tb;
     repeat (40) @(posedge clk);
   endtask
 
+  // Reset log
+  string reset_lines [$];
+
+  function automatic string padded(input string text, input int width);
+    string result;
+    result = text;
+    while (result.len() < width) begin
+      result = {result, " "};
+    end
+    return result;
+  endfunction
+
+  // Apply a datapath reset with the pin reset high
+  // Call it just after an edge, where the synchronizer asserts and releases
+  // the reset. The reference restarts from the SRAM contents once the pins
+  // are at rest.
+  task automatic datapath_reset(input int hold);
+    logic  phase;
+    logic  busy;
+    string shown;
+    int    rest_edge;
+    int    due_edge;
+    phase = edge_phase;
+    busy = !pins_at_rest();
+    shown = cycle_name(pins_cycle(last_cycle));
+    $display("tdi: datapath reset %0d at %0.3f ns after an edge with sram_phase %b, %s on the pins",
+             reset_lines.size() + 1, $realtime, phase, shown);
+    rst_n = 1'b0;
+
+    // hold it, noting the edge from which the pins rest
+    rest_edge = 0;
+    for (int edge_count = 1; edge_count <= hold; edge_count++) begin
+      @(posedge clk);
+      #1;
+      if (busy && (rest_edge == 0) && pins_at_rest()) begin
+        rest_edge = edge_count;
+      end
+    end
+    due_edge = phase ? 2 : 1;
+    if (busy && (rest_edge == 0)) begin
+      $display("ERROR: SRAM pins never at rest in the datapath reset, expected from edge %0d", due_edge);
+      errors++;
+    end else if (busy && (rest_edge != due_edge)) begin
+      $display("ERROR: SRAM pins at rest from edge %0d of the datapath reset, expected edge %0d", rest_edge, due_edge);
+      errors++;
+    end
+    reset_lines.push_back($sformatf("%s  %s  %s  %s  %0d", padded(phase ? "high" : "low", 10), padded(shown, 10),
+                                    padded(busy ? "busy" : "at rest", 7),
+                                    padded(busy ? $sformatf("%0d", rest_edge) : "-", 9), hold));
+
+    // release it and restart the reference
+    in_valid = 1'b0;
+    reference_reset();
+    rst_n = 1'b1;
+  endtask
+
   initial begin
     int reads_before;
     int marks_in = 0;
@@ -367,6 +481,7 @@ module tdi_tb;
     $display("tdi: M = %0d", depth);
 
     #20;
+    pin_rst_n = 1'b1;
     rst_n = 1'b1;
     repeat (3) @(posedge clk);
 
@@ -400,7 +515,7 @@ module tdi_tb;
     end
     drain();
 
-    $display("tdi: no drive in test mode, then a reset");
+    $display("tdi: no drive in test mode, then a chip reset");
     fork
       send_frame(3744, 1'b1, 0);
       begin
@@ -411,10 +526,14 @@ module tdi_tb;
     join_any
     disable fork;
     in_valid <= #1 1'b0;
+    #1;
+    pin_rst_n = 1'b0;
     rst_n = 1'b0;
     repeat (3) @(posedge clk);
+    #1;
     test_mode = 1'b0;
     reference_reset();
+    pin_rst_n = 1'b1;
     rst_n = 1'b1;
     repeat (3) @(posedge clk);
     if (test_mode_writes == 0) begin
@@ -424,19 +543,16 @@ module tdi_tb;
       $display("tdi: %0d write cycles in test mode, the bus stayed released", test_mode_writes);
     end
 
-    $display("tdi: datapath reset in mid-frame");
+    $display("tdi: datapath reset in mid-frame before a mark");
     fork
       send_frame(200, 1'b0, 0);
       begin
         repeat (500) @(posedge clk);
-        rst_n = 1'b0;
+        #1;
       end
     join_any
     disable fork;
-    in_valid <= #1 1'b0;
-    repeat (3) @(posedge clk);
-    reference_reset();
-    rst_n = 1'b1;
+    datapath_reset(3);
     repeat (3) @(posedge clk);
     reads_before = reads;
     send_frame(100, 1'b0, 0);
@@ -452,6 +568,55 @@ module tdi_tb;
     if (marks_out != 2) begin
       $display("ERROR: %0d frame marks left after the reset, expected 2", marks_out);
       errors++;
+    end
+
+    // Reset in each bus cycle, after edges of either sram_phase
+    // Traffic restarts with a frame mark in the first cycle after each one.
+    $display("tdi: datapath resets in mid-traffic with the pin reset high");
+    for (int trial = 0; trial < 8; trial++) begin
+      logic   want_phase;
+      cycle_t want;
+      logic   found;
+      want_phase = trial[0];
+      want = cycle_t'(int'(CYCLE_READ) + trial / 2);
+      found = 1'b0;
+      reads_before = reads;
+      fork
+        send_frame(3744, 1'b1, 0);
+        begin
+          repeat (150 + 29 * trial) @(posedge clk);
+          while (!found) begin
+            @(posedge clk);
+            #1;
+            found = (edge_phase == want_phase) && (pins_cycle(last_cycle) == want);
+          end
+        end
+      join_any
+      disable fork;
+      if (!found) begin
+        $display("ERROR: no %s cycle after an edge with sram_phase %b", cycle_name(want), want_phase);
+        errors++;
+      end else begin
+        datapath_reset(3 + trial);
+      end
+      if (reads == reads_before) begin
+        $display("ERROR: no SRAM read between datapath resets");
+        errors++;
+      end
+    end
+    reads_before = reads;
+    send_frame(1000, 1'b1, 0);
+    drain();
+    if (reads == reads_before) begin
+      $display("ERROR: no SRAM read after the last datapath reset");
+      errors++;
+    end
+
+    // List the resets
+    $display("tdi: datapath resets applied");
+    $display("tdi:       sram_phase  bus cycle   pins     rest edge  hold");
+    foreach (reset_lines[index]) begin
+      $display("tdi:   %2d  %s", index + 1, reset_lines[index]);
     end
 
     if (expected_symbol.size() != 0 || expected_write_addr.size() != 0) begin

@@ -29,6 +29,7 @@ module ts_out_tb;
   int sync_errors = 0;
   int expected_bytes [$];
   int expected_sync [$];
+  int gap_max = 1;
   logic [14:0] scrambler;
 
   always #4.348 clk = !clk;
@@ -71,9 +72,16 @@ module ts_out_tb;
   );
 
   // Receiver at each rising edge of the forwarded ts_clk
+  // It samples through a datapath reset too, as the pins keep their byte.
+  // Packets and sync errors are counted from the pins alone.
   logic       launch_q = 1'b0;
   logic [9:0] pins_q = '0;
   int         launches = 0;
+  int         valid_run = 0;
+  int         rx_position = -1;
+  int         rx_packets = 0;
+  int         rx_sync_errors = 0;
+  int         bits_taken = 0;
 
   always @(posedge clk) begin
     launch_q <= ts_launch;
@@ -85,7 +93,19 @@ module ts_out_tb;
     if (pin_rst_n && launch_q && ({ts_valid, ts_sync, ts_data} != pins_q)) begin
       launches++;
     end
-    if (rst_n && ts_phase && ts_valid) begin
+    if (pin_rst_n && launch_q) begin
+      valid_run = ts_valid ? valid_run + 1 : 0;
+    end
+    if (pin_rst_n && ts_phase && ts_valid) begin
+      if (ts_sync) begin
+        rx_position = 0;
+        rx_sync_errors += int'(ts_data != 8'h47);
+      end else if (rx_position >= 0) begin
+        rx_position++;
+      end
+      if (rx_position == PACKET_BYTES - 1) begin
+        rx_packets++;
+      end
       if (expected_bytes.size() == 0) begin
         $display("ERROR: unexpected byte %02h", ts_data);
         errors++;
@@ -100,7 +120,7 @@ module ts_out_tb;
       end
       bytes_out++;
     end
-    if (rst_n && !ts_valid && (ts_sync || (ts_data != 8'd0))) begin
+    if (pin_rst_n && !ts_valid && (ts_sync || (ts_data != 8'd0))) begin
       $display("ERROR: ts_sync or ts_data set without ts_valid");
       errors++;
     end
@@ -109,6 +129,9 @@ module ts_out_tb;
     end
     if (sync_error) begin
       sync_errors++;
+    end
+    if (rst_n && in_valid && in_ready) begin
+      bits_taken++;
     end
   end
 
@@ -131,7 +154,7 @@ module ts_out_tb;
   endtask
 
   // The first bytes of `typed` are sent as zero bits and expected as typed
-  task automatic send_block(input int rate, input int place, input int typed [$]);
+  task automatic send_block(input int rate, input int place, input int typed [$], input int first = 'h47);
     logic [7:0] value;
     logic       zero;
     logic       prbs;
@@ -142,6 +165,8 @@ module ts_out_tb;
       zero = (index < typed.size());
       if (zero) begin
         value = 8'(typed[index]);
+      end else if (index == 0) begin
+        value = 8'(first);
       end else if (index % PACKET_BYTES == 0) begin
         value = 8'h47;
       end else begin
@@ -165,8 +190,133 @@ module ts_out_tb;
         in_block_start = 1'b0;
         in_block_index = 2'($urandom);
         in_block_rate = 2'($urandom);
-        repeat ($urandom_range(1)) tick();
+        repeat ($urandom_range(gap_max)) tick();
       end
+    end
+  endtask
+
+  // Drop what a datapath reset empties
+  // A byte on the pins that the receiver has not sampled yet stays there
+  // until it does, so it is kept as expected.
+  task automatic keep_due_bytes();
+    int due;
+    due = (ts_valid && (phase_count_q != 3'd0)) ? 1 : 0;
+    while (expected_bytes.size() > due) begin
+      void'(expected_bytes.pop_back());
+      void'(expected_sync.pop_back());
+    end
+  endtask
+
+  // Datapath reset next to the launch of a packet's last byte or a wrong sync byte
+  // The stream runs without gaps so that every launch edge takes a byte,
+  // and the edge before a launch can be told from the receiver alone.
+  task automatic reset_near_launch(input logic sync_case, input int offset);
+    int   zeros [$];
+    int   packets_before;
+    int   sync_errors_before;
+    int   rx_packets_before;
+    int   rx_sync_errors_before;
+    int   bits_before;
+    int   target;
+    int   sent;
+    int   received;
+    int   wanted;
+    logic found;
+    string what;
+    string pulse;
+    string place;
+
+    packets_before = packets;
+    sync_errors_before = sync_errors;
+    rx_packets_before = rx_packets;
+    rx_sync_errors_before = rx_sync_errors;
+    bits_before = bits_taken;
+    gap_max = 0;
+    found = 1'b0;
+    fork
+      begin
+        send_block(0, 0, zeros);
+        if (sync_case) begin
+          send_block(0, 0, zeros, 'hB8);
+        end
+        repeat (40) tick();
+      end
+      while (!found) begin
+        tick();
+        if (offset < 0 && !sync_case) begin
+          found = (phase_count_q == 3'd0) && ts_valid && (rx_position == PACKET_BYTES - 2) && (valid_run >= 4);
+        end else if (offset < 0) begin
+          found = (phase_count_q == 3'd0) && ts_valid && (rx_position == PACKET_BYTES - 1) && (valid_run >= 4) &&
+                  (rx_packets - rx_packets_before == 2);
+        end else if (!sync_case) begin
+          found = launch_q && ts_valid && !ts_sync && (rx_position == PACKET_BYTES - 2);
+        end else begin
+          found = launch_q && ts_valid && ts_sync && (ts_data != 8'h47);
+        end
+      end
+    join_any
+    disable fork;
+    in_valid = 1'b0;
+    gap_max = 1;
+    if (sync_case) begin
+      what = "a wrong sync byte";
+      pulse = "sync_error";
+    end else begin
+      what = "a packet's last byte";
+      pulse = "packet_sent";
+    end
+    if (!found) begin
+      $display("ERROR: no launch of %s found", what);
+      errors++;
+      return;
+    end
+    if (offset > 0) begin
+      tick();
+    end
+
+    // check that the byte waits in the queue for the next launch
+    target = sync_case ? 2 * PACKET_BYTES : PACKET_BYTES - 1;
+    if (offset < 0 && (bits_taken - bits_before < 8 * (target + 1))) begin
+      $display("ERROR: %s not yet in the queue at the edge before its launch", what);
+      errors++;
+    end
+
+    // hold the reset past the next receiver and launch edges
+    keep_due_bytes();
+    rst_n = 1'b0;
+    repeat (12) tick();
+    if (ts_valid) begin
+      $display("ERROR: ts_valid still high after the launch edge in the datapath reset");
+      errors++;
+    end
+    rst_n = 1'b1;
+    repeat (3) tick();
+
+    // compare the count with what the receiver took
+    if (sync_case) begin
+      sent = sync_errors - sync_errors_before;
+      received = rx_sync_errors - rx_sync_errors_before;
+    end else begin
+      sent = packets - packets_before;
+      received = rx_packets - rx_packets_before;
+    end
+    wanted = (offset < 0) ? 0 : 1;
+    if (offset < 0) begin
+      place = "the edge before the launch of";
+    end else if (offset > 0) begin
+      place = "the edge after the launch of";
+    end else begin
+      place = "the launch of";
+    end
+    $display("ts_out: reset 1 ns after %s %s: %0d %s, receiver took %0d", place, what, sent, pulse, received);
+    if (sent != received || received != wanted) begin
+      $display("ERROR: %0d %s pulses and %0d at the receiver, expected %0d", sent, pulse, received, wanted);
+      errors++;
+    end
+    if (sync_case && (packets - packets_before != 2 || rx_packets - rx_packets_before != 2)) begin
+      $display("ERROR: %0d packet_sent pulses and %0d packets at the receiver before the wrong sync byte, expected 2",
+               packets - packets_before, rx_packets - rx_packets_before);
+      errors++;
     end
   endtask
 
@@ -216,8 +366,7 @@ module ts_out_tb;
       join_any
       disable fork;
       in_valid = 1'b0;
-      expected_bytes.delete();
-      expected_sync.delete();
+      keep_due_bytes();
       pins = {ts_valid, ts_sync, ts_data};
       busy += int'(pins != 10'd0);
       rst_n = 1'b0;
@@ -238,6 +387,19 @@ module ts_out_tb;
     end
     if (busy == 0) begin
       $display("ERROR: the stream pins were 0 at every datapath reset");
+      errors++;
+    end
+
+    $display("ts_out: datapath reset next to a launch, counts against the receiver");
+    for (int sync_case = 0; sync_case < 2; sync_case++) begin
+      for (int offset = -1; offset <= 1; offset++) begin
+        reset_near_launch(sync_case[0], offset);
+      end
+    end
+    $display("ts_out: %0d packet_sent and %0d sync_error pulses, receiver took %0d packets and %0d wrong sync bytes",
+             packets, sync_errors, rx_packets, rx_sync_errors);
+    if (packets != rx_packets || sync_errors != rx_sync_errors) begin
+      $display("ERROR: counts differ from the receiver");
       errors++;
     end
 
