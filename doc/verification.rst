@@ -272,11 +272,26 @@ the lanes' gates rely on (``a_ring_phase``, ``a_load_on_half``), and
 closed. The chip testbench is built without assertions, so these run in the
 LDPC unit testbench and the four-state runs.
 
+The deinterleaver and stream testbenches (``tests/units``, ``tdi`` and
+``ts_out``) drive the chip reset and the datapath reset apart, and are built
+with assertions. ``tdi`` applies eight datapath resets in mid-traffic, one
+after an edge of each ``sram_phase`` value in each bus cycle (read,
+turnaround, gap, write), and checks that the SRAM pins change only at an
+edge that raises ``sram_clk``, rest from the first such edge of the reset and
+stay at rest until it ends. ``a_pins_on_phase`` runs through all of them.
+``ts_out`` drops the datapath reset just after the edge before, the edge of
+and the edge after the launch of a packet's last byte and of a wrong first
+byte, and compares ``packet_sent`` and ``sync_error`` with the packets and
+sync bytes that its receiver took from the pins. A copy of ``xsram_if`` that
+clears its pins at once in a datapath reset fails ``tdi`` (the assertion and
+the testbench's own check), and release 2.1's ``ts_out``, whose two pulse
+registers took the datapath reset, fails ``ts_out``.
+
 Testbench at the pins
 ---------------------
 
 ``tests/pins`` runs the chip's RTL with the chip testbench's SRAM, SPI and
-stream models in two tests, each under 20 s, as part of ``make units``.
+stream models in three tests, each under 20 s, as part of ``make units``.
 Because the simulator has no drive strengths, it reads whether the chip
 drives ``sram_dq`` from the enables of the 16 data pads, its only look
 inside the design.
@@ -305,10 +320,31 @@ inside the design.
        ``ts_clk``, never both at one edge, and in a reset each group rests at
        its first such edge. ``rst_n`` low must put every output at rest at
        once
+   * - ``dp_reset_counts``
+     - The same traffic, with a datapath reset by ``CTRL`` whose write takes
+       effect two edges before, one edge before and at the launch edge L of
+       a packet's last byte, and again of a wrong first byte (a first byte
+       other than 0x47). The write that takes effect at L - 1 raises the
+       reset's hold register at L, so the byte stays on the pins for the
+       receiver. While each reset holds, ``PACKETS`` and ``SYNC_ERRORS``
+       must equal the packets whose last byte and the wrong first bytes that
+       the receiver took since the chip reset. L is predicted from the even
+       spacing of the first three packets of a block, and each trial checks
+       afterwards from the pins that its target byte was launched at L, and
+       is repeated if not
 
-Release 2.0's RTL fails both tests: block 2 of the second frame comes out
-descrambled from bit 6,016 (first byte 0xE6, four sync errors), and its
-datapath reset moves both pin groups at one core edge.
+Release 2.0's RTL fails the first two tests: block 2 of the second frame
+comes out descrambled from bit 6,016 (first byte 0xE6, four sync errors), and
+its datapath reset moves both pin groups at one core edge. Release 2.1's RTL
+fails ``dp_reset_counts`` at L - 1: a whole packet and a wrong first byte
+reach the receiver, and neither is counted.
+
+The prediction of L rests on the packets of a block leaving at a fixed
+spacing (3,112 core edges at ``ITER`` = 1), which follows from the BCH
+decoder's fixed time a sub-block and is not part of the interface. In the
+trials two edges before L the queue is emptied before L, so only the byte
+before it (for a last byte) backs the prediction, and nothing at the pins
+for a first byte.
 
 The lost blocks of ``ring_overflow`` are set by the decoder's timing, and
 the second finds the ring full only about 360 cycles before the decoder
@@ -384,6 +420,16 @@ last metric.
   so the runs stay failing in four states. ``sustained`` passes because the
   settings written by mistake equal the right ones, and ``dp_reset`` writes
   them again before its reset.
+* ``a_pins_on_phase`` compares the SRAM pins at successive ``core_clk``
+  edges, so a change just after an edge that raises ``sram_clk`` counts as
+  a change at that edge. A pin cleared between edges by a reset is caught
+  by the ``tdi`` testbench's own timing check and by the pin testbench,
+  not by the assertion alone.
+* ``xsram_if`` brings its pins to rest only if the datapath reset lasts
+  until the next edge that raises ``sram_clk``, two ``core_clk`` cycles at
+  most. The chip's reset synchronizer holds it longer than that, and the
+  unit testbench uses resets of 3 to 10 cycles, so shorter ones are not
+  exercised.
 * The testbench runs take close to the 40 s that keeps the sign-off
   command's gate simulation and mutant runs short. The command measured all
   runs together at 46 s in run 010, over that time, and at 30.1 s, 35.1 s

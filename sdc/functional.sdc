@@ -43,10 +43,13 @@ set_input_delay -clock sram_clk -min 0.0 [get_ports {sram_dq[*]}]
 
 # SRAM pins launch every other core edge
 # xsram_if loads its pin registers only at an edge that closes a cycle with
-# sram_phase high, which is the edge that raises sram_clk, in a datapath
-# reset too, as the assertion a_pins_on_phase in xsram_if checks. Their
-# clear pins take only the chip reset, whose synchronizer output falls with
-# rst_n alone and rises at a clock edge without changing a pin.
+# sram_phase high, which is the edge that raises sram_clk, and a datapath
+# reset brings them to rest at the next such edge. The assertion
+# a_pins_on_phase in xsram_if checks this in the deinterleaver unit
+# testbench (tests/units, tdi), through datapath resets with the chip reset
+# high, and the pin testbench (tests/pins) checks it at the chip's pins.
+# Their clear pins take only the chip reset, whose synchronizer output falls
+# with rst_n alone and rises at a clock edge without changing a pin.
 set_multicycle_path -setup -start 2 -to $sram_outputs
 set_multicycle_path -hold -start 1 -to $sram_outputs
 
@@ -68,9 +71,12 @@ set_output_delay -clock ts_clk -min 0.0 $stream_outputs
 # (the edge that lowers sram_clk), so the pins are captured at the next
 # rising edge of ts_clk seven core periods after their launch. The
 # assertions a_launch_after_phase and a_pins_on_launch in ts_out check
-# both halves in every bench run, datapath resets included. As at the SRAM
-# pins, only the chip reset reaches their clear pins. The later launch
-# keeps the stream pins off the core edges at which SRAM pins switch.
+# both halves in the stream unit testbench (tests/units, ts_out), datapath
+# resets included, and in the BCH unit testbench without them. The pin
+# testbench (tests/pins) checks the stream pins at the chip's pins, datapath
+# resets included. As at the SRAM pins, only the chip reset reaches their
+# clear pins. The later launch keeps the stream pins off the core edges at
+# which SRAM pins switch.
 set_multicycle_path -setup -start 7 -to $stream_outputs
 set_multicycle_path -hold -start 6 -to $stream_outputs
 
