@@ -179,7 +179,7 @@ signal-layers-bad:
 
 integration-docs:
 	python3 scripts/bond_pads.py --def $(LAYOUT_DIR)/final_pads.def --run $(RUN) --out doc/bond_pads.rst
-	python3 scripts/handover_report.py --release 2.1 --report build/signoff/chepstow/report.json \
+	python3 scripts/handover_report.py --release 2.2 --report build/signoff/chepstow/report.json \
 	  --checks $(CHECKS_LOG) --run $(RUN) --commit $(RUN_COMMIT) --out doc/handover.rst \
 	  $(if $(CHECKS_FROM),--checks-from '$(CHECKS_FROM)')
 

@@ -18,7 +18,7 @@ BOUNCE_LIMIT_V = 0.4
 # Releases
 # Release 1.1 judges bounce by class of core edge and adds the dead time on
 # the SRAM bus, so its page needs those two tables and no worst-edge table.
-# Releases 2.0 and 2.1 keep release 1.1's checks under their own names.
+# Releases 2.0 to 2.2 keep release 1.1's checks under their own names.
 RELEASES = {
     "1.0": {
         "design": "chepstow",
@@ -41,6 +41,12 @@ RELEASES = {
     "2.1": {
         "design": "chepstow",
         "about": ", release 2.0 with a discarded block's descrambler place and the pins' datapath reset mended, laid out anew on release 2.0's outline",
+        "checks": ["scan_shift", "mbist_netlist", "shift_ir_drop", "dead_time", "ssn_estimate"],
+        "bounce": "classes",
+    },
+    "2.2": {
+        "design": "chepstow",
+        "about": ", release 2.1 with the stream counters' reset mended, laid out anew on release 2.1's outline",
         "checks": ["scan_shift", "mbist_netlist", "shift_ir_drop", "dead_time", "ssn_estimate"],
         "bounce": "classes",
     },
@@ -690,7 +696,7 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--out", default="doc/handover.rst")
-    parser.add_argument("--release", choices=sorted(RELEASES), default="2.1")
+    parser.add_argument("--release", choices=sorted(RELEASES), default="2.2")
     parser.add_argument("--check-prefix", default="", help="prefix of the release's check names in the log, e.g. eco_")
     parser.add_argument("--checks-from", default="in the same ``make signoff``",
                         help="where the checks' log was printed, as the page says it")

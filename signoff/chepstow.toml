@@ -1,5 +1,5 @@
-# Chepstow-FEC release 2.1 sign-off
-# Release 2.1 is release 2.0 with two faults at the pins mended, laid out
+# Chepstow-FEC release 2.2 sign-off
+# Release 2.2 is release 2.0 with three faults at the pins mended, laid out
 # anew on the same outline, pads and macro columns. The limits are the
 # locked ones.
 include = "signoff/chepstow.limits.toml"
