@@ -261,3 +261,13 @@ table.
      - sign-off ``drc`` and ``lvs`` pass; verdict OPEN (routing, electrical)
      - 1,341,260
      - ``025-signoff.rst``, ``025-signoff-excerpt.txt``, ``signoff.csv``
+   * - 026
+     - ``950a3b5``
+     - release 2.2: ``make -j3 --output-sync=target signoff`` in a clean checkout, empty build
+     - +0.200
+     - 0
+     - +0.058
+     - none
+     - sign-off ``drc`` and ``lvs`` pass; verdict OPEN (routing, electrical)
+     - 1,331,280
+     - ``026-signoff.rst``, ``026-signoff-excerpt.txt``, ``signoff.csv``

@@ -1,20 +1,20 @@
 name,figure,value
 chepstow,bench_ldpc_block_cycles,18416
 chepstow,bench_sram_bus_occupancy_pct,46
-chepstow,cell_area_um2,1.34126e+06
+chepstow,cell_area_um2,1.33128e+06
 chepstow,core_area_um2,5.59275e+06
 chepstow,die_area_um2,9.99824e+06
 chepstow,excepted_endpoints,1724
 chepstow,exceptions,21
-chepstow,hold_slack_ns,0.058697
+chepstow,hold_slack_ns,0.057973
 chepstow,max_delays_ns,8
 chepstow,multicycles,16
 chepstow,period_ns,8.6955
-chepstow,power_mw,181.894
-chepstow,setup_slack_ns,0.231443
+chepstow,power_mw,181.349
+chepstow,setup_slack_ns,0.200332
 chepstow,synth_cells,42061
 chepstow,timed_endpoints,130864
-chepstow,wire_length_um,4.75027e+06
+chepstow,wire_length_um,4.78631e+06
 chepstow_eco,bench_ldpc_block_cycles,18416
 chepstow_eco,bench_sram_bus_occupancy_pct,46
 chepstow_eco,cell_area_um2,1.31681e+06
