@@ -548,11 +548,11 @@ no longer has the four lines that it rewrites.
 Results
 -------
 
-The figures of release 2.1 come from its full sign-off, run 025. The
+The figures of release 2.2 come from its full sign-off, run 026. The
 hand-over results (``doc/handover.rst``) are generated from that run and
 give the IR drop, hold slack, scan shift and MBIST simulations, dead time
 and I/O bounce. The table of runs in ``runs/`` gives its stage, slacks,
 DRC count and area. The trial layouts of run 021 give the first slacks of
 the gated design on the routed wires. Release 1.0's results are in the
-record of run 017, release 1.1's in that of run 019 and release 2.0's in
-that of runs 023 and 024.
+record of run 017, release 1.1's in that of run 019, release 2.0's in
+that of runs 023 and 024 and release 2.1's in that of run 025.

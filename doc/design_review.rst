@@ -377,3 +377,19 @@ and 18. Row 19 is a fault of release 1.1's testbench, mended when release
      - ``signal_layers`` on the final layout of run 025, and
        ``signal_layers_bad``, which must fail on a copy with one TopMetal1
        wire
+   * - 28
+     - Release 2.1: a datapath reset whose write took effect one edge
+       before the launch of a packet's last byte, or of a first byte other
+       than 0x47, left that byte on the stream pins for the receiver, but
+       ``PACKETS`` or ``SYNC_ERRORS`` missed it, because the two pulse
+       registers behind the counters took the datapath reset while the pins
+       take only the chip reset. The output multicycle comments also said
+       that the pin assertions ran in every bench run, where the chip and
+       pin testbenches are built without assertions
+     - Medium
+     - The pulse registers take the chip reset, as the pins do. The
+       comments name the testbenches that check each pin rule
+     - Pin testbench ``dp_reset_counts`` (both targets, write effect two
+       edges before, one edge before and at the launch); unit testbench
+       ``ts_out`` likewise; unit testbench ``tdi`` with eight datapath
+       resets and ``a_pins_on_phase`` enabled

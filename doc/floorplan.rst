@@ -47,7 +47,7 @@ The floorplan stage prints the utilization that the current synthesis gives
 the fixed core after the same growth, and the floorplan check holds the
 placed design to within 1 point of 56%. Release 2.0's synthesis has
 966,097 um2 of cells against release 1.1's 997,700 um2 (run 022), and
-release 2.1's 967,910 um2 (run 025). Their
+releases 2.1 and 2.2 have 967,910 um2 (runs 025 and 026). Their
 functional clock gates need a clock tree below each gate, which is why the
 LDPC lanes' new message and minimum rings stay shift registers (Back end,
 Clock gates).

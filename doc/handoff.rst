@@ -34,7 +34,7 @@ is. The commands are in ``tools/handoff.mk``, the logs go to
 The views of releases 1.0 and 1.1 are made by the ``make handoff`` of
 their own commits, in the work trees that ``make release`` builds (Back
 end, Earlier releases). The figures on this page come from release 1.0's
-hand-off of run 017. Run 025 makes the hand-off of release 2.1.
+hand-off of run 017. Run 026 makes the hand-off of release 2.2.
 
 .. list-table:: Views in ``build/handoff``
    :header-rows: 1

@@ -11,12 +11,13 @@ or if you put the chip into a system. The behaviour at the pins and the
 registers is specified in the Chepstow-FEC interface description, and this
 note repeats only what you need to connect and start the chip.
 
-This note describes release 2.1. At its pins and registers it behaves as
+This note describes release 2.2. At its pins and registers it behaves as
 release 1.1, except that a block lost to a full LLR ring no longer moves the
-descrambler for the rest of its frame, and a datapath reset brings the SRAM
-and stream pins to rest at their own launch edges. Inside the core it has
+descrambler for the rest of its frame, a datapath reset brings the SRAM and
+stream pins to rest at their own launch edges, and a stream byte that the
+reset leaves on the pins is counted. Inside the core it has
 release 2.0's functional clock gates. It is laid out anew on release 1.1's
-die, pad ring and macro columns. Its full sign-off is run 025, whose
+die, pad ring and macro columns. Its full sign-off is run 026, whose
 figures are generated into the Chepstow-FEC
 hand-over results (``doc/handover.rst``). The tables of this note that hold
 figures of a run are included from there. Releases 1.0 (commit ``e733037``,
@@ -95,8 +96,8 @@ kit's I/O documentation for the power-up sequence.
 
 Power at the sustained workload (continuous 64QAM blocks near threshold at
 seven iterations) is measured by the sign-off command at the typical corner,
-pads included, and release 2.1 must stay at or below 195 mW there. The
-hand-over results give the figure of run 025 and the power of a scan shift
+pads included, and release 2.2 must stay at or below 195 mW there. The
+hand-over results give the figure of run 026 and the power of a scan shift
 without the pads (Static IR drop). The sign-off command takes the activity
 from a simulation without cell delays, so glitch power is left out.
 
@@ -579,8 +580,8 @@ Open items and estimates
      - Run
      - What it means for you
    * - Sign-off verdict
-     - the verdict of run 025 is given in the hand-over results
-     - 025
+     - the verdict of run 026 is given in the hand-over results
+     - 026
      - the chip is signed off only when that verdict is SIGNOFF PASS
    * - Load on ``sram_dq``
      - 10.28 to 10.29 pF on each of the 16 pins, the board's 10 pF and the
@@ -593,7 +594,7 @@ Open items and estimates
    * - I/O bounce
      - the scan capture edge over 0.4 V on ``IOVDD`` at the fast corner
        (estimate)
-     - 025
+     - 026
      - see Board loads and I/O bounce. The SRAM outputs or the pad ring may
        still change
    * - Routing layers

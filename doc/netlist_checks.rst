@@ -344,8 +344,8 @@ size, with 13,850 scan flops in eight chains of 1,730 to 1,733.
 The first IR figures came from a placed design without a clock tree, where
 each group clock gate drives its whole group; the routed figures replace
 them. Run 008 is the sign-off run of ``runs/008-signoff.rst``, made by
-``make signoff`` from a clean checkout. The results of release 2.1's final
-netlist and layout come from run 025 and are given in the hand-over
+``make signoff`` from a clean checkout. The results of release 2.2's final
+netlist and layout come from run 026 and are given in the hand-over
 results.
 
 Equivalence

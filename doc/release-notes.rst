@@ -5,11 +5,46 @@ Chepstow-FEC is released as a routed layout together with the sign-off
 verdict of the run that built it. Release 1.0 is the frozen design,
 release 1.1 is a functional ECO on release 1.0's routed layout, release
 2.0 is release 1.1's function with functional clock gates, laid out anew,
-and release 2.1 mends two faults of release 2.0 that are seen at the pins.
-``make`` builds the current release, and ``make release RELEASE=1.0`` or
-``1.1`` rebuilds an earlier one from its own commit. Release 2.0 is commit
-``f775525``, whose own ``make signoff`` builds it. The newest release comes
-first.
+release 2.1 mends two faults of release 2.0 that are seen at the pins, and
+release 2.2 mends a third, in the stream counters. ``make`` builds the
+current release, and ``make release RELEASE=1.0`` or ``1.1`` rebuilds an
+earlier one from its own commit. Releases 2.0 and 2.1 are commits
+``f775525`` and ``646bf52``, whose own ``make signoff`` builds each. The
+newest release comes first.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with one fault mended at its cause, and laid out
+anew from synthesis to GDS by the same flow on the same outline, pads and
+macro columns. No ECO or metal patch was needed.
+
+* A stream byte that a datapath reset leaves on the pins is now counted.
+  The registers that pulse ``PACKETS`` and ``SYNC_ERRORS`` took the
+  datapath reset in release 2.1, while the stream pins take only the chip
+  reset, so a reset whose hold register rose at the launch edge of a
+  packet's last byte, or of a first byte other than 0x47, let the byte reach
+  the receiver and lost its count. They now take the chip reset, as the
+  pins do.
+* The comments on the two output multicycle paths in
+  ``sdc/functional.sdc`` name the testbenches that check each pin rule
+  through datapath resets. The commands are unchanged.
+* The pin testbench gains ``dp_reset_counts``, which fails on release 2.1's
+  RTL. The stream unit testbench checks the counts around the same launch
+  edges, and the deinterleaver unit testbench drives the datapath reset
+  apart from the chip reset, so that ``a_pins_on_phase`` runs through eight
+  datapath resets.
+
+Run 026, one ``make -j3 --output-sync=target signoff`` in a clean checkout
+of commit ``950a3b5`` with an empty build folder, built release 2.2 and
+judged it (``runs/026-signoff.rst``)::
+
+    SIGNOFF OPEN chepstow (not signed off): 28 passed; open: routing,
+    electrical; not applicable: frozen, rebuilt, levels, record
+
+The open checks and the listed bounce estimate are those of release 2.1,
+with the same figures. Setup is +0.200 ns and hold +0.058 ns, the power goal
+is met with 181.3 mW, and every other project check passes.
 
 Release 2.1
 -----------

@@ -434,7 +434,8 @@ last metric.
   command's gate simulation and mutant runs short. The command measured all
   runs together at 46 s in run 010, over that time, and at 30.1 s, 35.1 s
   and 33.7 s in runs 013, 014 and 015 and 30.6 s in run 017 on the present machine
-  (``rtl_simulation_s``), under it with little margin.
+  (``rtl_simulation_s``), under it with little margin, and at 40 s in run 025
+  and 58 s in run 026, with the project's checks running beside it.
 
 Mutant survivors
 ----------------
@@ -477,9 +478,9 @@ On release 1.1's patched RTL the sign-off command measures 99.655% of
 lines and 99.334% of branches covered, and the testbench catches 30 of 30
 mutants over all modules and 20 of 20 in control logic.
 
-On release 2.1's RTL the sign-off mutant check passes and names four
-mutants that the chip testbench does not catch. Each is caught by a unit
-testbench, as follows.
+On the RTL of releases 2.1 and 2.2 the sign-off mutant check passes and
+names four mutants that the chip testbench does not catch. Each is caught
+by a unit testbench, as follows.
 
 Inverse rotator, slot 29. The inverse rotator fills every slot outside its
 17 placed lanes with 0. A mutant that lets slot 29 take the shifted value
