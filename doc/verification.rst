@@ -435,7 +435,9 @@ last metric.
   runs together at 46 s in run 010, over that time, and at 30.1 s, 35.1 s
   and 33.7 s in runs 013, 014 and 015 and 30.6 s in run 017 on the present machine
   (``rtl_simulation_s``), under it with little margin, and at 40 s in run 025
-  and 58 s in run 026, with the project's checks running beside it.
+  and 58 s in run 026. On the day of run 026 release 2.1's RTL measured 56 s
+  and release 2.2's 62 s, each run alone, so the rise comes from the machine
+  and not from the design.
 
 Mutant survivors
 ----------------
